@@ -233,5 +233,6 @@ and the slot is reused only after its release.
      - Zero
 
 The formats of words 3 to 6 and 8 to 47 are given in the plan's compute
-section. A report with a status other than 0 has word 0 set and every other
-word zero.
+section. A retired descriptor's report (status 1 to 3) has word 0 set and
+every other word zero. A failed fit (status 4) keeps words 1, 2 and 4 and the
+block exponent, and its other words are zero.
