@@ -214,8 +214,8 @@ and the slot is reused only after its release.
        tag, [31:24] sequence number (reports written since the compute reset,
        modulo 256)
    * - 1
-     - [8:0] buffer address of the preamble start, [22:16] correlation peak,
-       [28:24] correlator lag (signed symbols, preamble start minus flag)
+     - [22:16] correlation peak, [28:24] correlator lag (signed symbols,
+       preamble start minus flag)
    * - 2
      - [9:0] length, [24:16] preamble length
    * - 3

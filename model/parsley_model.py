@@ -444,7 +444,7 @@ def analyze(words, record, lanes=3, load_shift=LOAD_SHIFT_DEFAULT, sequence=0):
     report = [0] * 64
     report[0] = report_header(status, fields['modulation'], fields['power'],
                               fields['channel'], fields['tag'], sequence)
-    report[1] = fields['p_addr'] | (fields['peak'] << 16) | ((fields['lag'] & 0x1F) << 24)
+    report[1] = (fields['peak'] << 16) | ((fields['lag'] & 0x1F) << 24)
     report[2] = fields['length'] | (lp << 16)
     report[3] = ((sa & 0xFFFF) << 16) | (0 if failed else mer & 0xFFFF)
     report[4] = cycles & 0xFFFF
