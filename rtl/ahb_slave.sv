@@ -271,7 +271,7 @@ module ahb_slave (
   end
 
   always_comb begin
-    if (phase == PHASE_WAIT && bridge_done && !bridge_error) begin
+    if (phase == PHASE_WAIT && bridge_done && !bridge_error && !dp_write) begin
       hrdata = bridge_rdata;
     end else if (host_complete && !dp_write) begin
       hrdata = host_rdata;
