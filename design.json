@@ -29,23 +29,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_cmp", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_cap", "period_ns": 12.207, "target_ns": 12.207},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_cmp",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_cap",
+      "period_ns": 12.207,
+      "target_ns": 12.207
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_cmp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_cmp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cap_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_cap_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "parsley_uba_tb",
-    "files": ["tb/parsley_uba_tb.sv"],
+    "files": [
+      "tb/parsley_uba_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=modulations",
+      "+test=lags",
+      "+test=long_preamble",
+      "+test=descriptors",
+      "+test=busy",
+      "+test=reset_alone",
+      "+test=reset_together +seed=1",
+      "+test=reset_bridge",
+      "+test=reset_handoff",
+      "+test=reset_release",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/parsley_model.py",
@@ -56,7 +101,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "burst_cycles_at_three_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "burst_cycles_at_three_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
