@@ -186,6 +186,12 @@ def build_cases():
     case.add_burst(3, LEAD_SYMBOLS + 520, 512, 128, 5, response=echoes, snr_db=34)
     cases.append(case)
 
+    # bursts at about 1/32 of the usual level, for small pivots and exponents
+    case = Case('lowlevel', 17, LEAD_SYMBOLS + 2 * 200 + 60)
+    case.add_burst(6, LEAD_SYMBOLS, 100, 64, 5, response=multipath, snr_db=30, scale=50.0 / 11)
+    case.add_burst(6, LEAD_SYMBOLS + 200, 64, 33, 0, response=multipath, snr_db=30, scale=50.0)
+    cases.append(case)
+
     # an all-zero burst on a silent channel, whose first pivot is zero
     case = Case('fitfail', 16, LEAD_SYMBOLS + 200)
     case.channels[5, :] = 0
