@@ -162,7 +162,6 @@ module cmp_core #(
   logic [LANES-1:0][2:0]  ext_b_src;
   logic [LANES-1:0][4:0]  ext_b_index;
   logic                   fill_valid;
-  logic [4:0]             fill_index;
   logic                   sum_valid;
   logic [LANES-1:0]       sum_mask;
   logic [1:0]             sum_kind;
@@ -231,7 +230,6 @@ module cmp_core #(
     .ext_b_src      (ext_b_src),
     .ext_b_index    (ext_b_index),
     .fill_valid     (fill_valid),
-    .fill_index     (fill_index),
     .sum_valid      (sum_valid),
     .sum_mask       (sum_mask),
     .sum_kind       (sum_kind),
@@ -302,7 +300,6 @@ module cmp_core #(
   logic [2:0][LANES-1:0][2:0] b_src_pipe;
   logic [2:0][LANES-1:0][4:0] b_index_pipe;
   logic [2:0]                 fill_pipe;
-  logic [2:0][4:0]            fill_index_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,14 +308,12 @@ module cmp_core #(
       b_src_pipe      <= '0;
       b_index_pipe    <= '0;
       fill_pipe       <= '0;
-      fill_index_pipe <= '0;
     end else begin
       a_src_pipe      <= {a_src_pipe[1:0], ext_a_src};
       a_index_pipe    <= {a_index_pipe[1:0], ext_a_index};
       b_src_pipe      <= {b_src_pipe[1:0], ext_b_src};
       b_index_pipe    <= {b_index_pipe[1:0], ext_b_index};
       fill_pipe       <= {fill_pipe[1:0], fill_valid};
-      fill_index_pipe <= {fill_index_pipe[1:0], fill_index};
     end
   end
 
@@ -428,7 +423,6 @@ module cmp_core #(
     logic [31:0] own_numer [GROUPS];
     logic [31:0] own_tap [GROUPS];
     logic [4:0]  a_index;
-    logic [4:0]  b_index;
     logic [31:0] numer_word;
     logic [31:0] tap_word;
     logic [31:0] factor_word;
@@ -447,10 +441,9 @@ module cmp_core #(
     end
 
     assign a_index     = a_index_pipe[2][lane];
-    assign b_index     = b_index_pipe[2][lane];
     assign numer_word  = (a_index < 5'(GROUPS)) ? own_numer[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
     assign tap_word    = (a_index < 5'(GROUPS)) ? own_tap[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
-    assign factor_word = (b_index <= 5'd23) ? factor_row[b_index] : 32'd0;
+    assign factor_word = (3'(lane) == column_lane) ? factor_row[1] : factor_row[0];
 
     always_comb begin
       ext_a_i[lane] = 16'd0;
@@ -617,11 +610,26 @@ module cmp_core #(
     end
   end
 
-  // fill the factor row, numerators and taps
+  // rotate the factor row through positions 0 to column, filling position 0
+  // A lane meets entry m of the row in every slot m + 1 of its rows, so the row
+  // turns once a row length and every lane reads a fixed position: the fill
+  // lane position 1, since its rows start one slot later, and the others
+  // position 0. Position 23 holds outside the ring, so the row comes to rest
+  // between factorizations.
   always_ff @(posedge clk) begin
-    if (fill_pipe[2]) begin
-      factor_row[fill_index_pipe[2]] <= column_read;
+    for (int position = 0; position < 24; position++) begin
+      if (position == 0 && fill_pipe[2]) begin
+        factor_row[0] <= column_read;
+      end else if (5'(position) == column) begin
+        factor_row[position] <= factor_row[0];
+      end else if (position < 23) begin
+        factor_row[position] <= factor_row[position + 1];
+      end
     end
+  end
+
+  // fill the numerators and taps
+  always_ff @(posedge clk) begin
     for (int row = 1; row <= 24; row++) begin
       if (numer_valid[row % LANES] && numer_tag[row % LANES] == 5'(row)) begin
         numerators[row] <= {numer_q[row % LANES], numer_i[row % LANES]};
@@ -744,6 +752,15 @@ module cmp_core #(
   logic signed [39:0] gd_n_q;
   logic [3:0]         gd_k;
 
+  // hand the group delay sums over a cycle after they are taken
+  // The sums hold until the next frequency, 17 cycles on, so they need no
+  // second register.
+  assign gd_d_i = delay_d_i;
+  assign gd_d_q = delay_d_q;
+  assign gd_n_i = delay_n_i;
+  assign gd_n_q = delay_n_q;
+  assign gd_k   = delay_k;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid         <= 1'b0;
@@ -772,13 +789,6 @@ module cmp_core #(
       delay_n_i <= weighted_i;
       delay_n_q <= weighted_q;
       delay_k   <= sum_index_pipe[6][3:0];
-    end
-    if (delay_sum_valid) begin
-      gd_d_i <= delay_d_i;
-      gd_d_q <= delay_d_q;
-      gd_n_i <= delay_n_i;
-      gd_n_q <= delay_n_q;
-      gd_k   <= delay_k;
     end
   end
 

@@ -56,7 +56,6 @@ module cmp_sequencer #(
 
   // datapath events, issue cycle
   output logic                   fill_valid,
-  output logic [4:0]             fill_index,
   output logic                   sum_valid,
   output logic [LANES-1:0]       sum_mask,
   output logic [1:0]             sum_kind,
@@ -171,7 +170,6 @@ module cmp_sequencer #(
   logic [LANES-1:0][2:0]       ext_b_src_next;
   logic [LANES-1:0][4:0]       ext_b_index_next;
   logic                        fill_valid_next;
-  logic [4:0]                  fill_index_next;
   logic                        sum_valid_next;
   logic [LANES-1:0]            sum_mask_next;
   logic [1:0]                  sum_kind_next;
@@ -934,7 +932,6 @@ module cmp_sequencer #(
   // form the lane micro-ops
   always_comb begin
     fill_valid_next = 1'b0;
-    fill_index_next = 5'd0;
     sum_valid_next  = 1'b0;
     sum_mask_next   = '0;
     sum_kind_next   = SUM_BACK;
@@ -1021,7 +1018,6 @@ module cmp_sequencer #(
                 op_read_addr_next[lane] = col_base + 8'(lane_m[lane]);
                 if (lane_m[lane] <= col - 5'd1) begin
                   fill_valid_next = 1'b1;
-                  fill_index_next = lane_m[lane];
                 end
               end
               SEG_PIVOT: begin
@@ -1218,7 +1214,6 @@ module cmp_sequencer #(
       ext_b_src      <= '0;
       ext_b_index    <= '0;
       fill_valid     <= '0;
-      fill_index     <= '0;
       sum_valid      <= '0;
       sum_mask       <= '0;
       sum_kind       <= '0;
@@ -1270,7 +1265,6 @@ module cmp_sequencer #(
       ext_b_src      <= ext_b_src_next;
       ext_b_index    <= ext_b_index_next;
       fill_valid     <= fill_valid_next;
-      fill_index     <= fill_index_next;
       sum_valid      <= sum_valid_next;
       sum_mask       <= sum_mask_next;
       sum_kind       <= sum_kind_next;

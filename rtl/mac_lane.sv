@@ -90,7 +90,6 @@ module mac_lane (
   localparam logic [1:0] CORR_ADD  = 2'd2;
 
   localparam logic [2:0] WB_HALF   = 3'd0;
-  localparam logic [2:0] WB_WIDE   = 3'd1;
   localparam logic [2:0] WB_RESULT = 3'd2;
   localparam logic [2:0] WB_CORR   = 3'd3;
 
@@ -125,16 +124,16 @@ module mac_lane (
   // rounding increment and the saturation, {overflow, sign, round bit, floor}
   // The value is placed 13 bits up and shifted right by s + 12, which the
   // callers supply, so one shifter serves s from -12 to 19.
-  function automatic logic [18:0] round_first(input logic signed [39:0] value,
-                                              input logic [5:0] amount);
-    logic signed [52:0] placed;
-    logic signed [52:0] part;
-    logic signed [51:0] floor;
+  function automatic logic [18:0] round_first(input logic signed [31:0] value,
+                                              input logic [4:0] amount);
+    logic signed [44:0] placed;
+    logic signed [44:0] part;
+    logic signed [43:0] floor;
     begin
       placed      = {value, 13'd0};
       part        = placed >>> amount;
-      floor       = 52'(part >>> 1);
-      round_first = {floor[51:15] != {37{floor[51]}}, floor[51], part[0], floor[15:0]};
+      floor       = 44'(part >>> 1);
+      round_first = {floor[43:15] != {29{floor[43]}}, floor[43], part[0], floor[15:0]};
     end
   endfunction
 
@@ -182,7 +181,7 @@ module mac_lane (
   endfunction
 
   // register the micro-op
-  logic [5:0]         s1_read_shift;
+  logic [4:0]         s1_read_shift;
   logic               s1_read_load;
   logic [1:0]         s1_a_sel;
   logic [1:0]         s1_b_sel;
@@ -224,7 +223,7 @@ module mac_lane (
   end
 
   always_ff @(posedge clk) begin
-    s1_read_shift <= 6'(op_read_shift + 6'sd12);
+    s1_read_shift <= 5'(op_read_shift + 6'sd12);
     s1_read_load  <= op_read_load;
     s1_a_sel      <= op_a_sel;
     s1_b_sel      <= op_b_sel;
@@ -259,7 +258,7 @@ module mac_lane (
   end
 
   // carry the controls to the operand registers
-  logic [5:0]         s2_read_shift;
+  logic [4:0]         s2_read_shift;
   logic               s2_read_load;
   logic [1:0]         s2_a_sel;
   logic [1:0]         s2_b_sel;
@@ -279,7 +278,7 @@ module mac_lane (
   logic [2:0]         s2_wb_format;
   logic [2:0]         s2_wb_bank;
   logic [7:0]         s2_wb_addr;
-  logic [5:0]         s3_read_shift;
+  logic [4:0]         s3_read_shift;
   logic               s3_read_load;
   logic [1:0]         s3_a_sel;
   logic [1:0]         s3_b_sel;
@@ -372,8 +371,8 @@ module mac_lane (
   logic [18:0] raw_half_q;
 
   always_ff @(posedge clk) begin
-    raw_half_i <= round_first(40'(signed'(bank_dout[31:0])), s3_read_shift);
-    raw_half_q <= round_first(40'(signed'(bank_dout[63:32])), s3_read_shift);
+    raw_half_i <= round_first(signed'(bank_dout[31:0]), s3_read_shift);
+    raw_half_q <= round_first(signed'(bank_dout[63:32]), s3_read_shift);
   end
 
   // select the operands
@@ -385,7 +384,6 @@ module mac_lane (
   logic               s4_raw;
   logic               s4_read_load;
   logic               s4_conj_a;
-  logic               s4_conj_b;
   logic [2:0]         s4_acc;
   logic               s4_acc_sel;
   logic               s4_negate;
@@ -401,48 +399,74 @@ module mac_lane (
   logic [2:0]         s4_wb_bank;
   logic [7:0]         s4_wb_addr;
 
-  always_ff @(posedge clk) begin
+  logic signed [15:0] pick_a_i;
+  logic signed [15:0] pick_a_q;
+  logic signed [15:0] pick_b_i;
+  logic signed [15:0] pick_b_q;
+  logic signed [16:0] sign_a_q;
+  logic signed [16:0] sign_b_q;
+
+  always_comb begin
     case (s3_a_sel)
       SEL_BANK: begin
-        opa_i <= read_i;
-        opa_q <= read_q;
+        pick_a_i = read_i;
+        pick_a_q = read_q;
       end
       SEL_SNAP: begin
-        opa_i <= snap_i;
-        opa_q <= snap_q;
+        pick_a_i = snap_i;
+        pick_a_q = snap_q;
       end
       SEL_EXT: begin
-        opa_i <= ext_a_i;
-        opa_q <= ext_a_q;
+        pick_a_i = ext_a_i;
+        pick_a_q = ext_a_q;
       end
       default: begin
-        opa_i <= 16'sd0;
-        opa_q <= 16'sd0;
+        pick_a_i = 16'sd0;
+        pick_a_q = 16'sd0;
       end
     endcase
     case (s3_b_sel)
       SEL_BANK: begin
-        opb_i <= read_i;
-        opb_q <= read_q;
+        pick_b_i = read_i;
+        pick_b_q = read_q;
       end
       SEL_SNAP: begin
-        opb_i <= snap_i;
-        opb_q <= snap_q;
+        pick_b_i = snap_i;
+        pick_b_q = snap_q;
       end
       SEL_EXT: begin
-        opb_i <= ext_b_i;
-        opb_q <= ext_b_q;
+        pick_b_i = ext_b_i;
+        pick_b_q = ext_b_q;
       end
       default: begin
-        opb_i <= 16'sd0;
-        opb_q <= 16'sd0;
+        pick_b_i = 16'sd0;
+        pick_b_q = 16'sd0;
       end
     endcase
+    sign_a_q = s3_conj_a ? -17'(pick_a_q) : 17'(pick_a_q);
+    sign_b_q = s3_conj_b ? -17'(pick_b_q) : 17'(pick_b_q);
+  end
+
+  // form the sums of the three-multiplier product with the conjugations applied
+  // a b = (k1 - k3) + j (k1 - k2), k1 = br (ar + aq'), k2 = ar (br - bq'),
+  // k3 = aq' (br + bq'), where aq' and bq' carry the conjugation signs. Each
+  // sum fits 17 bits signed for any 16-bit operands.
+  logic signed [16:0] sum_a;
+  logic signed [16:0] diff_b;
+  logic signed [16:0] sum_b;
+
+  always_ff @(posedge clk) begin
+    opa_i  <= pick_a_i;
+    opa_q  <= pick_a_q;
+    opb_i  <= pick_b_i;
+    opb_q  <= pick_b_q;
+    sum_a  <= 17'(pick_a_i) + sign_a_q;
+    diff_b <= 17'(pick_b_i) - sign_b_q;
+    sum_b  <= 17'(pick_b_i) + sign_b_q;
     s4_ref        <= ext_ref;
     s4_read_load  <= s3_read_load;
     s4_raw        <= (s3_a_sel == SEL_BANK);
     s4_conj_a     <= s3_conj_a;
-    s4_conj_b     <= s3_conj_b;
     s4_acc_sel    <= s3_acc_sel;
     s4_negate     <= s3_negate;
     s4_init_short <= s3_init_short;
@@ -472,21 +496,18 @@ module mac_lane (
     end
   end
 
-  // form partial products, 16 x 8 each, and the add path terms
-  logic signed [23:0] rr_high;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] rq_high;
-  logic signed [23:0] rq_low;
-  logic signed [23:0] qr_high;
-  logic signed [23:0] qr_low;
+  // form partial products, 17 x 8 each, and the add path terms
+  logic signed [24:0] k1_high;
+  logic signed [24:0] k1_low;
+  logic signed [24:0] k2_high;
+  logic signed [24:0] k2_low;
+  logic signed [24:0] k3_high;
+  logic signed [24:0] k3_low;
   logic signed [16:0] init_i;
   logic signed [16:0] init_q;
   logic signed [16:0] corr_i;
   logic signed [16:0] corr_q;
   logic               s5_conj_a;
-  logic               s5_conj_b;
   logic [2:0]         s5_acc;
   logic               s5_acc_sel;
   logic               s5_negate;
@@ -509,25 +530,23 @@ module mac_lane (
   assign init_part_i = s4_raw ? round_second(raw_half_i) : opa_i;
   assign init_part_q = s4_raw ? round_second(raw_half_q) : opa_q;
 
-  function automatic logic signed [23:0] times_high(input logic signed [15:0] x,
+  function automatic logic signed [24:0] times_high(input logic signed [16:0] x,
                                                     input logic signed [7:0] y_high);
-    times_high = 24'(x) * 24'(y_high);
+    times_high = 25'(x) * 25'(y_high);
   endfunction
 
-  function automatic logic signed [23:0] times_low(input logic signed [15:0] x,
+  function automatic logic signed [24:0] times_low(input logic signed [16:0] x,
                                                    input logic [7:0] y_low);
-    times_low = 24'(x) * $signed({16'd0, y_low});
+    times_low = 25'(x) * $signed({17'd0, y_low});
   endfunction
 
   always_ff @(posedge clk) begin
-    rr_high <= times_high(opa_i, opb_i[15:8]);
-    rr_low  <= times_low(opa_i, opb_i[7:0]);
-    qq_high <= times_high(opa_q, opb_q[15:8]);
-    qq_low  <= times_low(opa_q, opb_q[7:0]);
-    rq_high <= times_high(opa_i, opb_q[15:8]);
-    rq_low  <= times_low(opa_i, opb_q[7:0]);
-    qr_high <= times_high(opa_q, opb_i[15:8]);
-    qr_low  <= times_low(opa_q, opb_i[7:0]);
+    k1_high <= times_high(sum_a, opb_i[15:8]);
+    k1_low  <= times_low(sum_a, opb_i[7:0]);
+    k2_high <= times_high(diff_b, opa_i[15:8]);
+    k2_low  <= times_low(diff_b, opa_i[7:0]);
+    k3_high <= times_high(sum_b, opa_q[15:8]);
+    k3_low  <= times_low(sum_b, opa_q[7:0]);
 
     init_i <= 17'(init_part_i) + (s4_read_load ? 17'(diag_load) : 17'sd0);
     init_q <= s4_conj_a ? -17'(init_part_q) : 17'(init_part_q);
@@ -537,7 +556,6 @@ module mac_lane (
     corr_q <= (s4_ref[0] ? -17'(opb_q) : 17'(opb_q)) - (s4_ref[1] ? -17'(opb_i) : 17'(opb_i));
 
     s5_conj_a     <= s4_conj_a;
-    s5_conj_b     <= s4_conj_b;
     s5_acc_sel    <= s4_acc_sel;
     s5_negate     <= s4_negate;
     s5_init_short <= s4_init_short;
@@ -567,15 +585,13 @@ module mac_lane (
     end
   end
 
-  // compress the complex product, (ar + j sa aq)(br + j sb bq) with s = -1 on a
-  // conjugated operand
+  // compress the complex product
   // Each product enters as its two halves, and a negated half as its complement
   // plus one. The stage ends in carry-save form, so that its only carry chain is
   // the accumulator's.
-  logic               neg_rr;
-  logic               neg_qq;
-  logic               neg_rq;
-  logic               neg_qr;
+  logic               neg_k1;
+  logic               neg_k2;
+  logic               neg_k3;
   logic [39:0]        save_i;
   logic [39:0]        carry_i;
   logic [39:0]        save_q;
@@ -599,7 +615,7 @@ module mac_lane (
   logic [2:0]         s6_wb_bank;
   logic [7:0]         s6_wb_addr;
 
-  function automatic logic [39:0] flip(input logic signed [23:0] value,
+  function automatic logic [39:0] flip(input logic signed [24:0] value,
                                        input logic high,
                                        input logic negate);
     logic [39:0] wide;
@@ -630,17 +646,18 @@ module mac_lane (
     end
   endfunction
 
+  // k3 enters the real part with the sign of aq', so it is negated unless
+  // exactly one of the conjugation and the negation applies.
   always_comb begin
-    neg_rr = s5_negate;
-    neg_qq = s5_negate ^ !(s5_conj_a ^ s5_conj_b);
-    neg_rq = s5_negate ^ s5_conj_b;
-    neg_qr = s5_negate ^ s5_conj_a;
-    {carry_i, save_i} = compress(flip(rr_high, 1'b1, neg_rr), flip(rr_low, 1'b0, neg_rr),
-                                 flip(qq_high, 1'b1, neg_qq), flip(qq_low, 1'b0, neg_qq),
-                                 40'({neg_rr, 1'b0}) + 40'({neg_qq, 1'b0}));
-    {carry_q, save_q} = compress(flip(rq_high, 1'b1, neg_rq), flip(rq_low, 1'b0, neg_rq),
-                                 flip(qr_high, 1'b1, neg_qr), flip(qr_low, 1'b0, neg_qr),
-                                 40'({neg_rq, 1'b0}) + 40'({neg_qr, 1'b0}));
+    neg_k1 = s5_negate;
+    neg_k2 = !s5_negate;
+    neg_k3 = !(s5_negate ^ s5_conj_a);
+    {carry_i, save_i} = compress(flip(k1_high, 1'b1, neg_k1), flip(k1_low, 1'b0, neg_k1),
+                                 flip(k3_high, 1'b1, neg_k3), flip(k3_low, 1'b0, neg_k3),
+                                 40'({neg_k1, 1'b0}) + 40'({neg_k3, 1'b0}));
+    {carry_q, save_q} = compress(flip(k1_high, 1'b1, neg_k1), flip(k1_low, 1'b0, neg_k1),
+                                 flip(k2_high, 1'b1, neg_k2), flip(k2_low, 1'b0, neg_k2),
+                                 40'({neg_k1, 1'b0}) + 40'({neg_k2, 1'b0}));
   end
 
   always_ff @(posedge clk) begin
@@ -684,9 +701,32 @@ module mac_lane (
     end
   end
 
-  // accumulate
+  // accumulate through one adder a part, onto acc0, the pivot or zero
   logic signed [23:0] accb_i;
   logic signed [23:0] accb_q;
+  logic signed [39:0] base_i;
+  logic signed [39:0] base_q;
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+
+  always_comb begin
+    case (s6_acc)
+      ACC_ADD: begin
+        base_i = acc0_i;
+        base_q = acc0_q;
+      end
+      ACC_PIVOT: begin
+        base_i = pivot;
+        base_q = 40'sd0;
+      end
+      default: begin
+        base_i = 40'sd0;
+        base_q = 40'sd0;
+      end
+    endcase
+    sum_i = base_i + signed'(term_i) + signed'(term_carry_i);
+    sum_q = base_q + signed'(term_q) + signed'(term_carry_q);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -703,28 +743,19 @@ module mac_lane (
       end
       if (!s6_acc_sel || s6_run) begin
         case (s6_acc)
-          ACC_ADD: begin
-            acc0_i <= acc0_i + signed'(term_i) + signed'(term_carry_i);
-            acc0_q <= acc0_q + signed'(term_q) + signed'(term_carry_q);
+          ACC_ADD, ACC_LOAD, ACC_INIT: begin
+            acc0_i <= sum_i;
+            acc0_q <= sum_q;
           end
           ACC_PIVOT: begin
-            acc0_i <= pivot + signed'(term_i) + signed'(term_carry_i);
+            acc0_i <= sum_i;
             acc0_q <= 40'sd0;
           end
-          ACC_LOAD, ACC_INIT: begin
-            acc0_i <= signed'(term_i + term_carry_i);
-            acc0_q <= signed'(term_q + term_carry_q);
-          end
           default: ;
         endcase
-      end else begin
-        case (s6_acc)
-          ACC_LOAD: begin
-            acc1_i <= signed'(term_i + term_carry_i);
-            acc1_q <= signed'(term_q + term_carry_q);
-          end
-          default: ;
-        endcase
+      end else if (s6_acc == ACC_LOAD) begin
+        acc1_i <= sum_i;
+        acc1_q <= sum_q;
       end
       if (s6_corr == CORR_LOAD) begin
         accb_i <= 24'(corr_term_i);
@@ -745,8 +776,8 @@ module mac_lane (
   logic [2:0]         s7_wb_format;
   logic [2:0]         s7_wb_bank;
   logic [7:0]         s7_wb_addr;
-  logic signed [31:0] hold_i;
-  logic signed [31:0] hold_q;
+  logic signed [23:0] hold_i;
+  logic signed [23:0] hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -776,8 +807,8 @@ module mac_lane (
       snap_tag    <= 8'd0;
       pivot       <= 40'sd0;
       pivot_shift <= 5'd15;
-      hold_i <= 32'sd0;
-      hold_q <= 32'sd0;
+      hold_i <= 24'sd0;
+      hold_q <= 24'sd0;
       snap_i <= 16'sd0;
       snap_q <= 16'sd0;
     end else begin
@@ -790,8 +821,8 @@ module mac_lane (
         pivot_shift <= rsqrt_shift(acc0_i);
       end
       if (s7_corr_hold) begin
-        hold_i <= 32'(accb_i);
-        hold_q <= 32'(accb_q);
+        hold_i <= accb_i;
+        hold_q <= accb_q;
       end
       if (s7_snap && s7_snap_src) begin
         snap_i <= round_result(acc1_i);
@@ -842,9 +873,8 @@ module mac_lane (
         wb_bank <= s7_wb_bank;
         wb_addr <= s7_wb_addr;
         case (s7_wb_format)
-          WB_WIDE: wb_data <= {clamp32(41'(acc0_q)), clamp32(41'(acc0_i))};
           WB_RESULT: wb_data <= {32'(round_result(acc1_q)), 32'(round_result(acc1_i))};
-          WB_CORR: wb_data <= {hold_q, hold_i};
+          WB_CORR: wb_data <= {32'(hold_q), 32'(hold_i)};
           WB_HALF: wb_data <= {clamp32(41'(acc0_q) >>> 1), clamp32(41'(acc0_i) >>> 1)};
           default: wb_data <= 64'd0;
         endcase
@@ -854,7 +884,10 @@ module mac_lane (
 
 `ifndef SYNTHESIS
   // check that a routed write and a read never share a cycle
-  port_conflict: assert property (@(posedge clk) !(bank_wr && op_valid && op_read));
+  // Icarus takes no concurrent assertion, so the check is an immediate one.
+  always @(posedge clk) begin
+    port_conflict: assert (!(bank_wr && op_valid && op_read));
+  end
 `endif
 
 endmodule

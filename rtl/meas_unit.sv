@@ -161,12 +161,12 @@ module meas_unit #(
   logic signed [42:0] level;
   logic signed [6:0]  level_shift;
   logic signed [15:0] level_x;
+  logic signed [15:0] rounded;
   logic signed [15:0] x_i, x_q;
   logic               eq_valid1, eq_valid2, eq_valid3, eq_valid4, eq_valid5, eq_valid6, eq_valid7;
 
   assign level_shift = 7'(block_exp >>> 1) + 7'sd4;
-  assign level_x = level_shift[6] ? saturate16(52'(level) <<< 2'(-level_shift))
-                                  : round16(46'(level), {2'b00, level_shift[3:0]});
+  assign level_x = level_shift[6] ? saturate16(52'(level) <<< 2'(-level_shift)) : rounded;
 
   always_ff @(posedge clk) begin
     if (z_valid) z_q_hold <= z_q;
@@ -285,7 +285,6 @@ module meas_unit #(
   logic [39:0]        pick_magnitude;
   logic [5:0]         pick_length, length_first, length_max;
   logic [5:0]         shift_d, shift_n;
-  logic signed [15:0] pick_round;
   logic signed [15:0] d16_i, d16_q, n16_i, n16_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,15 +313,6 @@ module meas_unit #(
   assign pick_length = bit_length(pick_magnitude);
   assign length_max  = (pick_length > length_first) ? pick_length : length_first;
 
-  always_comb begin
-    case (gd_cycle)
-      5'd4:    pick_round = round16(46'(d_i), {1'b0, shift_d[4:0]});
-      5'd5:    pick_round = round16(46'(d_q), {1'b0, shift_d[4:0]});
-      5'd6:    pick_round = round16(46'(n_i), {1'b0, shift_n[4:0]});
-      default: pick_round = round16(46'(n_q), {1'b0, shift_n[4:0]});
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (gd_valid) begin
       gd_k_hold <= gd_k;
@@ -335,10 +325,10 @@ module meas_unit #(
     if (gd_busy && (gd_cycle == 5'd2 || gd_cycle == 5'd4)) length_first <= pick_length;
     if (gd_busy && gd_cycle == 5'd3) shift_d <= (length_max > 6'd15) ? length_max - 6'd15 : 6'd0;
     if (gd_busy && gd_cycle == 5'd5) shift_n <= (length_max > 6'd15) ? length_max - 6'd15 : 6'd0;
-    if (gd_busy && gd_cycle == 5'd4) d16_i <= pick_round;
-    if (gd_busy && gd_cycle == 5'd5) d16_q <= pick_round;
-    if (gd_busy && gd_cycle == 5'd6) n16_i <= pick_round;
-    if (gd_busy && gd_cycle == 5'd7) n16_q <= pick_round;
+    if (gd_busy && gd_cycle == 5'd4) d16_i <= rounded;
+    if (gd_busy && gd_cycle == 5'd5) d16_q <= rounded;
+    if (gd_busy && gd_cycle == 5'd6) n16_i <= rounded;
+    if (gd_busy && gd_cycle == 5'd7) n16_q <= rounded;
   end
 
   // den and num
@@ -359,6 +349,43 @@ module meas_unit #(
     if (gd_busy && gd_cycle == 5'd10) num <= num + mul_p;
     if (gd_busy && gd_cycle == 5'd11) shift_f <= num_shift;
   end
+
+  // share one rounding path between the slicer input, D, N and the numerator
+  // The equalization and the group delay never overlap, and one frequency
+  // uses the path in cycles 4 to 7 and 12 only.
+  logic signed [45:0] round_value;
+  logic [5:0]         round_shift;
+
+  always_comb begin
+    round_value = 46'(level);
+    round_shift = {2'b00, level_shift[3:0]};
+    if (gd_busy) begin
+      case (gd_cycle)
+        5'd4: begin
+          round_value = 46'(d_i);
+          round_shift = {1'b0, shift_d[4:0]};
+        end
+        5'd5: begin
+          round_value = 46'(d_q);
+          round_shift = {1'b0, shift_d[4:0]};
+        end
+        5'd6: begin
+          round_value = 46'(n_i);
+          round_shift = {1'b0, shift_n[4:0]};
+        end
+        5'd7: begin
+          round_value = 46'(n_q);
+          round_shift = {1'b0, shift_n[4:0]};
+        end
+        default: begin
+          round_value = 46'(num);
+          round_shift = {1'b0, shift_f[4:0]};
+        end
+      endcase
+    end
+  end
+
+  assign rounded = round16(round_value, round_shift);
 
   // tail of a frequency, kept apart from the next one
   logic               tail_valid;
@@ -396,7 +423,7 @@ module meas_unit #(
   always_ff @(posedge clk) begin
     if (gd_busy && gd_cycle == 5'd12) begin
       tail_k     <= gd_k_hold;
-      tail_num   <= round16(46'(num), {1'b0, shift_f[4:0]});
+      tail_num   <= rounded;
       tail_shift <= 9'sd22 - 9'(shift_f) - 9'(shift_n) + 9'(shift_d);
       tail_zero  <= den == 32'd0;
     end

@@ -24,12 +24,28 @@ module scalar_unit (
 
   localparam logic [30:0] DIVIDEND = 31'h3FFF_FFFF;
 
-  // log2(1 + 2^-i) in Q.16, entry 0 unused
-  localparam logic [16:0] LOG_TABLE [17] = '{
-    17'd0,     17'd38336, 17'd21098, 17'd11136, 17'd5732,  17'd2909,
-    17'd1466,  17'd736,   17'd369,   17'd184,   17'd92,    17'd46,
-    17'd23,    17'd12,    17'd6,     17'd3,     17'd1
-  };
+  // log2(1 + 2^-i) in Q.16
+  function automatic logic [16:0] log_entry(input logic [4:0] index);
+    case (index)
+      5'd1:    log_entry = 17'd38336;
+      5'd2:    log_entry = 17'd21098;
+      5'd3:    log_entry = 17'd11136;
+      5'd4:    log_entry = 17'd5732;
+      5'd5:    log_entry = 17'd2909;
+      5'd6:    log_entry = 17'd1466;
+      5'd7:    log_entry = 17'd736;
+      5'd8:    log_entry = 17'd369;
+      5'd9:    log_entry = 17'd184;
+      5'd10:   log_entry = 17'd92;
+      5'd11:   log_entry = 17'd46;
+      5'd12:   log_entry = 17'd23;
+      5'd13:   log_entry = 17'd12;
+      5'd14:   log_entry = 17'd6;
+      5'd15:   log_entry = 17'd3;
+      5'd16:   log_entry = 17'd1;
+      default: log_entry = 17'd0;
+    endcase
+  endfunction
 
   logic        active;
   logic [4:0]  cycle;
@@ -176,10 +192,10 @@ module scalar_unit (
   always_ff @(posedge clk) begin
     if (active && cycle == 5'd1) begin
       log_index <= 5'd1;
-      log_term  <= LOG_TABLE[1];
+      log_term  <= log_entry(5'd1);
     end else if (active) begin
       log_index <= log_index + 5'd1;
-      log_term  <= LOG_TABLE[(log_index >= 5'd16) ? 5'd16 : log_index + 5'd1];
+      log_term  <= log_entry((log_index >= 5'd16) ? 5'd16 : log_index + 5'd1);
     end
   end
 
