@@ -1,0 +1,156 @@
+# PARSLEY-UBA
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# An experiment builds in a folder of its own with settings on top of
+# flow/config.tcl, for example BUILD=build/flow/speed FLOW_SETTINGS=build/flow/speed/settings.tcl.
+BUILD ?= build/flow
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+export FLOW_BUILD := $(BUILD)
+PYTHON ?= python3
+OPENROAD := openroad -no_splash -no_init -threads 4 -exit
+YOSYS := yosys
+export TMPDIR := /tmp
+
+# Runs may be pinned to cores of their own, for example CORES=0-3.
+CORES ?=
+PIN := $(if $(CORES),taskset -c $(CORES))
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+SETUP := flow/lib/setup.tcl flow/config.tcl $(FLOW_SETTINGS)
+MODES := func shift capture
+SDC := $(MODES:%=constraints/%.sdc) constraints/scan_chains.tcl
+
+# stage inputs, whose checksums decide whether a stage runs again
+synth_inputs := flow/1_synth.tcl flow/abc_delay.script $(SETUP) design.json $(RTL_FILES)
+floorplan_inputs := flow/2_floorplan.tcl $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BUILD)/synth.v
+scan_inputs := flow/3_scan.tcl $(SETUP) flow/lib/scan.tcl $(BUILD)/floorplan.odb
+grid_inputs := flow/4_grid.tcl $(SETUP) $(BUILD)/scan.odb
+global_inputs := flow/5_global.tcl $(SETUP) flow/lib/floorplan.tcl $(SDC) $(BUILD)/grid.odb
+stitch_inputs := flow/6_stitch.tcl $(SETUP) flow/lib/scan.tcl constraints/scan_chains.tcl $(BUILD)/global.odb
+detail_inputs := flow/7_detail.tcl $(SETUP) $(BUILD)/stitch.odb
+timing_inputs := flow/timing.tcl $(SETUP) $(SDC) $(BUILD)/detail.odb
+cts_inputs := flow/8_cts.tcl $(SETUP) flow/lib/clock.tcl $(SDC) $(BUILD)/detail.odb
+
+STAGES := synth floorplan scan grid global stitch detail timing cts
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on a changed input and not on a new date.
+define stamp
+$(BUILD)/stamps/$(1): $(filter $(BUILD)/%,$($(1)_inputs)) FORCE
+	@mkdir -p $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
+	@sha256sum $($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+$(foreach stage,$(STAGES),$(eval $(call stamp,$(stage))))
+
+.PHONY: FORCE
+FORCE:
+
+# stages
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	$(PIN) $(YOSYS) -c flow/1_synth.tcl > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -E "^(parsley_uba|u_cap|u_cmp) " $(BUILD)/reports/synth_units.txt
+	@grep "Chip area" $(BUILD)/reports/synth_stat.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
+	$(PIN) $(OPENROAD) flow/2_floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
+
+$(BUILD)/scan.odb: $(BUILD)/stamps/scan
+	$(PIN) $(OPENROAD) flow/3_scan.tcl > $(BUILD)/logs/scan.log 2>&1 || { tail -20 $(BUILD)/logs/scan.log; exit 1; }
+
+$(BUILD)/grid.odb: $(BUILD)/stamps/grid
+	$(PIN) $(OPENROAD) flow/4_grid.tcl > $(BUILD)/logs/grid.log 2>&1 || { tail -20 $(BUILD)/logs/grid.log; exit 1; }
+
+$(BUILD)/global.odb: $(BUILD)/stamps/global
+	$(PIN) $(OPENROAD) flow/5_global.tcl > $(BUILD)/logs/global.log 2>&1 || { tail -20 $(BUILD)/logs/global.log; exit 1; }
+
+$(BUILD)/stitch.odb: $(BUILD)/stamps/stitch
+	$(PIN) $(OPENROAD) flow/6_stitch.tcl > $(BUILD)/logs/stitch.log 2>&1 || { tail -20 $(BUILD)/logs/stitch.log; exit 1; }
+
+$(BUILD)/detail.odb: $(BUILD)/stamps/detail
+	$(PIN) $(OPENROAD) flow/7_detail.tcl > $(BUILD)/logs/detail.log 2>&1 || { tail -20 $(BUILD)/logs/detail.log; exit 1; }
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(PIN) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@grep "^clock:" $(BUILD)/logs/cts.log
+
+$(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
+	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
+
+# The clock tree is built on request and is not yet part of place.
+.PHONY: synth floorplan scan grid global stitch detail cts place
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+grid: $(BUILD)/grid.odb
+global: $(BUILD)/global.odb
+stitch: $(BUILD)/stitch.odb
+detail: $(BUILD)/detail.odb
+cts: $(BUILD)/cts.odb
+place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan
+
+# checks of the placed design
+.PHONY: ci-flow check-constraints check-layout check-floorplan
+ci-flow: check-constraints check-layout check-floorplan
+
+check-constraints: $(BUILD)/stitch.odb
+	@for mode in $(MODES); do \
+	  MODE=$$mode $(PIN) $(OPENROAD) -log $(BUILD)/logs/check_constraints_$$mode.log scripts/check_constraints.tcl > /dev/null \
+	    || { grep "check_constraints:" $(BUILD)/logs/check_constraints_$$mode.log; exit 1; }; \
+	  grep "check_constraints: $$mode" $(BUILD)/logs/check_constraints_$$mode.log; \
+	done
+
+check-layout: $(BUILD)/global.odb
+	$(PIN) $(OPENROAD) -log $(BUILD)/logs/check_layout.log scripts/check_layout.tcl > /dev/null \
+	  || { grep "check_layout:" $(BUILD)/logs/check_layout.log; exit 1; }
+	@grep "check_layout:" $(BUILD)/logs/check_layout.log | tail -1
+
+check-floorplan: $(BUILD)/detail.odb
+	ODB=$(BUILD)/detail.odb $(PIN) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log
+
+# each own check must fail on its bad case
+.PHONY: check-fails
+check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb
+	@if MODE=func SDC=tests/cases/unmatched.sdc $(OPENROAD) -log $(BUILD)/logs/case_unmatched.log \
+	    scripts/check_constraints.tcl > /dev/null; then echo "check_constraints passed tests/cases/unmatched.sdc"; exit 1; fi
+	@grep -q "bus_output" $(BUILD)/logs/case_unmatched.log
+	@echo "check-fails: check_constraints fails on tests/cases/unmatched.sdc"
+	@if MODE=func SDC=tests/cases/unclocked.sdc $(OPENROAD) -log $(BUILD)/logs/case_unclocked.log \
+	    scripts/check_constraints.tcl > /dev/null; then echo "check_constraints passed tests/cases/unclocked.sdc"; exit 1; fi
+	@grep -q "check_constraints: unconstrained endpoints: [1-9]" $(BUILD)/logs/case_unclocked.log
+	@echo "check-fails: check_constraints fails on tests/cases/unclocked.sdc"
+	@$(OPENROAD) -log $(BUILD)/logs/case_bad_layout.log tests/cases/bad_layout.tcl > /dev/null
+	@if ODB=$(BUILD)/cases/bad_layout.odb $(OPENROAD) -log $(BUILD)/logs/case_check_layout.log \
+	    scripts/check_layout.tcl > /dev/null; then echo "check_layout passed tests/cases/bad_layout.tcl"; exit 1; fi
+	@grep -q "overlaps" $(BUILD)/logs/case_check_layout.log
+	@grep -q "supply pins are on no supply net" $(BUILD)/logs/case_check_layout.log
+	@echo "check-fails: check_layout fails on tests/cases/bad_layout.tcl"
+	@if ODB=$(BUILD)/detail.odb FLOW_SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(OPENROAD) \
+	    -log $(BUILD)/logs/case_floorplan.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed tests/cases/floorplan_wrong_settings.tcl"; exit 1; fi
+	@grep -q "pins on the wrong edge" $(BUILD)/logs/case_floorplan.log
+	@grep -q "u_buf1 is R0, not MX" $(BUILD)/logs/case_floorplan.log
+	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
+
+# continuous integration
+.PHONY: ci signoff-function signoff-early
+ci:
+	bash scripts/ci.sh
+
+signoff-function:
+	signoff run signoff/parsley_uba.toml --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(BUILD)/detail.odb
+	signoff run signoff/parsley_uba.toml --early $(BUILD)/detail.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)

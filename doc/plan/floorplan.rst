@@ -1,0 +1,391 @@
+Floorplan
+=========
+
+The block is one flat rectangle with its long side east-west. The SRAMs
+stand in the places that the data flow gives them: the capture side in the
+west, the burst buffers next to it over the bus corridor, the lane banks in a
+stack along the east edge and the report buffer in the host strip along the
+north edge. Every position is computed by the flow from the synthesized
+netlist and the region plan below, so the floorplan follows the RTL when its
+size changes. You build it with ``make place``, and ``make check-floorplan``
+holds the placed design to the figures of this section.
+
+Outline
+-------
+
+The core is sized so that the standard cells and the macros fill 52% of it.
+The cell area is taken after the synthesis buffers are removed, with every
+flop that the scan stage swaps counted at the area of ``sg13g2_sdfrbpq_1``
+(63.50 um2 instead of 48.99 um2). With ``A`` the core area, ``r = 1.6`` and
+the margins ``mx`` and ``my`` between die and core, the die height ``h``
+solves ``(r h - 2 mx) (h - 2 my) = A``. The core is then rounded to whole
+sites (0.48 um) across and whole rows (3.78 um) up.
+
+The margins are 10.08 um (21 sites) on the west and east edges and 11.34 um
+(3 rows) on the south and north edges. Both are whole tracks of the signal
+layers, so rows, sites and tracks start on one grid, and they leave room to
+reach the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan estimate
+     - First full synthesis
+   * - Standard cells
+     - 615,000 um2
+     - 1,653,637 um2
+   * - Macros (seven SRAMs)
+     - 658,455 um2
+     - 658,455 um2
+   * - Core at 52%
+     - 2.45 mm2, 1,980 x 1,240 um
+     - 4.45 mm2, 2,675.52 x 1,663.20 um
+   * - Die
+     -
+     - 2,695.68 x 1,685.88 um
+
+The first full synthesis mapped about 86,000 kit cells in its per-unit
+count against the planned 32,000, with 12,074 flops against about 5,000, so
+the core is much larger than the first estimate. The flow writes the count
+of every unit to ``build/flow/reports/synth_units.txt``. The plan's regions
+keep their order and their share of the width.
+
+Regions
+-------
+
+The x positions of the plan are given on a 1,980 um core and scale with the
+real core width ``W`` by ``s = W / 1980``. Two regions keep a minimum width
+because they hold a macro: the capture strip is at least as wide as
+``u_pre`` and its halos (236.80 + 2 x 10 = 256.80 um), and the lane stack at
+least as wide as a bank and its halos (784.48 + 2 x 10 = 804.48 um). The lane
+stack is measured from the east edge of the core, and the compute spine takes
+what is left between the buffer pair and the lane stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Plan (um)
+     - Contents
+   * - Bus corridor
+     - full width, y 0 to 110
+     - Bus pins at the south ends of the west and east edges, the two bus
+       stages and their repeaters. No macro and no Metal5 strap.
+   * - Capture strip
+     - x 0 to 250
+     - Stream, descriptor and correlator logic, ``u_pre`` at the north end
+   * - Buffer pair
+     - x 270 to 955
+     - ``u_buf0`` under ``u_buf1`` with a 90 um channel for the write logic
+       and the read registers
+   * - Compute spine
+     - x 975 to 1,175
+     - Sample window, operand broadcast, buffer read path
+   * - Lane stack
+     - x 1,175 to 1,980
+     - The three banks, each over its lane's rows
+   * - Compute area
+     - above the buffers
+     - Sequencer, scalar unit, measurement unit, report writer
+   * - Host strip
+     - north edge of the compute area
+     - AHB slave and bridges, ``u_rpt``, the clk_cmp controller
+
+Macros
+------
+
+The flow finds the SRAMs by their masters (``RM_IHPSG13_*``) and names them
+by their wrappers. Each is placed on the site and row grid, fixed, and
+surrounded by a 10 um halo in which the rows are cut and global placement is
+blocked. Any two macros stand at least 20 um apart, and the flow stops if a
+computed place breaks that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 10 26
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - Orient
+     - Place
+   * - ``u_buf0``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - MX
+     - West end of the buffer pair, 10 um over the corridor, pins up
+   * - ``u_buf1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - R0
+     - 90 um over ``u_buf0``, pins down
+   * - ``u_bank0`` to ``u_bank2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - R0
+     - Centred in the lane stack, each at the top of its third, pins down
+   * - ``u_pre``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - R0
+     - Centred in the capture strip, 10 um under the north edge, pins down
+   * - ``u_rpt``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - R0
+     - West end of the host strip, 10 um under the north edge, pins down
+
+The pins of these macros lie on one edge, the bottom in R0. The buffer pair
+therefore faces its channel from both sides: the channel runs from
+110 + 10 + 219.77 = 339.77 um to 429.77 um over the core's south edge, and
+the pair ends at 649.54 um (each place is then rounded to whole rows). The lane stack above the corridor is split into three slots of
+``(H - 10 - 110) / 3``, where ``H`` is the core height. Each bank takes the top
+of its slot, so its lane's rows lie right under its pin edge. With the first
+full synthesis a slot is 514.40 um and the band of rows under each bank
+395.62 um. No pin edge faces a die edge: the check requires at least the
+corridor's 110 um of core in front of every pin edge.
+
+Pins
+----
+
+Pins are placed by script, by interface and edge, on the signal tracks:
+Metal3 on the west and east edges, Metal4 on the north and south edges. Each
+pin is 0.3 um wide and reaches 1 um into the die. Within a group the pins are
+spread evenly and at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Ports, south to north or west to east
+     - Stretch
+   * - West
+     - ``bus_in[0]`` to ``bus_in[96]``
+     - Inside the corridor
+   * - West
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - From 20 um over the corridor to the buffer channel
+   * - West
+     - ``clk_cap``, ``rst_cap_n``
+     - At the height of the buffer channel, beside the clk_cap controller
+   * - West
+     - ``desc_data``, ``desc_valid``, ``desc_ready``, ``desc_time_sync``
+     - From the channel to 20 um under ``u_pre``
+   * - East
+     - ``bus_out[0]`` to ``bus_out[96]``
+     - Inside the corridor
+   * - North
+     - AHB-Lite inputs, ``hclk`` and ``hresetn``, AHB-Lite outputs and ``irq``
+     - Over the host strip east of ``u_rpt``
+   * - North
+     - ``clk_cmp``, ``rst_cmp_n``
+     - 20 to 30 um west of the lane stack
+   * - South
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, chain 0 in the west
+     - The south edge, both sides of the middle
+   * - South
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_en``
+     - The middle of the south edge
+
+Bus corridor
+------------
+
+The two bus stages are found by their ports: stage 1 loads ``bus_in`` and
+stage 2 drives ``bus_out``. Before global placement the flow puts each stage
+in columns of 28 rows in the corridor, bit 0 lowest, and keeps it fixed while
+the rest is placed around it. 97 scan flops of 16.80 um make four columns,
+67.20 um wide. Stage 1 stands at the west edge of the core, well within
+100 um of its pins. Stage 2 is centred at mid-width, where the clk_cap tree
+ends, which halves the length of the bus that the tree must reach.
+
+Power grid
+----------
+
+The standard cells take their supply from Metal1 rails, 0.44 um wide, along
+every row. TopMetal1 straps, 2.2 um wide, run north-south across the core at a
+pitch of 75.6 um for each net, VDD and VSS 37.8 um apart, and are the block's
+supply pins. Each strap meets every rail of its net in a via stack. Over
+every SRAM a Metal5 grid of 2.0 um straps at a 15 um pitch crosses the
+macro's upright Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD,
+``VSS!`` on VSS) and joins the TopMetal1 straps above. Metal5 carries no
+other strap, so the bus corridor has none. TopMetal2 is left empty for the
+chip, whose TopMetal2 straps cross the block's TopMetal1 straps and feed them.
+
+The drop follows from the current of one strap's column. A rail between two
+straps of its net, 75.6 um apart, has its worst point in the middle, where
+the drop is ``j R D^2 / 8`` with the rail's 0.307 ohm/um (0.135 ohm a square
+on 0.44 um) and ``j`` the current per um of row. For 1 W over the core this
+is about 0.15 mV. A strap fed only at its two ends drops ``I R / 8`` in its
+middle, with 0.0095 ohm/um (0.021 ohm a square on 2.2 um) over the core
+height, 16 ohm. The specification's 3% of 1.2 V (36 mV) then allows 18 mA a
+column, about 0.64 A or 0.77 W for the 35 columns of the core. The chip's
+TopMetal2 straps feed each column more often than at its ends, so the real
+margin is larger. The IR analysis at sign-off uses the chip's feed points.
+
+Clocks
+------
+
+Each functional clock enters its controller at its pin: ``u_occ_cap`` at the
+west edge by ``clk_cap``, ``u_occ_cmp`` at the north edge where the host strip
+meets the lane stack, and the hclk mux ``u_hclk_mux`` by ``hclk``. The
+controllers' muxes and gates are the tree roots, so the trees are built from
+their outputs. The tree builder must keep Liberty's fanout limit of 8, so
+leaf clusters hold at most 8 sinks. clk_cap's tree spans the capture strip,
+the buffer channel and the corridor's west half up to bus stage 2. clk_cmp's
+spans the rest of the core but the hclk logic of the host strip.
+
+``make cts`` builds the trees from the root nets of the three muxes
+(``clk_cmp_root``, ``clk_cap_root``, ``hclk_root``) with ``sg13g2_buf_16`` at
+the roots, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` below, buffers at most
+400 um apart and leaf clusters of 8 within 100 um. The trunks are estimated
+on Metal5, so the router must be given that layer for them. On the first
+full placement, at the slow corner with wires estimated from placement, the
+trees reach the registers as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Tree
+     - Registers
+     - Insertion from the pin
+     - Spread
+   * - clk_cmp
+     - 10,505
+     - 2.51 to 2.73 ns
+     - 0.22 ns
+   * - clk_cap
+     - 1,243
+     - 2.33 to 2.84 ns
+     - 0.51 ns
+   * - hclk
+     - 151
+     - 0.77 to 0.88 ns
+     - 0.11 ns
+
+The specification allows 2.7 ns of insertion and 0.6 ns of skew on clk_cmp
+and clk_cap. clk_cmp's latest registers are 27 ps over the insertion limit,
+and bus stage 2 at mid-width sets clk_cap's latest arrival. These figures
+rest on estimated wires and precede timing repair, so they are the tree's
+starting point and not its result.
+
+The constraints in ``constraints/`` hold one file for each mode. Each sets
+the specification's periods, the uncertainty (3% of the period for setup,
+50 ps for hold), 5% early and late derates on cells and nets, the
+``sg13g2_buf_4`` driver and the 10 fF load on every port, and the port
+budgets against the mean clock arrival. The exceptions are few:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Paths
+     - Bound
+     - Reason
+   * - Between two asynchronous clocks
+     - The receiving clock's period, hold cut
+     - Four-phase handshakes with held data: the data settles a receiving
+       cycle before the synchronized request can pass
+   * - From ``rst_cmp_n``, ``rst_cap_n``, ``hresetn`` in func
+     - 8.695, 12.207 and 20 ns, removal cut
+     - Asynchronous assertion into the reset synchronizers
+   * - From the resets and ``test_occ_en`` in shift and capture
+     - 40 ns, hold cut
+     - The tester changes them only between patterns
+   * - From ``test_occ_en`` in func
+     - The controller's own period, hold cut
+     - Static straps. They get no case analysis, because the timer takes a
+       clock gate with a constant low enable as stopped even while its test
+       enable holds it open.
+
+Scan
+----
+
+The scan stage, after the floorplan and before the power grid, swaps every
+flop outside the two controllers for ``sg13g2_sdfrbpq_1`` under its own name
+and ties its scan enable to ``scan_en``. The RTL has no functional clock gate
+yet. One that is added gets ``scan_en`` on its test enable from the same
+stage. The controllers keep their plain flops because they make the capture
+pulses.
+
+After global placement the flow stitches 16 chains, each within one clock
+domain. A flop's domain is the root that drives its clock pin. The counts in
+``constraints/scan_chains.tcl`` share the chains out so that the longest
+chain is as short as it can be: each domain starts with one chain, and each
+further chain goes to the domain whose chains are longest. Chains of one
+domain split its flops into strips by x, and each chain runs north along the
+west half of its strip and back south along the east half, so both ends lie
+near the scan pins. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 20 32
+
+   * - Clock
+     - Scan flops
+     - Chains
+     - Flops a chain
+     - Ports
+   * - clk_cap
+     - 1,243
+     - 2
+     - 621 or 622
+     - ``scan_in[0..1]``, ``scan_out[0..1]``
+   * - hclk
+     - 151
+     - 1
+     - 151
+     - ``scan_in[2]``, ``scan_out[2]``
+   * - clk_cmp
+     - 10,680
+     - 13
+     - 821 or 822
+     - ``scan_in[3..15]``, ``scan_out[3..15]``
+
+The chains stay connected in every mode. Each ``scan_in`` and ``scan_out`` is
+timed against the clock that its chain captures on, with a quarter of that
+clock's period outside the block on each side: in func the chain's
+functional clock, in capture the same with scan_clk for the hclk chain, and
+in shift scan_clk for every chain (10 ns). In shift every other port is
+timed against scan_clk with the same quarter period. The flow writes each
+chain's flops in order to ``build/flow/reports/scan_chains.txt``.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through detailed placement, which takes a few
+minutes more than global placement and lets the halos be judged on legal
+cells, and then three checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Fails on
+   * - ``check_constraints``
+     - Any STA warning while a mode's SDC is read (a name that matches
+       nothing), an endpoint that no path reaches, a register clock pin with
+       no clock, a port with neither a delay nor a bound, a loop
+   * - ``check_layout``
+     - A macro that is not fixed, lies outside the core, is off the 5 nm
+       manufacturing grid or overlaps another, a supply pin on no supply net,
+       a supply net in more than one piece
+   * - ``check_floorplan``
+     - Aspect ratio off 1.6 by over 1%, starting utilization off 52% by over
+       2 points, a macro in the wrong orientation, in the corridor, closer
+       than 20 um to another or with a cell in its halo, a pin edge with less
+       than 110 um of core in front, bus stages out of place, a supply strap off
+       Metal1, Metal5 and TopMetal1, a Metal5 strap over the corridor,
+       anything on TopMetal2, a pin on the wrong edge or
+       off Metal2 to Metal5, a signal layer above Metal5, a chain that is
+       broken, leaves out a scan flop, mixes clocks, ends on a first stage,
+       or is over 10% longer than the best share allows
+
+``make check-fails`` runs each check once on a bad case from
+``tests/cases/`` and passes only if the check fails there with the expected
+message.

@@ -1,0 +1,37 @@
+# Clock tree
+
+source flow/lib/setup.tcl
+source flow/config.tcl
+source flow/lib/clock.tcl
+open_stage detail
+read_mode func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_layer
+
+# build each tree from its controller's mux at the pin, keeping the kit's
+# fanout limit of 8 down to the leaves
+clock_tree_synthesis -clk_nets [clock_root_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+global_connect
+
+# legalize the tree buffers
+detailed_placement
+check_placement -verbose
+
+# time against the built tree, with the port delays read again
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+dict for {clock figure} [clock_tree_figures] {
+  lassign $figure registers least mean most
+  puts [format "clock: %-8s %5d registers, insertion %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
+    $clock $registers $least $most $mean [expr {$most - $least}]]
+}
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_stage cts
