@@ -1217,13 +1217,33 @@ module parsley_uba_tb;
 
   // runs
 
-  task automatic play_cases(input string first, input string second);
+  // play a later case once the earlier reports are in
+  task automatic play_later_case(input string name, input int tag_flip, inout int bursts);
+    int base;
+    load_case(name, 1);
+    if (case_bursts[1] == 0) return;
+
+    // reload the store with capture disabled
+    write_reg(CAP_CTRL, 32'd0);
+    load_preamble(1);
+    write_reg(CAP_CTRL, 32'd1);
+
+    base = period + 2;
+    play_case(1, base, 1);
+    name_case_bursts(1, base, tag_flip);
+    bursts += case_bursts[1];
+    wait_period(base + case_periods[1]);
+    wait_reports(300.0, name);
+    check_counters(bursts, bursts, 0, 0, 0, bursts, name);
+    expect_reg(CMP_STATUS, 32'h4, {29'd0, last_fit_failed, 2'd0}, {name, " CMP_STATUS fit failed"});
+  endtask
+
+  task automatic play_cases(input string first, input string second, input string third);
     int base;
     int bursts;
     bring_up();
     load_case(first, 0);
-    if (second != "") load_case(second, 1);
-    if (case_bursts[0] == 0 || (second != "" && case_bursts[1] == 0)) return;
+    if (case_bursts[0] == 0) return;
     load_preamble(0);
     start_capture();
     base = period + 2;
@@ -1246,20 +1266,8 @@ module parsley_uba_tb;
     check_counters(bursts, bursts, 0, 0, 0, bursts, first);
     expect_reg(CMP_STATUS, 32'h4, {29'd0, last_fit_failed, 2'd0}, {first, " CMP_STATUS fit failed"});
 
-    if (second != "") begin
-      // reload the store with capture disabled
-      write_reg(CAP_CTRL, 32'd0);
-      load_preamble(1);
-      write_reg(CAP_CTRL, 32'd1);
-      base = period + 2;
-      play_case(1, base, 1);
-      name_case_bursts(1, base, 8'h80);
-      bursts += case_bursts[1];
-      wait_period(base + case_periods[1]);
-      wait_reports(300.0, second);
-      check_counters(bursts, bursts, 0, 0, 0, bursts, second);
-      expect_reg(CMP_STATUS, 32'h4, {29'd0, last_fit_failed, 2'd0}, {second, " CMP_STATUS fit failed"});
-    end
+    if (second != "") play_later_case(second, 8'h80, bursts);
+    if (third != "") play_later_case(third, 8'h40, bursts);
     check_idle(first);
   endtask
 
@@ -2143,9 +2151,9 @@ module parsley_uba_tb;
 
     case (test_name)
       "workload":       begin watchdog_us = 1500.0; test_workload(); end
-      "modulations":    begin watchdog_us = 1200.0; play_cases("modulations", "fitfail"); end
-      "lags":           begin watchdog_us = 1000.0; play_cases("lags", ""); end
-      "long_preamble":  begin watchdog_us = 1200.0; play_cases("overflow", "multipath"); end
+      "modulations":    begin watchdog_us = 1200.0; play_cases("modulations", "fitfail", "lowlevel"); end
+      "lags":           begin watchdog_us = 1000.0; play_cases("lags", "", ""); end
+      "long_preamble":  begin watchdog_us = 1200.0; play_cases("overflow", "multipath", ""); end
       "descriptors":    begin watchdog_us = 1000.0; test_descriptors(); end
       "busy":           begin watchdog_us = 1000.0; test_busy(); end
       "reset_alone":    begin watchdog_us = 1500.0; test_reset_alone(); end
