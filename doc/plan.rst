@@ -219,6 +219,12 @@ is still valid. Without this rule a compute reset during a pending handoff
 would lock the buffer for good, and a host reset would lock a ready report
 slot.
 
+The compute side takes one full buffer at a time. When it finds both
+buffers full, it takes the one it did not take last, and buffer 0 first
+after a compute reset. Reports therefore come in the order in which the
+buffers are taken, which is the order of the bursts' ends as long as the
+compute side keeps up.
+
 Retired descriptors have a crossing of their own into the report writer. The
 report writer serves it during an analysis as well as between analyses, so a
 busy, no-show or bad-field descriptor gets its report without a buffer.

@@ -6,7 +6,7 @@ set design parsley_uba
 # The area script built ripple-carry adders that missed clk_cmp by 5.1 ns
 # after placement, so the logic is mapped for delay. The target leaves
 # 1.7 ns of the clk_cmp period for wires, clock skew and the scan mux.
-set abc_script flow/abc_delay.script
+set abc_script "+strash;ifraig;dch,-f;map,{D};buffer,-p;upsize,{D};dnsize,{D}"
 set synth_period_ps 7000
 set synth_booth 1
 set abc_load_ff 10.0
