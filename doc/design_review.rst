@@ -61,8 +61,9 @@ First review
      - Reset state of each far domain synchronized into hclk and asserted at
        once; ERROR response while the target is in reset; the far half
        accepts a request only after seeing it low since its own reset.
-     - The reset runs: an access during each reset and in the first cycle
-       after it ends
+     - ``test=reset_alone`` and ``test=reset_bridge``: an access during each
+       reset, a reset in each cycle of a bridge transfer, and an access in
+       the first cycle after each reset ends
    * - R5
      - With the clock mux on raw ``scan_en`` and the gate behind a two-flop
        synchronizer, a 40 ns capture window cuts clk_cap's pulses short.
@@ -77,8 +78,8 @@ First review
        reach the spectrum analyzer as samples.
      - low
      - ``bus_pipe`` has no reset.
-     - The capture reset run checks ``bus_out`` against ``bus_in`` from two
-       cycles earlier across every capture reset
+     - The bench compares ``bus_out`` with ``bus_in`` from two cycles earlier
+       in every cycle of every run, across every capture reset
    * - R7
      - The compute spine had about 90 um of width. The sample window alone
        overfilled it, and about 300 signals had to cross it north to south.
@@ -112,8 +113,8 @@ Second review
        bridges. The buffer handoff, the retired-descriptor crossing and the
        report event accept a level that is already high after the
        receiver's reset.
-     - The compute and host reset runs: a compute reset while a filled
-       buffer waits, and a host reset while a report is ready
+     - ``test=reset_alone``: a compute reset while a filled buffer waits,
+       and a host reset while a report is ready
    * - S2
      - A 511-symbol preamble of full-scale samples gives a diagonal of the
        normal equations of about 2.3e9, which wraps the signed 32-bit bank
@@ -133,8 +134,8 @@ Second review
      - A separate four-phase crossing from ``cap_desc_queue`` to
        ``report_writer`` carries tag, channel and status, served during an
        analysis as well as between analyses.
-     - ``test=descriptors``: retired descriptors during an analysis get their
-       reports
+     - ``test=descriptors`` and ``test=busy``: retired descriptors during an
+       analysis get their reports
    * - S4
      - After a capture reset alone the time counter restarts from zero while
        the MAP parser's timebase runs on, so later descriptors match the
@@ -143,4 +144,5 @@ Second review
      - After every capture reset ``desc_ready`` stays low until a
        ``desc_time_sync`` pulse has been received, and the interface
        requires the MAP parser to send one after each capture reset.
-     - The capture reset run checks ``desc_ready`` low until the pulse
+     - ``test=reset_alone`` (after a capture reset) and ``test=registers``
+       (after the first reset): ``desc_ready`` low until the pulse
