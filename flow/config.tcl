@@ -9,6 +9,7 @@ set design parsley_uba
 set abc_script "+strash;ifraig;dch,-f;map,{D};buffer,-p;upsize,{D};dnsize,{D}"
 set synth_period_ps 7000
 set synth_booth 1
+set adder_map han-carlson
 set abc_load_ff 10.0
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
