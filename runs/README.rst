@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run below decided something. Its record gives the tool's lines, the
+diagnosis and what followed. Timing is at the slow corner
+(slow_1p08V_125C), with wires estimated from the placement, ideal clocks,
+scan flops, 5% derates and the specified uncertainty, in the func mode
+(capture mode gave the same clk_cmp and clk_cap figures in every run).
+Nothing has been routed yet, so overflow and DRC have no figures. Logic
+cells are the synthesized netlist's kit cells without buffers and tie cells,
+the figure that the sign-off size check counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 22 10 10 10 9 12 12
+
+   * - Run
+     - Commit
+     - Change
+     - Stage
+     - WNS clk_cmp
+     - WNS clk_cap
+     - TNS
+     - Logic cells
+     - Die (um)
+   * - P1
+     - 777e9d6
+     - first full RTL, ABC area script
+     - placed
+     - -4.742
+     - +0.10
+     - -579.9
+     - 100,481
+     - 2,695.68 x 1,685.88
+   * - P2
+     - 4751ad8
+     - compute area cut, ABC delay script, Booth
+     - placed
+     - -4.159
+     - +0.18
+     - -661.2
+     - 89,244
+     - 2,623.68 x 1,640.52
+   * - P3
+     - 4751ad8
+     - P2 with Sklansky adders
+     - placed
+     - -4.503
+     - -0.44
+     - -489.5
+     - 90,030
+     - 2,627.04 x 1,640.52
+   * - P4
+     - 0a17d66
+     - P2 with Han-Carlson adders
+     - placed
+     - -3.726
+     - +0.16
+     - -385.6
+     - 89,822
+     - 2,627.04 x 1,640.52
+
+Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
+pins, which the hold repair after the clock tree has to fix. hclk has
+over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
+the LANES decision) and ``placed_timing.rst`` (P1 to P4).
+
+The picture ``placed.png`` is P4's detailed placement, drawn by
+``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
+coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
+blue, measurement purple, scalar unit pink, sequencer orange, sample window
+teal, the rest of the compute core grey-blue, bus stage 1 red).
