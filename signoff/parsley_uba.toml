@@ -65,9 +65,43 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives e
 
 # test controls
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 from = ["scan_en"]
-reason = "each clock controller synchronizes scan_en on its functional clock"
+reason = "case analysis holds scan_en in every mode that is searched; in a capture it falls once and each clock controller takes it through a two-flop synchronizer, which the controller pulse simulation covers"
+
+# four-phase levels: buffer full and held, retire request and acknowledge, bridge request and acknowledge, slot ready and release
+[[crossing]]
+scheme = "synchroniser"
+from = ["retire_ack", "retire_req", "u_ahb.g_ready_sync[*].u_ready_sync.d", "u_cap.g_buffer[*].u_held_sync.d", "u_cap.g_buffer[*].u_writer.full", "u_cfg_bridge.acknowledge", "u_cfg_bridge.request", "u_cmp.g_release_sync[*].u_sync.d", "u_reg_bridge.acknowledge", "u_reg_bridge.request"]
+reason = "each level of a four-phase handshake enters a two-flop synchronizer in the receiving domain"
+
+# data held from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["retire_record", "u_cap.u_queue.retire_power"]
+to = ["u_cmp.u_report.retire_held"]
+reason = "the retired descriptor's record is held while retire_req is high and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["buf_record", "u_cap.g_buffer[*].u_writer.power"]
+to = ["u_cmp.modulation", "u_cmp.record", "u_cmp.u_sequencer.p_addr"]
+reason = "the burst record is held while buf_full is high and copied after the synchronized full level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_f_wdata", "reg_f_write", "reg_f_addr"]
+reason = "the register bridge holds address, data and direction from request to acknowledge; the compute side takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_f_wdata", "cfg_f_write", "cfg_f_addr"]
+reason = "the configuration bridge holds address, data and direction from request to acknowledge; the capture side takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.far_rdata", "u_cfg_bridge.far_rdata"]
+reason = "the far half holds the read data while its acknowledge is high; the host half takes it after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
