@@ -236,3 +236,52 @@ The formats of words 3 to 6 and 8 to 47 are given in the plan's compute
 section. A retired descriptor's report (status 1 to 3) has word 0 set and
 every other word zero. A failed fit (status 4) keeps words 1, 2 and 4 and the
 block exponent, and its other words are zero.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows. The plan's sections give the mechanism.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Host read of the report window while the report writer writes
+     - The writer goes first. The host read waits, with more wait states,
+       and then returns the word as it is in the buffer.
+   * - Host read of a slot whose ready bit is clear
+     - Returns whatever the buffer holds there, which can be an older report
+       or one being written. Read a slot only while its ready bit is set.
+   * - Release of a slot that is not ready
+     - Ignored.
+   * - Host access to the preamble store during a capture
+     - The correlator and the writers go first and the host access waits.
+       A write can change the reference of the burst being captured partway,
+       so write the store only while ``CAP_STATUS`` shows no capture.
+   * - A descriptor offered while the queue holds four entries
+     - Not taken: ``desc_ready`` is low until an entry is freed. Entries that
+       wait for their retirement report to be taken still count.
+   * - Two queued descriptors that match one flag
+     - The older one takes the burst.
+   * - A flag that matches while the correlator is busy, or with no free
+       buffer
+     - The burst is not captured and its descriptor is retired as busy.
+   * - Both buffers full when the compute side is idle
+     - The compute side takes the buffer that it did not take last, and
+       buffer 0 first after a compute reset.
+   * - A retirement and an analysis report ready together
+     - The analysis report is written first.
+   * - A capture reset
+     - The queue, the write contexts and the time-valid state are cleared.
+       The burst being captured and the queued descriptors get no report.
+       A buffer held by compute stays with compute until it is released.
+   * - A compute reset
+     - The analysis in progress is abandoned without a report, and the
+       report slots are empty afterwards. A buffer that capture filled and
+       has not yet handed over is taken after the reset.
+   * - A host reset
+     - The host registers return to their reset values and ``irq`` is low.
+       Reports that are ready stay ready and can be read after the reset.
