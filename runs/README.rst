@@ -63,7 +63,8 @@ the figure that the sign-off size check counts.
 Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
 pins, which the hold repair after the clock tree has to fix. hclk has
 over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
-the LANES decision) and ``placed_timing.rst`` (P1 to P4).
+the LANES decision), ``placed_timing.rst`` (P1 to P4) and
+``global_route.rst`` (G1: P4 global-routed without overflow).
 
 The picture ``placed.png`` is P4's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
