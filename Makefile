@@ -116,6 +116,14 @@ check-floorplan: $(BUILD)/detail.odb
 	  || { grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log
 
+# own simulations
+.PHONY: fourstate scan-shift
+fourstate:
+	bash scripts/fourstate_sim.sh
+
+scan-shift: $(BUILD)/detail.odb
+	bash scripts/scan_shift_sim.sh --odb $(BUILD)/detail.odb --chains $(BUILD)/reports/scan_chains.txt
+
 # each own check must fail on its bad case
 .PHONY: check-fails
 check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb

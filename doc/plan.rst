@@ -248,3 +248,5 @@ sections below.
 .. include:: plan/host.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/own_checks.rst
