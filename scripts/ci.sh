@@ -26,9 +26,13 @@ step() {
 step "bench cases match the model" python3 model/make_cases.py --check
 step "clock controller pulse simulation" bash scripts/occ_sim.sh
 step "clock controller simulation fails on bad inputs" bash scripts/occ_sim.sh --expect-fail
+step "four-state reset simulation" bash scripts/fourstate_sim.sh
+step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh --expect-fail
 step "signoff lock, design, bench, mutants" make signoff-function
 step "flow through placement with its checks" make ci-flow
 step "own checks fail on bad inputs" make check-fails
+step "scan shift simulation" make scan-shift
+step "scan shift simulation fails on a broken chain" bash scripts/scan_shift_sim.sh --expect-fail
 step "signoff early on the placed design" make signoff-early
 
 if [ ${#failures[@]} -gt 0 ]; then
