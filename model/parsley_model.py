@@ -13,7 +13,7 @@ T_LOG2 = 20
 T_MER = 62
 T_COMBINE = 24
 COMBINE_INTERVAL = 17
-BACK_PERIOD = 12
+BACK_PERIOD = 13
 LOAD_SHIFT_DEFAULT = 12
 
 # modulation code: (I levels max, Q levels max, preamble scale a, corner level, corner inward level)
@@ -398,7 +398,7 @@ def schedule(lanes, length, preamble_length):
         ('normal equations', groups * (preamble_length + 2) + lanes + 8),
         ('normalization', 4),
         ('cholesky', cholesky_cycles(lanes)),
-        ('back substitution', (TAPS - 1) * BACK_PERIOD + 16),
+        ('back substitution', (TAPS - 1) * BACK_PERIOD + 17),
         ('equalization', length * groups + 20),
         ('mer', T_MER + 2),
         ('group delay', 15 * period + groups + 10 + T_COMBINE),

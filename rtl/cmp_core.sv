@@ -62,7 +62,6 @@ module cmp_core #(
   localparam logic [2:0] EXT_TAP     = 3'd6;
   localparam logic [2:0] EXT_SPECIAL = 3'd7;
 
-  localparam logic [1:0] SUM_BACK  = 2'd0;
   localparam logic [1:0] SUM_EQUAL = 2'd1;
   localparam logic [1:0] SUM_DELAY = 2'd2;
 
@@ -296,7 +295,7 @@ module cmp_core #(
 
   // delay the operand selection to the operand registers
   logic [2:0][LANES-1:0][2:0] a_src_pipe;
-  logic [2:0][LANES-1:0][4:0] a_index_pipe;
+  logic [1:0][LANES-1:0][4:0] a_index_pipe;
   logic [2:0][LANES-1:0][2:0] b_src_pipe;
   logic [2:0][LANES-1:0][4:0] b_index_pipe;
   logic [2:0]                 fill_pipe;
@@ -310,7 +309,7 @@ module cmp_core #(
       fill_pipe       <= '0;
     end else begin
       a_src_pipe      <= {a_src_pipe[1:0], ext_a_src};
-      a_index_pipe    <= {a_index_pipe[1:0], ext_a_index};
+      a_index_pipe    <= {a_index_pipe[0], ext_a_index};
       b_src_pipe      <= {b_src_pipe[1:0], ext_b_src};
       b_index_pipe    <= {b_index_pipe[1:0], ext_b_index};
       fill_pipe       <= {fill_pipe[1:0], fill_valid};
@@ -375,40 +374,43 @@ module cmp_core #(
   logic [LANES-1:0][63:0]  wb_data;
 
   // lane sums
-  logic signed [39:0]      back_sum_i;
-  logic signed [39:0]      back_sum_q;
-  logic [4:0]              back_index;
-  logic [18:0]             back_half_i;
-  logic [18:0]             back_half_q;
+  logic signed [39:0]      lane_sum_i;
+  logic signed [39:0]      lane_sum_q;
+  logic [3:0]              sum_tag;
+  logic [4:0]              back_shift;
   logic signed [15:0]      back_round_i;
   logic signed [15:0]      back_round_q;
 
-  // round the lane sum by k + 16 in two halves, one cycle each
+  // round the lane sum by k + 16 into a register for the scale operation
   always_ff @(posedge clk) begin
-    back_half_i <= round_first(back_sum_i, back_amount[back_index]);
-    back_half_q <= round_first(back_sum_q, back_amount[back_index]);
+    back_round_i <= round_second(round_first(lane_sum_i, back_shift));
+    back_round_q <= round_second(round_first(lane_sum_q, back_shift));
   end
-
-  assign back_round_i = round_second(back_half_i);
-  assign back_round_q = round_second(back_half_q);
 
   // index the twiddles by (k n) mod 16
   logic [LANES-1:0][3:0]   tw_index;
   logic [LANES-1:0][15:0]  tw_i;
   logic [LANES-1:0][15:0]  tw_q;
 
-  always_comb begin
+  // The index is registered a cycle ahead, because the frequency holds for
+  // at least G + 2 cycles after the first operation of a frequency.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      tw_index[lane] = 4'(frequency * b_index_pipe[2][lane]);
+      tw_index[lane] <= 4'(frequency * b_index_pipe[1][lane]);
     end
   end
 
-  // pick the reciprocal of the current column
+  // pick the reciprocal of the current column a cycle ahead
+  // The step and the column never change between the two cycles of a scale
+  // operation, and R is written many cycles before its first use.
   logic [4:0]  recip_index;
   logic [15:0] recip_now;
 
-  assign recip_index = (step_code == 4'd4) ? b_index_pipe[2][0] : column;
-  assign recip_now   = (recip_index <= 5'd23) ? recips[recip_index] : 16'd0;
+  assign recip_index = (step_code == 4'd4) ? b_index_pipe[1][0] : column;
+
+  always_ff @(posedge clk) begin
+    recip_now <= (recip_index <= 5'd23) ? recips[recip_index] : 16'd0;
+  end
 
   // drive the external operands
   logic [LANES-1:0][15:0] ext_a_i;
@@ -423,6 +425,8 @@ module cmp_core #(
     logic [31:0] own_numer [GROUPS];
     logic [31:0] own_tap [GROUPS];
     logic [4:0]  a_index;
+    logic [4:0]  tap_row;
+    logic        tap_written;
     logic [31:0] numer_word;
     logic [31:0] tap_word;
     logic [31:0] factor_word;
@@ -440,10 +444,23 @@ module cmp_core #(
       end
     end
 
-    assign a_index     = a_index_pipe[2][lane];
-    assign numer_word  = (a_index < 5'(GROUPS)) ? own_numer[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
-    assign tap_word    = (a_index < 5'(GROUPS)) ? own_tap[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
+    // read the numerator and tap words a cycle ahead into registers
+    // The back substitution reads a tap in the cycle after its write, so the
+    // tap being written is passed on in place of the stored one.
+    assign a_index     = a_index_pipe[1][lane];
+    assign tap_row     = 5'(32'(a_index) * LANES + lane);
+    assign tap_written = snap_valid[0] && step_code == 4'd4 && a_index < 5'(GROUPS)
+                      && snap_tag[0][7:0] == {3'd0, tap_row} && tap_row <= 5'd23;
     assign factor_word = (3'(lane) == column_lane) ? factor_row[1] : factor_row[0];
+
+    always_ff @(posedge clk) begin
+      numer_word <= (a_index < 5'(GROUPS)) ? own_numer[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
+      if (tap_written) begin
+        tap_word <= {snap_q[0], snap_i[0]};
+      end else begin
+        tap_word <= (a_index < 5'(GROUPS)) ? own_tap[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
+      end
+    end
 
     always_comb begin
       ext_a_i[lane] = 16'd0;
@@ -684,10 +701,10 @@ module cmp_core #(
     end
   end
 
-  // add the lanes eight cycles after the last issue
-  logic [6:0]              sum_pipe;
-  logic [6:0][1:0]         sum_kind_pipe;
-  logic [6:0][4:0]         sum_index_pipe;
+  // add the lanes over two cycles from eight cycles after the last issue
+  logic [7:0]              sum_pipe;
+  logic [7:0][1:0]         sum_kind_pipe;
+  logic [7:0][4:0]         sum_index_pipe;
   logic [6:0][LANES-1:0]   sum_mask_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -697,54 +714,103 @@ module cmp_core #(
       sum_index_pipe <= '0;
       sum_mask_pipe  <= '0;
     end else begin
-      sum_pipe       <= {sum_pipe[5:0], sum_valid};
-      sum_kind_pipe  <= {sum_kind_pipe[5:0], sum_kind};
-      sum_index_pipe <= {sum_index_pipe[5:0], sum_index};
+      sum_pipe       <= {sum_pipe[6:0], sum_valid};
+      sum_kind_pipe  <= {sum_kind_pipe[6:0], sum_kind};
+      sum_index_pipe <= {sum_index_pipe[6:0], sum_index};
       sum_mask_pipe  <= {sum_mask_pipe[5:0], sum_mask};
     end
   end
 
+  // add three numbers into a sum and a carry word, modulo 2^40
+  function automatic logic [79:0] add_three(input logic [39:0] a, input logic [39:0] b,
+                                            input logic [39:0] c);
+    add_three = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // compress the lane results into carry-save pairs
+  // N = L sum(acc1) + sum(l acc0) of the group delay, every lane active,
+  // enters as one shifted copy of acc1 per set bit of L and of acc0 per set
+  // bit of l.
+  logic [39:0] total_save_i;
+  logic [39:0] total_save_q;
+  logic [39:0] total_carry_i;
+  logic [39:0] total_carry_q;
+  logic [39:0] weighted_save_i;
+  logic [39:0] weighted_save_q;
+  logic [39:0] weighted_carry_i;
+  logic [39:0] weighted_carry_q;
+
+  logic [39:0] total_next [4];
+  logic [39:0] weighted_next [4];
+
+  always_comb begin
+    logic [39:0] save_i;
+    logic [39:0] save_q;
+    logic [39:0] carry_i;
+    logic [39:0] carry_q;
+
+    save_i  = 40'd0;
+    save_q  = 40'd0;
+    carry_i = 40'd0;
+    carry_q = 40'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sum_mask_pipe[6][lane]) begin
+        {carry_i, save_i} = add_three(save_i, carry_i, acc0_i[lane]);
+        {carry_q, save_q} = add_three(save_q, carry_q, acc0_q[lane]);
+      end
+    end
+    total_next[0] = save_i;
+    total_next[1] = carry_i;
+    total_next[2] = save_q;
+    total_next[3] = carry_q;
+
+    save_i  = 40'd0;
+    save_q  = 40'd0;
+    carry_i = 40'd0;
+    carry_q = 40'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        if (((LANES >> bit_index) & 1) == 1) begin
+          {carry_i, save_i} = add_three(save_i, carry_i, acc1_i[lane] << bit_index);
+          {carry_q, save_q} = add_three(save_q, carry_q, acc1_q[lane] << bit_index);
+        end
+        if (((lane >> bit_index) & 1) == 1) begin
+          {carry_i, save_i} = add_three(save_i, carry_i, acc0_i[lane] << bit_index);
+          {carry_q, save_q} = add_three(save_q, carry_q, acc0_q[lane] << bit_index);
+        end
+      end
+    end
+    weighted_next[0] = save_i;
+    weighted_next[1] = carry_i;
+    weighted_next[2] = save_q;
+    weighted_next[3] = carry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    total_save_i     <= total_next[0];
+    total_carry_i    <= total_next[1];
+    total_save_q     <= total_next[2];
+    total_carry_q    <= total_next[3];
+    weighted_save_i  <= weighted_next[0];
+    weighted_carry_i <= weighted_next[1];
+    weighted_save_q  <= weighted_next[2];
+    weighted_carry_q <= weighted_next[3];
+  end
+
+  // resolve the pairs
   logic signed [39:0] total0_i;
   logic signed [39:0] total0_q;
   logic signed [39:0] weighted_i;
   logic signed [39:0] weighted_q;
 
-  // N = L sum(acc1) + sum(l acc0) of the group delay, every lane active
-  logic signed [39:0] run_i;
-  logic signed [39:0] run_q;
-  logic signed [39:0] index_i;
-  logic signed [39:0] index_q;
-
-  always_comb begin
-    total0_i = 40'sd0;
-    total0_q = 40'sd0;
-    run_i    = 40'sd0;
-    run_q    = 40'sd0;
-    index_i  = 40'sd0;
-    index_q  = 40'sd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (sum_mask_pipe[6][lane]) begin
-        total0_i = total0_i + acc0_i[lane];
-        total0_q = total0_q + acc0_q[lane];
-      end
-      run_i   = run_i + acc1_i[lane];
-      run_q   = run_q + acc1_q[lane];
-      index_i = index_i + 40'(lane) * acc0_i[lane];
-      index_q = index_q + 40'(lane) * acc0_q[lane];
-    end
-    weighted_i = 40'(LANES) * run_i + index_i;
-    weighted_q = 40'(LANES) * run_q + index_q;
-  end
+  assign total0_i   = signed'(total_save_i + total_carry_i);
+  assign total0_q   = signed'(total_save_q + total_carry_q);
+  assign weighted_i = signed'(weighted_save_i + weighted_carry_i);
+  assign weighted_q = signed'(weighted_save_q + weighted_carry_q);
 
   logic               z_valid;
   logic signed [39:0] z_i;
   logic signed [39:0] z_q;
-  logic               delay_sum_valid;
-  logic signed [39:0] delay_d_i;
-  logic signed [39:0] delay_d_q;
-  logic signed [39:0] delay_n_i;
-  logic signed [39:0] delay_n_q;
-  logic [3:0]         delay_k;
   logic               gd_valid;
   logic signed [39:0] gd_d_i;
   logic signed [39:0] gd_d_q;
@@ -752,43 +818,32 @@ module cmp_core #(
   logic signed [39:0] gd_n_q;
   logic [3:0]         gd_k;
 
-  // hand the group delay sums over a cycle after they are taken
-  // The sums hold until the next frequency, 17 cycles on, so they need no
-  // second register.
-  assign gd_d_i = delay_d_i;
-  assign gd_d_q = delay_d_q;
-  assign gd_n_i = delay_n_i;
-  assign gd_n_q = delay_n_q;
-  assign gd_k   = delay_k;
+  // register the lane sums every cycle
+  // Every user takes a sum in the cycle after it is formed (the rounding of
+  // the back substitution, the slicer with z_valid, the group delay with
+  // gd_valid), so one register without an enable serves all of them.
+  always_ff @(posedge clk) begin
+    lane_sum_i <= total0_i;
+    lane_sum_q <= total0_q;
+    gd_n_i     <= weighted_i;
+    gd_n_q     <= weighted_q;
+    sum_tag    <= sum_index_pipe[7][3:0];
+    back_shift <= back_amount[sum_index_pipe[7]];
+  end
+
+  assign z_i    = lane_sum_i;
+  assign z_q    = lane_sum_q;
+  assign gd_d_i = lane_sum_i;
+  assign gd_d_q = lane_sum_q;
+  assign gd_k   = sum_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      z_valid         <= 1'b0;
-      delay_sum_valid <= 1'b0;
-      gd_valid        <= 1'b0;
+      z_valid  <= 1'b0;
+      gd_valid <= 1'b0;
     end else begin
-      z_valid         <= sum_pipe[6] && sum_kind_pipe[6] == SUM_EQUAL;
-      delay_sum_valid <= sum_pipe[6] && sum_kind_pipe[6] == SUM_DELAY;
-      gd_valid        <= delay_sum_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sum_pipe[6] && sum_kind_pipe[6] == SUM_BACK) begin
-      back_sum_i <= total0_i;
-      back_sum_q <= total0_q;
-      back_index <= sum_index_pipe[6];
-    end
-    if (sum_pipe[6] && sum_kind_pipe[6] == SUM_EQUAL) begin
-      z_i <= total0_i;
-      z_q <= total0_q;
-    end
-    if (sum_pipe[6] && sum_kind_pipe[6] == SUM_DELAY) begin
-      delay_d_i <= total0_i;
-      delay_d_q <= total0_q;
-      delay_n_i <= weighted_i;
-      delay_n_q <= weighted_q;
-      delay_k   <= sum_index_pipe[6][3:0];
+      z_valid  <= sum_pipe[7] && sum_kind_pipe[7] == SUM_EQUAL;
+      gd_valid <= sum_pipe[7] && sum_kind_pipe[7] == SUM_DELAY;
     end
   end
 

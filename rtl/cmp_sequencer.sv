@@ -329,7 +329,7 @@ module cmp_sequencer #(
           if (factor_done) begin
             step     <= S_BACK;
             tick     <= 16'd0;
-            step_end <= 16'd291;
+            step_end <= 16'd315;
           end
         end
         S_BACK: begin
@@ -774,7 +774,7 @@ module cmp_sequencer #(
     end
   end
 
-  // end column j of the back substitution in cycle 12 (23 - j)
+  // end column j of the back substitution in cycle 13 (23 - j)
   logic [4:0] back_col;
   logic [4:0] back_next;
   logic [2:0] back_bank;
@@ -789,14 +789,14 @@ module cmp_sequencer #(
       back_next <= 5'd24;
       back_bank <= ROW_B_BANK;
       back_low  <= ROW_B_GROUP;
-      back_slot <= 4'd11;
+      back_slot <= 4'd12;
     end else if (step != S_BACK) begin
       back_col  <= 5'd23;
       back_next <= 5'd24;
       back_bank <= ROW_B_BANK;
       back_low  <= ROW_B_GROUP;
-      back_slot <= 4'd11;
-    end else if (back_slot == 4'd11) begin
+      back_slot <= 4'd12;
+    end else if (back_slot == 4'd12) begin
       back_col  <= back_col - 5'd1;
       back_next <= back_next - 5'd1;
       back_bank <= (back_bank == 3'd0) ? 3'(LANES - 1) : back_bank - 3'd1;
@@ -807,13 +807,13 @@ module cmp_sequencer #(
     end
   end
 
-  // map slots to groups from the top, the lowest in slot 11, slot 5 kept for scaling
+  // map slots to groups from the top, the lowest in slot 12, slot 6 kept for scaling
   always_comb begin
-    back_rank_ok = (back_slot != 4'd5);
-    if (back_slot > 4'd5) begin
-      back_rank = 4'd11 - back_slot;
+    back_rank_ok = (back_slot != 4'd6);
+    if (back_slot > 4'd6) begin
+      back_rank = 4'd12 - back_slot;
     end else begin
-      back_rank = 4'd10 - back_slot;
+      back_rank = 4'd11 - back_slot;
     end
   end
 
@@ -1112,8 +1112,8 @@ module cmp_sequencer #(
               ext_a_index_next[lane] = 5'(back_group);
             end
           end
-          // scale the column that ended six cycles earlier, in lane 0
-          if (lane == 0 && back_slot == 4'd5 && tick >= 16'd6) begin
+          // scale the column that ended seven cycles earlier, in lane 0
+          if (lane == 0 && back_slot == 4'd6 && tick >= 16'd7) begin
             op_valid_next[lane]    = 1'b1;
             op_acc_next[lane]      = ACC_LOAD;
             op_acc_sel_next[lane]  = 1'b1;
@@ -1156,7 +1156,7 @@ module cmp_sequencer #(
     end
 
     // request the lane sums
-    if (step == S_BACK && back_slot == 4'd11 && back_col != 5'd31) begin
+    if (step == S_BACK && back_slot == 4'd12 && back_col != 5'd31) begin
       sum_valid_next = 1'b1;
       sum_kind_next  = SUM_BACK;
       sum_index_next = back_col;

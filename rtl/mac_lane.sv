@@ -702,30 +702,63 @@ module mac_lane (
   end
 
   // accumulate through one adder a part, onto acc0, the pivot or zero
+  // The base is registered a cycle ahead with the value that acc0 or the
+  // pivot takes at the same edge, so that the adder starts from flops and not
+  // from a select that fans out to every bit.
   logic signed [23:0] accb_i;
   logic signed [23:0] accb_q;
   logic signed [39:0] base_i;
   logic signed [39:0] base_q;
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
+  logic signed [39:0] acc0_next_i;
+  logic signed [39:0] acc0_next_q;
+  logic signed [39:0] pivot_next;
+  logic               s7_pivot_save;
+
+  assign sum_i = base_i + signed'(term_i) + signed'(term_carry_i);
+  assign sum_q = base_q + signed'(term_q) + signed'(term_carry_q);
 
   always_comb begin
-    case (s6_acc)
-      ACC_ADD: begin
-        base_i = acc0_i;
-        base_q = acc0_q;
-      end
-      ACC_PIVOT: begin
-        base_i = pivot;
-        base_q = 40'sd0;
-      end
-      default: begin
-        base_i = 40'sd0;
-        base_q = 40'sd0;
-      end
-    endcase
-    sum_i = base_i + signed'(term_i) + signed'(term_carry_i);
-    sum_q = base_q + signed'(term_q) + signed'(term_carry_q);
+    acc0_next_i = acc0_i;
+    acc0_next_q = acc0_q;
+    if (!s6_acc_sel || s6_run) begin
+      case (s6_acc)
+        ACC_ADD, ACC_LOAD, ACC_INIT: begin
+          acc0_next_i = sum_i;
+          acc0_next_q = sum_q;
+        end
+        ACC_PIVOT: begin
+          acc0_next_i = sum_i;
+          acc0_next_q = 40'sd0;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign pivot_next = s7_pivot_save ? acc0_i : pivot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_i <= 40'sd0;
+      base_q <= 40'sd0;
+    end else begin
+      case (s5_acc)
+        ACC_ADD: begin
+          base_i <= acc0_next_i;
+          base_q <= acc0_next_q;
+        end
+        ACC_PIVOT: begin
+          base_i <= pivot_next;
+          base_q <= 40'sd0;
+        end
+        default: begin
+          base_i <= 40'sd0;
+          base_q <= 40'sd0;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -741,19 +774,9 @@ module mac_lane (
         acc1_i <= (s6_acc == ACC_ADD) ? acc1_i + acc0_i : 40'sd0;
         acc1_q <= (s6_acc == ACC_ADD) ? acc1_q + acc0_q : 40'sd0;
       end
-      if (!s6_acc_sel || s6_run) begin
-        case (s6_acc)
-          ACC_ADD, ACC_LOAD, ACC_INIT: begin
-            acc0_i <= sum_i;
-            acc0_q <= sum_q;
-          end
-          ACC_PIVOT: begin
-            acc0_i <= sum_i;
-            acc0_q <= 40'sd0;
-          end
-          default: ;
-        endcase
-      end else if (s6_acc == ACC_LOAD) begin
+      acc0_i <= acc0_next_i;
+      acc0_q <= acc0_next_q;
+      if (s6_acc_sel && !s6_run && s6_acc == ACC_LOAD) begin
         acc1_i <= sum_i;
         acc1_q <= sum_q;
       end
@@ -768,7 +791,6 @@ module mac_lane (
   end
 
   // carry the controls past the accumulators
-  logic               s7_pivot_save;
   logic               s7_corr_hold;
   logic               s7_snap;
   logic               s7_snap_src;

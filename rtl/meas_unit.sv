@@ -356,34 +356,44 @@ module meas_unit #(
   logic signed [45:0] round_value;
   logic [5:0]         round_shift;
 
-  always_comb begin
-    round_value = 46'(level);
-    round_shift = {2'b00, level_shift[3:0]};
-    if (gd_busy) begin
-      case (gd_cycle)
-        5'd4: begin
-          round_value = 46'(d_i);
-          round_shift = {1'b0, shift_d[4:0]};
-        end
-        5'd5: begin
-          round_value = 46'(d_q);
-          round_shift = {1'b0, shift_d[4:0]};
-        end
-        5'd6: begin
-          round_value = 46'(n_i);
-          round_shift = {1'b0, shift_n[4:0]};
-        end
-        5'd7: begin
-          round_value = 46'(n_q);
-          round_shift = {1'b0, shift_n[4:0]};
-        end
-        default: begin
-          round_value = 46'(num);
-          round_shift = {1'b0, shift_f[4:0]};
-        end
-      endcase
+  // decode the source of the rounding path a cycle ahead, from the next
+  // state of the frequency counter, so that the selects leave flops
+  logic               gd_busy_next;
+  logic [4:0]         gd_cycle_next;
+  logic               round_d_i, round_d_q, round_n_i, round_n_q, round_num, round_level;
+
+  assign gd_busy_next  = gd_valid || (gd_busy && gd_cycle != 5'd12);
+  assign gd_cycle_next = gd_valid ? 5'd1 : (gd_busy ? gd_cycle + 5'd1 : gd_cycle);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_d_i   <= 1'b0;
+      round_d_q   <= 1'b0;
+      round_n_i   <= 1'b0;
+      round_n_q   <= 1'b0;
+      round_num   <= 1'b0;
+      round_level <= 1'b1;
+    end else begin
+      round_d_i   <= gd_busy_next && gd_cycle_next == 5'd4;
+      round_d_q   <= gd_busy_next && gd_cycle_next == 5'd5;
+      round_n_i   <= gd_busy_next && gd_cycle_next == 5'd6;
+      round_n_q   <= gd_busy_next && gd_cycle_next == 5'd7;
+      round_num   <= gd_busy_next && (gd_cycle_next < 5'd4 || gd_cycle_next > 5'd7);
+      round_level <= !gd_busy_next;
     end
   end
+
+  // The selects are one-hot, so an AND-OR replaces the priority chain.
+  assign round_value = ({46{round_level}} & 46'(level))
+                     | ({46{round_d_i}} & 46'(d_i))
+                     | ({46{round_d_q}} & 46'(d_q))
+                     | ({46{round_n_i}} & 46'(n_i))
+                     | ({46{round_n_q}} & 46'(n_q))
+                     | ({46{round_num}} & 46'(num));
+  assign round_shift = ({6{round_level}} & {2'b00, level_shift[3:0]})
+                     | ({6{round_d_i | round_d_q}} & {1'b0, shift_d[4:0]})
+                     | ({6{round_n_i | round_n_q}} & {1'b0, shift_n[4:0]})
+                     | ({6{round_num}} & {1'b0, shift_f[4:0]});
 
   assign rounded = round16(round_value, round_shift);
 
@@ -527,29 +537,20 @@ module meas_unit #(
     end
   end
 
-  always_comb begin
-    mul_x = eq_valid5 ? err_q : err_i;
-    mul_y = eq_valid5 ? err_q : err_i;
-    if (sel_d_i) begin
-      mul_x = 17'(d16_i);
-      mul_y = 17'(d16_i);
-    end
-    if (sel_d_q) begin
-      mul_x = 17'(d16_q);
-      mul_y = 17'(d16_q);
-    end
-    if (sel_n_i) begin
-      mul_x = 17'(n16_i);
-      mul_y = 17'(d16_i);
-    end
-    if (sel_n_q) begin
-      mul_x = 17'(n16_q);
-      mul_y = 17'(d16_q);
-    end
-    if (sel_tail) begin
-      mul_x = 17'(tail_num);
-      mul_y = signed'({1'b0, sc_mantissa});
-    end
-  end
+  // At most one select is high, and a product is used only in the cycles
+  // after one was, so an AND-OR replaces the priority chain. The errors
+  // enter with eq_valid4 (I) and eq_valid5 (Q).
+  assign mul_x = ({17{eq_valid4}} & err_i)
+               | ({17{eq_valid5}} & err_q)
+               | ({17{sel_d_i}} & 17'(d16_i))
+               | ({17{sel_d_q}} & 17'(d16_q))
+               | ({17{sel_n_i}} & 17'(n16_i))
+               | ({17{sel_n_q}} & 17'(n16_q))
+               | ({17{sel_tail}} & 17'(tail_num));
+  assign mul_y = ({17{eq_valid4}} & err_i)
+               | ({17{eq_valid5}} & err_q)
+               | ({17{sel_d_i | sel_n_i}} & 17'(d16_i))
+               | ({17{sel_d_q | sel_n_q}} & 17'(d16_q))
+               | ({17{sel_tail}} & signed'({1'b0, sc_mantissa}));
 
 endmodule

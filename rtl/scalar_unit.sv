@@ -99,6 +99,7 @@ module scalar_unit (
   logic [20:0] log_m;
   logic [5:0]  rsqrt_shift;
   logic [5:0]  recip_shift;
+  logic [5:0]  log_length;
 
   assign negative    = operand_q[47] || (length == 6'd0);
   assign rsqrt_k     = (8'(signed'({2'b00, length})) - 8'sd31) >>> 1;
@@ -107,7 +108,9 @@ module scalar_unit (
   assign recip_shift = 6'(8'sd15 + recip_e);
   assign rsqrt_m     = 32'({operand_q[39:0], 30'd0} >> rsqrt_shift);
   assign recip_m     = 16'({operand_q[31:0], 15'd0} >> recip_shift);
-  assign log_m       = 21'({operand_q, 20'd0} >> (length - 6'd1));
+  // LOG2 aligns its operand a cycle after the leading one is found, from the
+  // registered length, because the search and the shift miss the period together.
+  assign log_m       = 21'({operand_q, 20'd0} >> (log_length - 6'd1));
 
   // iteration state
   logic [31:0] radicand;
@@ -119,7 +122,6 @@ module scalar_unit (
   logic [30:0] dividend;
   logic [20:0] log_value;
   logic [16:0] log_sum;
-  logic [5:0]  log_length;
   logic        zero_input;
 
   // two square-root digits
@@ -190,7 +192,7 @@ module scalar_unit (
   assign log_trial = {1'b0, log_value} + 22'(log_value >> log_index);
 
   always_ff @(posedge clk) begin
-    if (active && cycle == 5'd1) begin
+    if (active && cycle == 5'd2) begin
       log_index <= 5'd1;
       log_term  <= log_entry(5'd1);
     end else if (active) begin
@@ -209,7 +211,6 @@ module scalar_unit (
       quotient   <= 16'd0;
       div_rest   <= 16'(DIVIDEND >> 16);
       dividend   <= DIVIDEND << 15;
-      log_value  <= log_m;
       log_sum    <= 17'd0;
       log_length <= length;
       zero_input <= negative;
@@ -237,7 +238,9 @@ module scalar_unit (
       dividend <= dividend << 2;
     end
 
-    if (active && op_q == OP_LOG2 && cycle >= 5'd2 && cycle <= 5'd17 && !log_trial[21]) begin
+    if (active && op_q == OP_LOG2 && cycle == 5'd2) log_value <= log_m;
+
+    if (active && op_q == OP_LOG2 && cycle >= 5'd3 && cycle <= 5'd18 && !log_trial[21]) begin
       log_value <= log_trial[20:0];
       log_sum   <= log_sum + log_term;
     end
@@ -245,7 +248,7 @@ module scalar_unit (
     // results
     if (active && op_q == OP_RSQRT && cycle == 5'd19) mantissa <= zero_input ? 16'd0 : quotient;
     if (active && op_q == OP_RECIP && cycle == 5'd11) mantissa <= zero_input ? 16'd0 : quotient;
-    if (active && op_q == OP_LOG2 && cycle == 5'd18) begin
+    if (active && op_q == OP_LOG2 && cycle == 5'd19) begin
       logarithm <= zero_input ? 22'd0 : ({16'd0, log_length} << 16) - 22'(log_sum);
     end
   end

@@ -350,7 +350,14 @@ model's number of cycles.
    * - ``c + 8``
      - Rounded snapshot registered, write-back on the bank port. A read of the
        written word can be issued from ``c + 9``, and an operation that uses
-       the snapshot from ``c + 5``
+       the snapshot from ``c + 5``. The lanes' accumulators are compressed
+       into carry-save pairs
+   * - ``c + 9``
+     - Sum of the lanes registered (``Z[n]``, the back substitution sum, and
+       ``D`` and ``N`` of the group delay)
+
+The sum of the lanes takes two cycles, because the lanes are placed far
+apart and ``N`` adds several shifted copies of every accumulator.
 
 A buffer read issued in cycle ``c`` shifts the sample window at edge ``c +
 4``, so the lane operation that uses the new sample is issued in ``c + 1``.
@@ -371,7 +378,7 @@ A bank never serves a read and a write in one cycle.
    * - Cholesky
      - ``C(L)``, from the recurrence below
    * - Back substitution
-     - ``23 x 12 + 16 = 292``
+     - ``23 x 13 + 17 = 316``
    * - Equalization
      - ``N G + 20``
    * - MER
@@ -422,10 +429,11 @@ a column takes 41 to 95 cycles, and the first and last few wait for RSQRT.
 
 **Back substitution.** The last operation of column ``j`` is the product
 with ``Cq[j+1]`` (for ``j = 23`` the load of ``conj(Lq[24][23])``), issued in
-cycle ``12 (23 - j)``. The other products of the column and the load fit in
-the eleven cycles before it. The lanes' sums, the rounding, the scale
-operation and the tap register file write take 15 cycles after the last
-issue.
+cycle ``13 (23 - j)``. The other products of the column and the load fit in
+the twelve cycles before it, except slot 6 of the column (counting from
+0), which lane 0 keeps for the scale operation of the previous column. The lanes'
+sums, the rounding, the scale operation and the tap register file write take
+16 cycles after the last issue.
 
 **Equalization.** One output every ``G`` cycles, the lanes' sums added and
 handed to the measurement unit. The tail covers the last sum and the
@@ -468,9 +476,9 @@ by ``python3 model/parsley_model.py --schedule``:
      - 1,531
      - 1,394
    * - Back substitution
-     - 292
-     - 292
-     - 292
+     - 316
+     - 316
+     - 316
    * - Equalization
      - 4,116
      - 3,092
@@ -488,9 +496,9 @@ by ``python3 model/parsley_model.py --schedule``:
      - 68
      - 68
    * - Total
-     - 7,654
-     - 6,140
-     - 5,361
+     - 7,678
+     - 6,164
+     - 5,385
    * - Budget (10,000 x 3 / L)
      - 10,000
      - 7,500
@@ -498,7 +506,7 @@ by ``python3 model/parsley_model.py --schedule``:
 
 The Cholesky and back substitution hardly shrink with more lanes, because
 the pivot chain (completion, RSQRT, scale) bounds them, so the margin falls
-from 2,346 cycles at three lanes to 639 at five.
+from 2,322 cycles at three lanes to 615 at five.
 
 Measurement unit interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
