@@ -18,7 +18,14 @@ foreach {stage flops} [bus_stages] {
   }
 }
 
-# connect the supplies of the buffers that timing-driven placement kept
+# repair setup on the placed wires of the functional mode
+# Capture mode times the same paths through the same controllers, so one
+# mode serves both. The repair runs before the chains are stitched, because
+# a buffer that it puts on a flop's output would otherwise sit in a chain.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# connect the supplies of the buffers that placement and repair added
 global_connect
 
 report_design_area

@@ -4,10 +4,11 @@ set design parsley_uba
 
 # synthesis
 # The area script built ripple-carry adders that missed clk_cmp by 5.1 ns
-# after placement, so the logic is mapped for delay. The target leaves
-# 1.7 ns of the clk_cmp period for wires, clock skew and the scan mux.
+# after placement, so the logic is mapped for delay. Placement turned paths
+# mapped to 7.0 ns into 8.3 to 10 ns, so the target leaves 3.2 ns of the
+# clk_cmp period for wires, clock skew and the scan mux.
 set abc_script "+strash;ifraig;dch,-f;map,{D};buffer,-p;upsize,{D};dnsize,{D}"
-set synth_period_ps 7000
+set synth_period_ps 5500
 set synth_booth 1
 set adder_map han-carlson
 set abc_load_ff 10.0
