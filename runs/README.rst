@@ -59,14 +59,44 @@ the figure that the sign-off size check counts.
      - -385.6
      - 89,822
      - 2,627.04 x 1,640.52
+   * - P5
+     - 135251f
+     - cross-lane sums and lane operands pipelined
+     - placed
+     - -1.248
+     - +0.15
+     - -108.2
+     - 89,457
+     - 2,647.20 x 1,655.64
+   * - P6a
+     - 135251f
+     - ABC at 5.5 ns, repair_timing after detailed placement
+     - placed
+     - -0.555
+     - +0.12
+     - -1.0
+     - 90,171
+     - 2,650.08 x 1,655.64
+   * - P6
+     - c46f010
+     - ABC at 5.5 ns, repair_timing before stitching
+     - placed
+     - -0.283
+     - +0.03
+     - -4.6
+     - 90,171
+     - 2,650.08 x 1,655.64
 
 Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
 pins, which the hold repair after the clock tree has to fix. hclk has
 over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
-the LANES decision), ``placed_timing.rst`` (P1 to P4) and
-``global_route.rst`` (G1: P4 global-routed without overflow).
+the LANES decision), ``placed_timing.rst`` (P1 to P6) and
+``global_route.rst`` (G1: P4 global-routed without overflow). P6a failed
+the floorplan and scan check: its repair put buffers into two stitched
+chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
+chain), so P6 moved the repair ahead of the stitching.
 
-The picture ``placed.png`` is P4's detailed placement, drawn by
+The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

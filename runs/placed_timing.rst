@@ -1,4 +1,4 @@
-Placed timing (P1 to P4)
+Placed timing (P1 to P6)
 ========================
 
 The specification allows about 5% of each period at placement, before the
@@ -70,5 +70,59 @@ the cross-lane sums join registers up to about 1 mm apart through a carry
 chain in one cycle. That is an RTL pipelining problem, not one of the flow:
 the next step adds registers after each lane's accumulator output, splits the
 weighted group-delay sum over two cycles and registers the pre-sums. Placed
-timing is therefore not yet within the specification's 5% in func or
-capture mode.
+timing was therefore not yet within the specification's 5% in func or
+capture mode at P4.
+
+P5 and P6, pipelined sums and repair
+------------------------------------
+
+P5 (commit 135251f) compresses the three lanes' sums through a carry-save
+pair into one register a cycle later, registers the lanes' external operands
+and the accumulator base a cycle ahead, and makes the measurement unit's
+selects flat logic from registers. Back substitution takes 13 cycles a
+column instead of 12, so the workload burst takes 7,678 cycles at three
+lanes. The worst clk_cmp path fell to -1.25 ns. What remained were wide
+adders, shifters and priority chains that ABC had mapped to its 7.0 ns target
+and that placement stretched to 8.3 to 10 ns.
+
+P6 maps to 5.5 ns and runs ``repair_timing -setup`` on the placed wires
+after global placement, before the chains are stitched. The repair found 39
+violating endpoints, inserted 14 buffers and resized 15 cells. P6 meets the
+specification's allowance in func and capture mode::
+
+    u_cap.u_queue.in_window[2]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.47   11.44    0.03 (MET)
+    u_cmp.u_meas.dec_power[6]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    8.06    8.34   -0.28 (VIOLATED)
+    tns max -4.563
+    worst slack max -0.283
+    worst slack min -0.655
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Allowance
+     - P1
+     - P4
+     - P6
+   * - clk_cmp
+     - -0.43 ns
+     - -4.742
+     - -3.726
+     - -0.283
+   * - clk_cap
+     - -0.61 ns
+     - +0.10
+     - +0.16
+     - +0.03
+   * - hclk
+     -
+     - +5.76
+     - +5.35
+     - +4.87
+
+The worst P6 path starts at the burst's modulation register, which is
+constant during an analysis, and ends at the slicer's decision power. The
+worst hold (-0.655 ns, ideal clocks) is at the SRAMs' data pins and is left
+to the hold repair after the clock tree. The P6 figures are at placement,
+with ideal clocks and no repair after the tree.

@@ -10,46 +10,51 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Placed design, run P4](runs/placed.png)
+![Placed design, run P6](runs/placed.png)
 
-The picture is the detailed placement of run P4: SRAMs dark grey, flops
+The picture is the detailed placement of run P6: SRAMs dark grey, flops
 coloured by unit (capture green, lanes blue, measurement purple, sequencer
 orange, sample window teal). `runs/README.rst` explains the colours.
 
 ## State
 
-At commit 0ef6ad6 and later: the RTL, the reference model, the self-checking
-testbench and the flow through detailed placement are complete. The bench
-passes all twelve runs and the mutation and coverage bars. Placed timing
-misses clk_cmp, routing and the hand-off views are not built yet, and the
-design is **not signed off**. Nothing has been through `make signoff`, since
-that target and the stages after the clock tree do not exist yet.
+At commit c46f010 the RTL, the reference model, the self-checking testbench
+and the flow through detailed placement are complete, and placed timing is
+within the specification's allowance in func and capture mode. The clock
+tree is a first unrepaired build; routing, fill, GDS, the hand-off views and
+`make signoff` do not exist yet, so the design is **not signed off** and no
+whole `signoff run` has been made. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,654 | bench `test=workload` (`FIGURE cycles 7654`) |
+| Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` (`FIGURE cycles 7678`) |
 | LANES | 3 to 5, nearest 32,000 cells | 3 | P1 |
-| Cells | about 32,000 planned, ceiling 96,000 logic cells in the size check | 89,822 logic cells (104,581 with buffers and ties) | P4 |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,627.04 x 1,640.52 um, core 2,606.88 x 1,617.84 um | P4 |
-| Placed slack clk_cmp, func and capture | no worse than -0.43 ns | -3.73 ns (**open**) | P4 |
-| Placed slack clk_cap, func and capture | no worse than -0.61 ns | +0.16 ns | P4 |
-| Placed slack hclk | | +5.35 ns | P4 |
-| Bench | twelve runs under 40 s | 12 of 12 pass, about 12 s | signoff `bench` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | signoff `mutants` |
-| Coverage | 90% lines and branches | 98.2% lines, 96.2% branches | signoff `coverage` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,171 logic cells (105,162 with buffers and ties), 12,507 scan flops | P6 |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,650.08 x 1,655.64 um, core 2,629.92 x 1,632.96 um, 52.0% start | P6 |
+| Placed slack clk_cmp, func and capture | no worse than -0.43 ns | -0.283 ns | P6 |
+| Placed slack clk_cap, func and capture | no worse than -0.61 ns | +0.03 ns | P6 |
+| Placed slack hclk | | +4.87 ns | P6 |
+| Global-route overflow | none | 0 | G1 (on P4) |
+| Bench | twelve runs under 40 s | 12 of 12 pass, 12.3 s | signoff `bench` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | signoff `mutants` |
+| Coverage | 90% lines and branches | 98.3% lines, 96.6% branches | signoff `coverage` |
 | Crossings | every crossing listed with its scheme | 14 of 14 items pass | signoff `crossings` on P2's placement |
 | Clock controllers | two pulses per capture, none in shift | 95 and 131 captures, 0 misses | `scripts/occ_sim.sh` |
-| Constraints before routing | | lock, sdc, constrained, exceptions pass | `signoff run --early` on P2 |
-| Skew, insertion delay, IR drop, DRC, LVS, routed timing | see the plan | not measured | |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on 6 outputs | `scripts/fourstate_sim.sh` |
+| Scan shift | a pattern through every chain | 16 of 16 chains at their lengths | `scripts/scan_shift_sim.sh` on the placement of 04:07 |
+| Constraints before routing | | lock, sdc, constrained, exceptions pass | `signoff run --early` in CI |
+| Skew, insertion delay, routed timing, hold, IR drop, DRC, LVS | see the plan | not measured | |
 
-Open items: clk_cmp placed timing (the cross-lane sums of the compute core
-need pipelining, see `runs/placed_timing.rst`); the cell count, which is
-2.8 times the planned 32,000 and within 7% of the size check's ceiling; the
-clock tree's insertion delay, 27 ps over 2.7 ns on clk_cmp in a first
-unrepaired tree; routing, fill, GDS, the hand-off views and `make signoff`;
-the scan shift simulation, the four-state simulation and the IR analysis.
-The bench's survivors and what it does not check are listed in
-`tb/README.rst`.
+The bench figures are from `signoff run --only lock,design,bench,coverage,mutants`
+on commit 135251f. The control-logic mutants sit exactly on their bar.
+
+Open items: the cell count, which is 2.8 times the planned 32,000 and 6%
+under the size check's ceiling; hold at the SRAM pins (-0.655 ns with ideal
+clocks, for the repair after the tree); the clock tree's insertion delay,
+27 ps over 2.7 ns on clk_cmp in a first unrepaired tree (an earlier
+placement); routing, fill, GDS, the hand-off views, the IR analysis and
+`make signoff`. The bench's survivors and what it does not check are listed
+in `tb/README.rst`.
 
 ## Documents
 
@@ -79,16 +84,18 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It checks the bench cases against the model, runs the clock controllers'
-pulse simulation and its bad inputs, runs `signoff run
+pulse simulation and the four-state reset simulation with their bad inputs,
+runs `signoff run
 signoff/parsley_uba.toml --only lock,design,bench,mutants`, builds the flow
 through detailed placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies,
 floorplan and scan targets), shows that each own check fails on its bad
+input, runs the scan shift simulation on the placed netlist with its bad
 input, and runs `signoff run --early` on the placed database. It ends with a
-line `N passed, N failed` and took about 15 minutes here.
+line `N passed, N failed` and took about 20 minutes here.
 
 Other targets: `make place` (synthesis to detailed placement with timing
-reports in `build/flow/reports`), `make cts` (a first clock tree),
+reports in `build/flow/reports`), `make cts` (a first clock tree), `make fourstate`, `make scan-shift`,
 `python3 model/parsley_model.py --schedule` (cycles per compute step at 3, 4
 and 5 lanes), `python3 model/make_cases.py` (regenerates `tests/cases`).
 `build/` can be a link to a folder elsewhere; every result is rebuilt from
