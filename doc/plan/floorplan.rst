@@ -32,25 +32,26 @@ reach the pins.
 
    * - Item
      - Plan estimate
-     - First full synthesis
+     - Run P6 (commit c46f010)
    * - Standard cells
      - 615,000 um2
-     - 1,653,637 um2
+     - 1,575,482 um2
    * - Macros (seven SRAMs)
      - 658,455 um2
-     - 658,455 um2
+     - 658,457 um2
    * - Core at 52%
      - 2.45 mm2, 1,980 x 1,240 um
-     - 4.45 mm2, 2,675.52 x 1,663.20 um
+     - 4.29 mm2, 2,629.92 x 1,632.96 um
    * - Die
      -
-     - 2,695.68 x 1,685.88 um
+     - 2,650.08 x 1,655.64 um
 
-The first full synthesis mapped about 86,000 kit cells in its per-unit
-count against the planned 32,000, with 12,074 flops against about 5,000, so
-the core is much larger than the first estimate. The flow writes the count
-of every unit to ``build/flow/reports/synth_units.txt``. The plan's regions
-keep their order and their share of the width.
+The synthesized block has about 90,000 logic cells against the planned
+32,000, with 12,507 flops against about 5,000, so the core is much larger
+than the first estimate (the runs record gives the count of every unit).
+The flow writes the count of every unit to
+``build/flow/reports/synth_units.txt``. The plan's regions keep their order
+and their share of the width.
 
 Regions
 -------
@@ -143,9 +144,8 @@ therefore faces its channel from both sides: the channel runs from
 110 + 10 + 219.77 = 339.77 um to 429.77 um over the core's south edge, and
 the pair ends at 649.54 um (each place is then rounded to whole rows). The lane stack above the corridor is split into three slots of
 ``(H - 10 - 110) / 3``, where ``H`` is the core height. Each bank takes the top
-of its slot, so its lane's rows lie right under its pin edge. With the first
-full synthesis a slot is 514.40 um and the band of rows under each bank
-395.62 um. No pin edge faces a die edge: the check requires at least the
+of its slot, so its lane's rows lie right under its pin edge. In run P6 a
+slot is 504.32 um and the band of rows under each bank 385.54 um. No pin edge faces a die edge: the check requires at least the
 corridor's 110 um of core in front of every pin edge.
 
 Pins
@@ -242,9 +242,10 @@ spans the rest of the core but the hclk logic of the host strip.
 (``clk_cmp_root``, ``clk_cap_root``, ``hclk_root``) with ``sg13g2_buf_16`` at
 the roots, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` below, buffers at most
 400 um apart and leaf clusters of 8 within 100 um. The trunks are estimated
-on Metal5, so the router must be given that layer for them. On the first
-full placement, at the slow corner with wires estimated from placement, the
-trees reach the registers as follows:
+on Metal5, so the router must be given that layer for them. A first tree
+on an early full placement (RTL before commit 4456675, not one of the
+recorded runs), at the slow corner with wires estimated from placement,
+reached the registers as follows:
 
 .. list-table::
    :header-rows: 1
