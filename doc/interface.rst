@@ -192,7 +192,61 @@ domain is in reset also gets an ERROR response, without waiting.
      - clk_cmp
      - Report window, four slots of 64 words
 
-The register tables are in the plan's host, compute and capture sections.
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Address
+     - Register
+     - Contents
+   * - 0x000
+     - ``HOST_ID``
+     - Identification, 0x5055_4241
+   * - 0x004
+     - ``HOST_STATUS``
+     - Compute and capture domains out of reset
+   * - 0x008
+     - ``SLOT_READY``
+     - Report slots that hold a ready, unreleased report
+   * - 0x00C
+     - ``SLOT_RELEASE``
+     - Write 1 to release a slot; reads the releases in progress
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - Interrupt enable
+   * - 0x100
+     - ``CMP_STATUS``
+     - Analysis step, current buffer and LANES
+   * - 0x104
+     - ``CMP_CONFIG``
+     - Diagonal-loading shift
+   * - 0x108
+     - ``CMP_CYCLES``
+     - Compute cycles of the last analysis
+   * - 0x10C
+     - ``CMP_REPORTS``
+     - Reports written
+   * - 0x200
+     - ``CAP_CTRL``
+     - Capture enable, 0 after reset
+   * - 0x204
+     - ``CAP_STATUS``
+     - Time valid, queue occupancy, buffer and correlator state
+   * - 0x208
+     - ``CAP_TIME``
+     - Capture time counter
+   * - 0x20C - 0x21C
+     - ``CAP_ACCEPTED``, ``CAP_CAPTURED``, ``CAP_BUSY``, ``CAP_NO_SHOW``,
+       ``CAP_BAD_FIELD``
+     - Counts of descriptors taken, bursts handed over and retirements by
+       status
+
+Every other address inside a mapped range reads 0 and ignores writes. The
+fields, reset values and access types are given in the plan's host, compute
+and capture sections.
 
 Report
 ------
