@@ -91,7 +91,8 @@ Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
 pins, which the hold repair after the clock tree has to fix. hclk has
 over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
 the LANES decision), ``placed_timing.rst`` (P1 to P6) and
-``global_route.rst`` (G1: P4 global-routed without overflow). P6a failed
+``global_route.rst`` (G1: P4 global-routed without overflow) and
+``clock_tree.rst`` (C1: a first clock tree on P6). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.

@@ -43,16 +43,18 @@ whole `signoff run` has been made. RTL freeze is not declared.
 | Four-state reset | no control output unknown after reset | 0 unknown samples on 6 outputs | `scripts/fourstate_sim.sh` |
 | Scan shift | a pattern through every chain | 16 of 16 chains at their lengths | `scripts/scan_shift_sim.sh` on the placement of 04:07 |
 | Constraints before routing | | lock, sdc, constrained, exceptions pass | `signoff run --early` in CI |
-| Skew, insertion delay, routed timing, hold, IR drop, DRC, LVS | see the plan | not measured | |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 2.841 and 2.967 ns (**open**), slow corner, estimated wires | C1 |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.222 and 0.504 ns, slow corner, estimated wires | C1 |
+| Routed timing, hold, fast corner, IR drop, DRC, LVS | see the plan | not measured | |
 
 The bench figures are from `signoff run --only lock,design,bench,coverage,mutants`
 on commit 135251f. The control-logic mutants sit exactly on their bar.
 
 Open items: the cell count, which is 2.8 times the planned 32,000 and 6%
 under the size check's ceiling; hold at the SRAM pins (-0.655 ns with ideal
-clocks, for the repair after the tree); the clock tree's insertion delay,
-27 ps over 2.7 ns on clk_cmp in a first unrepaired tree (an earlier
-placement); routing, fill, GDS, the hand-off views, the IR analysis and
+clocks, for the repair after the tree); the clock trees' insertion delay, 141 ps over
+2.7 ns on clk_cmp and 267 ps over on clk_cap in a first unrepaired tree on
+P6 (run C1, skew 0.22 and 0.50 ns against 0.6 ns); routing, fill, GDS, the hand-off views, the IR analysis and
 `make signoff`. The bench's survivors and what it does not check are listed
 in `tb/README.rst`.
 
