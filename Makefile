@@ -23,6 +23,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export RTL_FILES
 
 SETUP := flow/lib/setup.tcl flow/config.tcl $(FLOW_SETTINGS)
+LAYOUT_SETUP := $(SETUP) flow/config_layout.tcl
 MODES := func shift capture
 SDC := $(MODES:%=constraints/%.sdc) constraints/scan_chains.tcl
 
@@ -35,9 +36,15 @@ global_inputs := flow/5_global.tcl $(SETUP) flow/lib/floorplan.tcl $(SDC) $(BUIL
 stitch_inputs := flow/6_stitch.tcl $(SETUP) flow/lib/scan.tcl constraints/scan_chains.tcl $(BUILD)/global.odb
 detail_inputs := flow/7_detail.tcl $(SETUP) $(BUILD)/stitch.odb
 timing_inputs := flow/timing.tcl $(SETUP) $(SDC) $(BUILD)/detail.odb
-cts_inputs := flow/8_cts.tcl $(SETUP) flow/lib/clock.tcl $(SDC) $(BUILD)/detail.odb
+cts_inputs := flow/8_cts.tcl $(LAYOUT_SETUP) flow/lib/clock.tcl $(SDC) $(BUILD)/detail.odb
+hold_shift_inputs := flow/9_hold_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.odb
+repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
+groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
+route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
+final_inputs := flow/13_final.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
+gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -80,11 +87,29 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	$(PIN) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
 	@grep "^clock:" $(BUILD)/logs/cts.log
 
+$(BUILD)/hold_shift.odb: $(BUILD)/stamps/hold_shift
+	$(PIN) $(OPENROAD) flow/9_hold_shift.tcl > $(BUILD)/logs/hold_shift.log 2>&1 || { tail -20 $(BUILD)/logs/hold_shift.log; exit 1; }
+
+$(BUILD)/repair.odb: $(BUILD)/stamps/repair
+	$(PIN) $(OPENROAD) flow/10_repair.tcl > $(BUILD)/logs/repair.log 2>&1 || { tail -20 $(BUILD)/logs/repair.log; exit 1; }
+
+$(BUILD)/groute.odb: $(BUILD)/stamps/groute
+	$(PIN) $(OPENROAD) flow/11_groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }
+
+$(BUILD)/route.odb: $(BUILD)/stamps/route
+	$(PIN) $(OPENROAD) flow/12_route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+
+$(BUILD)/final.odb: $(BUILD)/stamps/final
+	$(PIN) $(OPENROAD) flow/13_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
+	$(PIN) klayout -zz -rd def=$(BUILD)/final.def -rd out=$@ -r scripts/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-# The clock tree is built on request and is not yet part of place.
-.PHONY: synth floorplan scan grid global stitch detail cts place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -93,6 +118,12 @@ global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitch.odb
 detail: $(BUILD)/detail.odb
 cts: $(BUILD)/cts.odb
+hold-shift: $(BUILD)/hold_shift.odb
+repair: $(BUILD)/repair.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan
 
 # checks of the placed design

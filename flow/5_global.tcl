@@ -6,8 +6,10 @@ source flow/lib/floorplan.tcl
 open_stage grid
 read_mode func
 
-# fix the bus stages first, where the floorplan puts them
+# fix the bus stages and the clock controllers first, where the floorplan
+# puts them
 place_bus_stages FIRM
+place_clock_controllers FIRM
 
 # place for timing and routability on the signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -15,6 +17,11 @@ global_placement -density $place_density -timing_driven -routability_driven
 foreach {stage flops} [bus_stages] {
   foreach pair $flops {
     [lindex $pair 1] setPlacementStatus PLACED
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/config.tcl
+source flow/config_layout.tcl
 source flow/lib/clock.tcl
 open_stage detail
 read_mode func
@@ -10,10 +11,11 @@ set_wire_rc -clock -layer $clock_layer
 
 # build each tree from its controller's mux at the pin, keeping the kit's
 # fanout limit of 8 down to the leaves
+set balance [expr {$clock_macros_early ? {} : {-no_insertion_delay}}]
 clock_tree_synthesis -clk_nets [clock_root_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -repair_clock_nets
+  -repair_clock_nets {*}$balance
 set_propagated_clock [all_clocks]
 global_connect
 

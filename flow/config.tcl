@@ -78,6 +78,10 @@ set pin_edges {
 set scan_flop sg13g2_sdfrbpq_1
 set scan_chains 16
 set controller_instances {u_occ_cmp u_occ_cap}
+# Each controller sits at its clock pin, in runs of cells at most
+# controller_run um long in the row segments nearest the pin.
+set controller_pins {u_occ_cmp clk_cmp u_occ_cap clk_cap}
+set controller_run 40.0
 set clock_roots {
   u_occ_cmp.u_mux.u_mux clk_cmp
   u_occ_cap.u_mux.u_mux clk_cap
@@ -96,17 +100,6 @@ set macro_strap_pitch 15.0
 
 # placement
 set place_density 0.60
-
-# clock tree
-# Liberty allows a fanout of 8 on clocks too, so the leaf clusters hold 8
-# sinks at most.
-# The trunks are estimated on Metal5, which the router must then give them.
-set clock_layer Metal5
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_size 8
-set clock_cluster_diameter 100
-set clock_buffer_distance 400
 
 # routing
 set min_routing_layer Metal2

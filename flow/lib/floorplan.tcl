@@ -279,3 +279,95 @@ proc place_bus_stages {status} {
       [expr {$west / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
   }
 }
+
+# Place each clock controller's cells at its clock pin, as the floorplan
+# requires ("each fast tree is built from its controller at the pin"): the
+# clock gate and the mux first, then the controller's flops, packed into the
+# free row segments nearest the pin. Each segment takes one run of cells of
+# at most controller_run um, centred on the pin where the segment allows.
+# The cells stay fixed while the rest is placed around them.
+proc place_clock_controllers {status} {
+  global controller_pins controller_run
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set run_limit [expr {round($controller_run * $dbu)}]
+  dict for {prefix port} $controller_pins {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no clock pin $port"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # the controller's own cells, gate and mux first
+    set first {}
+    set rest {}
+    foreach inst [$block getInsts] {
+      if {![string match "$prefix.*" [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_tie* $master]} continue
+      if {[string match *slgcp* $master] || [string match *mux2* $master]} {
+        lappend first $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    if {[llength $first] != 2} {
+      error "$prefix: expected a clock gate and a mux, found [llength $first] cells"
+    }
+    set cells [concat [lsort -command {apply {{a b} {string compare [$b getName] [$a getName]}}} $first] \
+      [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rest]]
+
+    # split them into runs
+    set runs {}
+    set run {}
+    set width 0
+    foreach inst $cells {
+      set w [[$inst getMaster] getWidth]
+      if {$width + $w > $run_limit && [llength $run]} {
+        lappend runs [list $width $run]
+        set run {}
+        set width 0
+      }
+      lappend run $inst
+      incr width $w
+    }
+    lappend runs [list $width $run]
+
+    # free row segments, nearest first for each run
+    set used {}
+    foreach pair $runs {
+      lassign $pair width run
+      set best {}
+      foreach row [$block getRows] {
+        if {[lsearch -exact $used $row] >= 0} continue
+        set rbox [$row getBBox]
+        if {[$rbox xMax] - [$rbox xMin] < $width} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {$px - $width / 2}]
+        set x [expr {max([$rbox xMin], min($x, [$rbox xMax] - $width))}]
+        set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
+        set cy [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+        set distance [expr {abs($x + $width / 2 - $px) + abs($cy - $py)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $row $x [$rbox yMin] [$row getOrient]]
+        }
+      }
+      if {![llength $best]} {
+        error "$prefix: no free row for [llength $run] cells"
+      }
+      lassign $best distance row x y orient
+      lappend used $row
+      foreach inst $run {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        incr x [[$inst getMaster] getWidth]
+      }
+      puts [format "clock controller %s: %d cells at %.2f %.2f um, %.1f um from %s" $prefix [llength $run] \
+        [expr {double([lindex [[lindex $run 0] getLocation] 0]) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {double($distance) / $dbu}] $port]
+    }
+  }
+}

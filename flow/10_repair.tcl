@@ -1,0 +1,31 @@
+# Functional timing repair
+
+source flow/lib/setup.tcl
+source flow/config.tcl
+source flow/config_layout.tcl
+open_stage hold_shift [list $slow_corner $fast_corner]
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# repair setup at the slow corner, then hold at the fast one
+report_worst_slack -max -digits 3
+report_tns -digits 3
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+report_worst_slack -max -digits 3
+report_tns -digits 3
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+report_design_area
+save_stage repair

@@ -1,0 +1,16 @@
+# Fill and final database
+
+source flow/lib/setup.tcl
+source flow/config.tcl
+source flow/config_layout.tcl
+open_stage route
+
+# fill the rows with plain fill cells
+# Decap cells break Metal1 spacing next to some cells, so only fill cells
+# go in.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage final
+write_def $build/final.def

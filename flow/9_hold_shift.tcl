@@ -1,0 +1,24 @@
+# Shift hold repair
+
+source flow/lib/setup.tcl
+source flow/config.tcl
+source flow/config_layout.tcl
+open_stage cts [list $slow_corner $fast_corner]
+set ::clock_tree_built 1
+read_mode shift
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# repair hold on the chains first
+# Shift is the only mode that times the scan-in paths, and their hold
+# buffers load no functional path, so they go in before the functional
+# repair, which then sees them.
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+report_worst_slack -min -digits 3
+detailed_placement
+global_connect
+
+save_stage hold_shift

@@ -1,0 +1,38 @@
+# PARSLEY-UBA layout settings, from the clock tree on
+
+# clock tree
+# Liberty allows a fanout of 8 on clocks too, so the leaf clusters hold 8
+# sinks at most.
+# The trunks are estimated on Metal5, which the router must then give them.
+set clock_layer Metal5
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 100
+set clock_buffer_distance 400
+# The tree builder clocks the SRAMs early by its estimate of their inner
+# clock delay unless told to balance their pins with the registers'.
+set clock_macros_early 1
+
+# timing repair after the tree
+# The sign-off corners are timed one at a time, so the repair keeps a
+# small margin on each side.
+set setup_margin 0.05
+set hold_margin 0.03
+
+# global route
+# Metal2 and Metal3 carry most pins and the grid's via stacks, so the
+# router keeps more of their tracks free.
+set clock_min_layer Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# detailed route
+set route_threads 8
+
+# finishing
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# settings of an experiment, on top of these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
