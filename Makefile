@@ -148,7 +148,12 @@ check-floorplan: $(BUILD)/detail.odb
 	@grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log
 
 # own simulations
-.PHONY: fourstate scan-shift
+.PHONY: fourstate scan-shift bus-latency
+bus-latency: $(BUILD)/synth.v
+	$(PIN) bash scripts/bus_latency_sim.sh
+	$(PIN) bash scripts/bus_latency_sim.sh --expect-fail
+	$(PIN) bash scripts/bus_latency_sim.sh --netlist $(BUILD)/synth.v
+
 fourstate:
 	bash scripts/fourstate_sim.sh
 
@@ -180,7 +185,12 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
 
 # continuous integration
-.PHONY: ci signoff-function signoff-early
+.PHONY: ci signoff signoff-function signoff-early
+# The whole sign-off: every stage to GDS, the signoff command and the
+# project's own checks.
+signoff: $(BUILD)/final.gds
+	BUILD=$(BUILD) bash scripts/signoff.sh
+
 ci:
 	bash scripts/ci.sh
 

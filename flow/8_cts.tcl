@@ -33,6 +33,7 @@ dict for {clock figure} [clock_tree_figures] {
     $clock $registers $least $most $mean [expr {$most - $least}]]
 }
 report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -11,6 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
+# buffer the scan enable
+# Case analysis hides the enable's load from repair, so it is lifted while
+# the enable's tree is built and set again for the hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout
+set_case_analysis 1 [get_ports scan_en]
+
 # repair hold on the chains first
 # Shift is the only mode that times the scan-in paths, and their hold
 # buffers load no functional path, so they go in before the functional

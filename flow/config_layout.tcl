@@ -9,7 +9,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 100
-set clock_buffer_distance 400
+# With buffers 400 um apart a branch buffer of the first tree drove 16
+# leaf buffers, twice the limit.
+set clock_buffer_distance 150
 # The tree builder clocks the SRAMs early by its estimate of their inner
 # clock delay unless told to balance their pins with the registers'.
 set clock_macros_early 1

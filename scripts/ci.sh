@@ -27,6 +27,8 @@ step "bench cases match the model" python3 model/make_cases.py --check
 step "clock controller pulse simulation" bash scripts/occ_sim.sh
 step "clock controller simulation fails on bad inputs" bash scripts/occ_sim.sh --expect-fail
 step "four-state reset simulation" bash scripts/fourstate_sim.sh
+step "bus latency simulation" bash scripts/bus_latency_sim.sh
+step "bus latency simulation fails on a three-stage bus" bash scripts/bus_latency_sim.sh --expect-fail
 step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh --expect-fail
 step "signoff lock, design, bench, mutants" make signoff-function
 step "flow through placement with its checks" make ci-flow

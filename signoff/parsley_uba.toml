@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/detail.odb"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # modes, main mode first
 [[mode]]
