@@ -147,6 +147,11 @@ check-floorplan: $(BUILD)/detail.odb
 	  || { grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log
 
+# supply feed points of the IR analysis, from the grid
+.PHONY: feed-points
+feed-points: $(BUILD)/grid.odb
+	openroad -python -exit scripts/feed_points.py $(BUILD)/grid.odb signoff/parsley_uba.power.toml
+
 # own simulations
 .PHONY: fourstate scan-shift bus-latency
 bus-latency: $(BUILD)/synth.v

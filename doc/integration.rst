@@ -67,6 +67,9 @@ chip strap with a block strap of the same net is a feed point, joined by
 TopVia2. The static IR analysis of the block takes these crossings as its
 sources. Give the block chip straps at a pitch of no more than 150 um, so
 that every block strap is fed at least every 150 um along its length. The
+IR analysis places the chip straps at exactly that pitch, centred on the
+core, with a VDD strap 37.5 um below the core's centre line, a VSS strap
+37.5 um above it, and the others of each net every 150 um from there. The
 block's share of the static drop is 3% of the supply on each net.
 
 Clocks and resets

@@ -1,9 +1,13 @@
-include = "signoff/parsley_uba.limits.toml"
+include = ["signoff/parsley_uba.limits.toml", "signoff/parsley_uba.power.toml"]
 design = "design.json"
+
+# the layout stage judged: final, or an earlier one with -D stage=NAME
+[vars]
+stage = "final"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 # modes, main mode first
