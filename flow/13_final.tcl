@@ -12,5 +12,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# write the database, the DEF for streaming and the scan netlist
 save_stage final
 write_def $build/final.def
+write_verilog $build/final.v

@@ -9,12 +9,22 @@ read_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_layer
 
+# hold the controllers at their pins
+# The tree builder moves a clock mux to the middle of its sinks, which put
+# clk_cmp's mux 1.1 mm from its clock gate.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lindex [split [$inst getName] .] 0] in $controller_instances} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # build each tree from its controller's mux at the pin, keeping the kit's
 # fanout limit of 8 down to the leaves
 set balance [expr {$clock_macros_early ? {} : {-no_insertion_delay}}]
 clock_tree_synthesis -clk_nets [clock_root_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -branching_point_buffers_distance $clock_branch_distance \
   -repair_clock_nets {*}$balance
 set_propagated_clock [all_clocks]
 global_connect

@@ -9,12 +9,16 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 100
-# With buffers 400 um apart a branch buffer of the first tree drove 16
-# leaf buffers, twice the limit.
-set clock_buffer_distance 150
+# Repeaters 150 um apart put 20 buffer stages between the mux and a leaf.
+# At 400 um the first tree had 8, but a branch buffer drove 16 leaf
+# buffers through unbuffered branch points, twice the limit, so every
+# branch point further than branch_distance from its parent gets a buffer.
+set clock_buffer_distance 400
+set clock_branch_distance 50
 # The tree builder clocks the SRAMs early by its estimate of their inner
-# clock delay unless told to balance their pins with the registers'.
-set clock_macros_early 1
+# clock delay unless told to balance their pins with the registers'. Their
+# read paths are budgeted with balanced clocks, so they are balanced.
+set clock_macros_early 0
 
 # timing repair after the tree
 # The sign-off corners are timed one at a time, so the repair keeps a

@@ -384,14 +384,17 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   puts [format "check_floorplan:      chain %2d %-8s %5d flops" $index $domain [llength $flops]]
 }
 
-# every scan flop on a chain
+# every scan flop on a chain, whatever its drive strength
 set scan_flops [lmap inst $cells {
-  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set inst
 }]
-set missing [expr {[llength $scan_flops] - [dict size $in_chain]}]
-if {$missing} {
-  fail "$missing of [llength $scan_flops] scan flops are on no chain"
+set missing [lmap inst $scan_flops {
+  if {[dict exists $in_chain [$inst getName]]} continue
+  $inst getName
+}]
+if {[llength $missing]} {
+  fail "[llength $missing] of [llength $scan_flops] scan flops are on no chain: [lrange $missing 0 4]"
 } else {
   pass "[llength $scan_flops] scan flops on $scan_chains chains"
 }

@@ -12,6 +12,12 @@ proc scan_candidate {inst} {
   return [expr {[string match sg13g2_dfrbpq_* $master] && ![under_controller $inst]}]
 }
 
+# A scan flop of any drive strength, since repair may resize a swapped flop
+# before the chains are stitched
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
 proc scan_enable_net {} {
   set net [[ord::get_db_block] findNet scan_en]
   if {$net eq "NULL"} {
@@ -243,7 +249,7 @@ proc stitch_chains {} {
   set band [expr {round($chain_band * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop} continue
+    if {![is_scan_flop $inst]} continue
     set domain [clock_domain $inst]
     if {$domain eq ""} {
       error "no clock domain found for [$inst getName]"
