@@ -152,6 +152,11 @@ check-floorplan: $(BUILD)/detail.odb
 feed-points: $(BUILD)/grid.odb
 	openroad -python -exit scripts/feed_points.py $(BUILD)/grid.odb signoff/parsley_uba.power.toml
 
+# clock tree targets in func and capture at both corners
+.PHONY: clock-tree
+clock-tree: $(BUILD)/cts.odb
+	$(PIN) bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree
+
 # own simulations
 .PHONY: fourstate scan-shift bus-latency
 bus-latency: $(BUILD)/synth.v
@@ -167,7 +172,7 @@ scan-shift: $(BUILD)/detail.odb
 
 # each own check must fail on its bad case
 .PHONY: check-fails
-check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb
+check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD)/cts.odb
 	@if MODE=func SDC=tests/cases/unmatched.sdc $(OPENROAD) -log $(BUILD)/logs/case_unmatched.log \
 	    scripts/check_constraints.tcl > /dev/null; then echo "check_constraints passed tests/cases/unmatched.sdc"; exit 1; fi
 	@grep -q "bus_output" $(BUILD)/logs/case_unmatched.log
@@ -188,6 +193,9 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb
 	@grep -q "pins on the wrong edge" $(BUILD)/logs/case_floorplan.log
 	@grep -q "u_buf1 is R0, not MX" $(BUILD)/logs/case_floorplan.log
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
+	@bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree_cases --expect-fail > /dev/null \
+	  || { echo "check_clock_tree passed a bad case in tests/cases"; exit 1; }
+	@echo "check-fails: check_clock_tree fails on tests/cases/clock_targets_tight.tcl and clock_slew_limit.sdc"
 
 # continuous integration
 .PHONY: ci signoff signoff-function signoff-early

@@ -11,11 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
+# buffer every port, then repair slew, load and fanout
+buffer_ports -inputs -outputs
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout
+
 # repair setup at the slow corner, then hold at the fast one
 report_worst_slack -max -digits 3
 report_tns -digits 3
-repair_design
-report_check_types -max_slew -max_capacitance -max_fanout
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 report_worst_slack -max -digits 3
 report_tns -digits 3
