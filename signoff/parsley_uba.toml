@@ -48,6 +48,32 @@ modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["desc_data[31]", "desc_data[62]", "desc_data[63]"]
+reason = "reserved descriptor bits, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "stream word bits [31:28], which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite attributes that the slave ignores, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word accesses are supported, so the byte address bits are not used, and the slave treats SEQ as NONSEQ and BUSY as IDLE"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register field and the preamble store words lie in bits [15:0]"
+
 # scan, stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
