@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_layer
+set_wire_rc -clock -layers $clock_layers
 estimate_parasitics -placement
 
 # buffer every port, then repair slew, load and fanout

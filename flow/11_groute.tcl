@@ -9,7 +9,7 @@ read_mode func
 set_propagated_clock [all_clocks]
 
 # route on Metal2 to Metal5, with room left on the crowded lower layers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

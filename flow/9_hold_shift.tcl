@@ -8,16 +8,16 @@ set ::clock_tree_built 1
 read_mode shift
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_layer
+set_wire_rc -clock -layers $clock_layers
 estimate_parasitics -placement
 
-# buffer the scan enable
-# Case analysis hides the enable's load from repair, so it is lifted while
-# the enable's tree is built and set again for the hold repair.
-unset_case_analysis [get_ports scan_en]
+# buffer the test controls
+# Case analysis hides the loads of scan_en and test_mode from repair, so it
+# is lifted while their nets are buffered and set again for the hold repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 report_check_types -max_slew -max_capacitance -max_fanout
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # repair hold on the chains first
 # Shift is the only mode that times the scan-in paths, and their hold

@@ -3,8 +3,11 @@
 # clock tree
 # Liberty allows a fanout of 8 on clocks too, so the leaf clusters hold 8
 # sinks at most.
-# The trunks are estimated on Metal5, which the router must then give them.
-set clock_layer Metal5
+# The tree is estimated on Metal4 and Metal5 and routed on them alone. Routed
+# on Metal3 to Metal5 as well, with twice Metal5's capacitance per um on
+# Metal3 and Metal4, the first trees' branches came 1.5 ns apart at global
+# route.
+set clock_layers {Metal4 Metal5}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
@@ -29,7 +32,6 @@ set hold_margin 0.03
 # global route
 # Metal2 and Metal3 carry most pins and the grid's via stacks, so the
 # router keeps more of their tracks free.
-set clock_min_layer Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # detailed route

@@ -129,9 +129,9 @@ set stopped [catch {
       say "parasitics estimated from the global routing guides of $guided nets"
     } else {
       # The flow estimates clock wires on the trunk layer, so the check does too.
-      set_wire_rc -clock -layer $clock_layer
+      set_wire_rc -clock -layers $clock_layers
       estimate_parasitics -placement
-      say "parasitics estimated from the placement, with clock wires on $clock_layer (no global routing guides)"
+      say "parasitics estimated from the placement, with clock wires on $clock_layers (no global routing guides)"
     }
   }
 
