@@ -764,12 +764,34 @@ module parsley_uba_tb;
     end
   end
 
+  // count hclk edges of the host reset
+  // Skip an edge in the same time step as the fall of hresetn, because the
+  // order of the two is not defined.
+  int  host_reset_edges   = 0;
+  real host_reset_fall_ns = -1.0;
+
+  always @(negedge hresetn) begin
+    host_reset_edges = 0;
+    host_reset_fall_ns = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn && $realtime > host_reset_fall_ns && host_reset_edges < 2) host_reset_edges++;
+  end
+
+  // check the host outputs, hreadyout and hresp from the second edge
   initial forever begin
     @(negedge hclk);
     if (port_checks && !hresetn) begin
-      host_reset_checked++;
-      if (hreadyout !== 1'b1) fail($sformatf("hreadyout low during a host reset, last address 0x%03h", bus_address));
-      if (hresp !== 1'b0) fail($sformatf("hresp high during a host reset, last address 0x%03h", bus_address));
+      if (host_reset_edges >= 2) begin
+        host_reset_checked++;
+        if (hreadyout !== 1'b1)
+          fail($sformatf("hreadyout low after the second hclk edge of a host reset, last address 0x%03h",
+                         bus_address));
+        if (hresp !== 1'b0)
+          fail($sformatf("hresp high after the second hclk edge of a host reset, last address 0x%03h",
+                         bus_address));
+      end
       if (irq !== 1'b0) fail("irq high during a host reset");
     end
   end
