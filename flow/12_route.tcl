@@ -8,7 +8,7 @@ set_thread_count $route_threads
 
 # route the guides
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
