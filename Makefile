@@ -41,10 +41,11 @@ hold_shift_inputs := flow/9_hold_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.o
 repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
-final_inputs := flow/13_final.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
+eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb
+final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route eco final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -99,8 +100,11 @@ $(BUILD)/groute.odb: $(BUILD)/stamps/groute
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(PIN) $(OPENROAD) flow/12_route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	$(PIN) $(OPENROAD) flow/13_eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+
 $(BUILD)/final.odb: $(BUILD)/stamps/final
-	$(PIN) $(OPENROAD) flow/13_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	$(PIN) $(OPENROAD) flow/14_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds
 	$(PIN) klayout -zz -rd def=$(BUILD)/final.def -rd out=$@ -r scripts/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 \
@@ -109,7 +113,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route final gds place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -122,6 +126,7 @@ hold-shift: $(BUILD)/hold_shift.odb
 repair: $(BUILD)/repair.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan

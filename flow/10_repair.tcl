@@ -19,7 +19,10 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # repair setup at the slow corner, then hold at the fast one
 report_worst_slack -max -digits 3
 report_tns -digits 3
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Rebuffering strung chains of up to 33 buffers on single paths here, which
+# read 2 ns late at global route, so this repair only sizes, swaps, clones
+# and splits. The nets were buffered at placement.
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering
 report_worst_slack -max -digits 3
 report_tns -digits 3
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

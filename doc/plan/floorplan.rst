@@ -238,41 +238,52 @@ leaf clusters hold at most 8 sinks. clk_cap's tree spans the capture strip,
 the buffer channel and the corridor's west half up to bus stage 2. clk_cmp's
 spans the rest of the core but the hclk logic of the host strip.
 
-``make cts`` builds the trees from the root nets of the three muxes
-(``clk_cmp_root``, ``clk_cap_root``, ``hclk_root``) with ``sg13g2_buf_16`` at
-the roots, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` below, buffers at most
-400 um apart and leaf clusters of 8 within 100 um. The trunks are estimated
-on Metal5, so the router must be given that layer for them. A first tree
-on an early full placement (RTL before commit 4456675, not one of the
-recorded runs), at the slow corner with wires estimated from placement,
-reached the registers as follows:
+Each controller's cells are placed beside its pin before global placement
+and stay fixed through the tree, because the tree builder otherwise moves a
+clock mux to the middle of its sinks. ``make cts`` builds the trees from the
+root nets of the three muxes (``clk_cmp_root``, ``clk_cap_root``,
+``hclk_root``) with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaf clusters of 8
+within 100 um, a buffer at every branch point more than 50 um from its
+parent and repeaters at most 1,000 um apart on the trunks. A buffer stage
+costs 0.12 to 0.15 ns at the slow corner and 400 um of Metal5 about 20 ps,
+so the trunks carry few repeaters. The SRAM clock pins are balanced with the
+registers', because the SRAM read paths are budgeted with balanced clocks.
+An ``sg13g2_buf_16`` beside each controller's mux then drives the wire to
+the tree's first buffer. The trees are estimated on Metal4 and Metal5 and
+routed on those layers alone.
+
+The project's clock tree check (``make clock-tree``) measures, in func and
+capture modes at both corners, the latest rising-edge arrival from the pin at
+every register and SRAM clock pin of clk_cmp and clk_cap, with the late
+derate, and the spread of those arrivals. On run P9's tree with wires
+estimated from the placement:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 16 16 17 17 17 17
 
    * - Tree
-     - Registers
-     - Insertion from the pin
-     - Spread
+     - Sinks
+     - Insertion, slow
+     - Skew, slow
+     - Insertion, fast
+     - Skew, fast
    * - clk_cmp
-     - 10,505
-     - 2.51 to 2.73 ns
-     - 0.22 ns
+     - 11,119
+     - 2.731 ns
+     - 0.401 ns
+     - 1.387 ns
+     - 0.307 ns
    * - clk_cap
-     - 1,243
-     - 2.33 to 2.84 ns
-     - 0.51 ns
-   * - hclk
-     - 151
-     - 0.77 to 0.88 ns
-     - 0.11 ns
+     - 1,246
+     - 2.373 ns
+     - 0.526 ns
+     - 1.258 ns
+     - 0.411 ns
 
-The specification allows 2.7 ns of insertion and 0.6 ns of skew on clk_cmp
-and clk_cap. clk_cmp's latest registers are 27 ps over the insertion limit,
-and bus stage 2 at mid-width sets clk_cap's latest arrival. These figures
-rest on estimated wires and precede timing repair, so they are the tree's
-starting point and not its result.
+Capture mode gives the same figures, because both modes pass the same gate
+and mux arcs. clk_cmp's insertion is 31 ps over the specification's 2.7 ns
+at the slow corner. The routed figures are in the run records.
 
 The constraints in ``constraints/`` hold one file for each mode. Each sets
 the specification's periods, the uncertainty (3% of the period for setup,
