@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
 
 # repair setup, then hold, and legalize
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffer removal crashed the repair on a routed design (signal 11 in
+# UnbufferMove), and new buffers would need new routes, so this repair only
+# sizes, swaps, clones and splits.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
 check_placement -verbose

@@ -1,14 +1,16 @@
 include = ["signoff/parsley_uba.limits.toml", "signoff/parsley_uba.power.toml"]
 design = "design.json"
 
-# the layout stage judged: final, or an earlier one with -D stage=NAME
+# the build folder and the layout stage judged: final, or an earlier one
+# with -D stage=NAME
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # modes, main mode first
 [[mode]]
