@@ -16,7 +16,9 @@ set clock_cluster_diameter 100
 # At 400 um the first tree had 8, but a branch buffer drove 16 leaf
 # buffers through unbuffered branch points, twice the limit, so every
 # branch point further than branch_distance from its parent gets a buffer.
-set clock_buffer_distance 400
+# A buffer stage costs 0.12 to 0.15 ns at the slow corner and 400 um of
+# Metal5 about 20 ps, so the trunks get a repeater every 1,000 um only.
+set clock_buffer_distance 1000
 set clock_branch_distance 50
 # The tree builder clocks the SRAMs early by its estimate of their inner
 # clock delay unless told to balance their pins with the registers'. Their
