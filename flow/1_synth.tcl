@@ -19,13 +19,29 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILE
 setattr -unset init
 hierarchy -check -top $design
 
-# synthesize generically with the hierarchy kept
+# map register arrays to flops
+# Yosys widens an array whose ports are all wide and renames its flops by the
+# wide word, so the arrays are mapped while they still have the RTL's words.
+yosys proc
+memory_collect
+memory_map
+
+# keep equal flops apart
+# Flat synthesis merges flops with equal inputs, also across units and lanes,
+# and the sign-off comparison with the RTL finds no partner for a merged flop.
+# The keep attribute is taken off before mapping, so flops without loads still
+# go.
+setattr -set keep 1 {t:$*dff*}
+
+# synthesize generically with the hierarchy and the state encodings kept
 set booth_args [expr {$synth_booth ? {-booth} : {}}]
-synth -top $design {*}$booth_args -run :fine
+synth -top $design {*}$booth_args -nofsm -run :fine
 design -save coarse
 
 # count cells per unit on a quick mapping of each module
 synth -top $design -run fine:check
+setattr -unset keep {t:$_*DFF*}
+opt_clean
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 abc -liberty $cell_lib {*}$dont_use_args
 opt_clean -purge
@@ -68,6 +84,8 @@ if {$adder_map ne ""} {
 }
 synth -top $design -run fine:check
 opt -purge
+setattr -unset keep {t:$_*DFF*}
+opt_clean -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $cell_lib {*}$dont_use_args

@@ -432,7 +432,11 @@ module cmp_core #(
     logic [31:0] factor_word;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      if (g * LANES + lane <= 23) begin : g_both
+      // Row 0 of the numerators is never filled, so it reads as zero.
+      if (g * LANES + lane == 0) begin : g_first
+        assign own_numer[g] = 32'd0;
+        assign own_tap[g]   = taps[0];
+      end else if (g * LANES + lane <= 23) begin : g_both
         assign own_numer[g] = numerators[g * LANES + lane];
         assign own_tap[g]   = taps[g * LANES + lane];
       end else if (g * LANES + lane == 24) begin : g_last

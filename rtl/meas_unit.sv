@@ -187,7 +187,9 @@ module meas_unit #(
   logic signed [5:0]  raw_i, raw_q, dec_i, dec_q;
   logic [15:0]        abs_x_i, abs_x_q;
   logic signed [16:0] err_i, err_q;
-  logic [8:0]         dec_power, dec_power_delay, dec_power_square;
+  // Every decision is odd, so the sum of the two squares is 2 mod 4 and
+  // only its bits [8:2] are stored.
+  logic [8:2]         dec_power, dec_power_delay, dec_power_square;
 
   assign raw_i   = decide(x_i, top_i);
   assign raw_q   = decide(x_q, top_q);
@@ -213,7 +215,7 @@ module meas_unit #(
     if (eq_valid3) begin
       err_i     <= 17'(x_i) - (17'(dec_i) <<< 10);
       err_q     <= 17'(x_q) - (17'(dec_q) <<< 10);
-      dec_power <= 9'(12'(dec_i) * 12'(dec_i) + 12'(dec_q) * 12'(dec_q));
+      dec_power <= 7'((12'(dec_i) * 12'(dec_i) + 12'(dec_q) * 12'(dec_q)) >> 2);
     end
     dec_power_delay  <= dec_power;
     dec_power_square <= dec_power_delay;
@@ -269,7 +271,7 @@ module meas_unit #(
       error_low   <= error_low_sum[23:0];
       error_carry <= error_low_sum[24];
       error_high  <= error_high + (error_add ? 20'(mul_p[33:24]) : 20'd0) + 20'(error_carry);
-      if (eq_valid6) signal_power <= signal_power + 32'(dec_power_square);
+      if (eq_valid6) signal_power <= signal_power + 32'({dec_power_square, 2'b10});
     end
   end
 
