@@ -62,6 +62,12 @@ puts "eco: [dict size $touched] nets rerouted"
 # route them again
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+# protect the gates that the routed wires left open to antennas
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+}
 global_connect
 check_antennas -report_file $reports/eco_antennas.rpt
 

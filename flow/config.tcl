@@ -7,7 +7,9 @@ set design parsley_uba
 # after placement, so the logic is mapped for delay. Placement turned paths
 # mapped to 7.0 ns into 8.3 to 10 ns, so the target leaves 3.2 ns of the
 # clk_cmp period for wires, clock skew and the scan mux.
-set abc_script "+strash;ifraig;dch,-f;map,{D};buffer,-p;upsize,{D};dnsize,{D}"
+# After mapping, ABC can leave a node without fanout, which buffer and
+# upsize refuse, so cleanup removes it first.
+set abc_script "+strash;ifraig;dch,-f;map,{D};cleanup;buffer,-p;upsize,{D};dnsize,{D}"
 set synth_period_ps 5500
 set synth_booth 1
 set adder_map han-carlson
