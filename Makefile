@@ -213,7 +213,7 @@ ci:
 	bash scripts/ci.sh
 
 signoff-function:
-	signoff run signoff/parsley_uba.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/parsley_uba.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: $(BUILD)/detail.odb
 	signoff run signoff/parsley_uba.toml --early $(BUILD)/detail.odb

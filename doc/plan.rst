@@ -241,6 +241,14 @@ capture reset, and an AHB access to a domain in reset gets an ERROR response
 at once. What each reset alone does, and its minimum length, is given in the
 sections below.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f8f8e6. After it, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and that reason
+goes in its commit message. Coverage (90% of lines and branches) runs in CI
+from the freeze on.
+
 .. include:: plan/capture.rst
 
 .. include:: plan/compute.rst

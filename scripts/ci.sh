@@ -30,7 +30,7 @@ step "four-state reset simulation" bash scripts/fourstate_sim.sh
 step "bus latency simulation" bash scripts/bus_latency_sim.sh
 step "bus latency simulation fails on a three-stage bus" bash scripts/bus_latency_sim.sh --expect-fail
 step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh --expect-fail
-step "signoff lock, design, bench, mutants" make signoff-function
+step "signoff lock, design, bench, mutants, coverage" make signoff-function
 step "flow through placement with its checks" make ci-flow
 step "own checks fail on bad inputs" make check-fails
 step "scan shift simulation" make scan-shift
