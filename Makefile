@@ -41,11 +41,12 @@ hold_shift_inputs := flow/9_hold_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.o
 repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
-eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb
+extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
+eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
 final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route eco final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -99,6 +100,9 @@ $(BUILD)/groute.odb: $(BUILD)/stamps/groute
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(PIN) $(OPENROAD) flow/12_route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+
+$(BUILD)/route.spef: $(BUILD)/stamps/extract
+	$(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract.log 2>&1 || { tail -20 $(BUILD)/logs/extract.log; exit 1; }
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(PIN) $(OPENROAD) flow/13_eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }

@@ -9,11 +9,8 @@ set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
 
-# extract the routed wires
-# The kit's extraction rules have one corner, so both corners take it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
+# read the routed wires' parasitics
+# The kit's extraction rules have one corner, so both corners take them.
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build/route.spef
 }
