@@ -26,15 +26,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair setup, then hold, and legalize
+# give each controller's own flops a clock buffer
+# They sit on the pin's net ahead of the gate, and sign-off wants a tree
+# between a clock port and its registers. The clock gate stays on the pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 global_route -start_incremental
-# Buffer removal crashed the repair on a routed design (signal 11 in
-# UnbufferMove), and new buffers would need new routes, so this repair only
+dict for {prefix port} $controller_pins {
+  set loads {}
+  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[string match "$prefix.*" [$inst getName]] && [$master isSequential] && ![string match *lgcp* [$master getName]]} {
+      lappend loads [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+  if {![llength $loads]} {
+    error "no flop of $prefix on $port"
+  }
+  lassign [[$block findInst [lindex [split [lindex $loads 0] /] 0]] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -load_pins $loads \
+    -buffer_name $prefix.u_flop_clock -net_name ${port}_flops \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "eco: [llength $loads] flops of $prefix on a clock buffer"
+}
+
+# repair slew and load, then setup and hold, and legalize
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout
+# Buffer removal crashed the setup repair on a routed design (signal 11 in
+# UnbufferMove), and its rebuffering strings chains of buffers, so it only
 # sizes, swaps, clones and splits.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # unroute every net of a new, resized or moved cell
 set touched {}
