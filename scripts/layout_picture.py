@@ -2,7 +2,8 @@
 
 # Usage: openroad -python -exit scripts/layout_picture.py ODB PNG [UM_PER_PIXEL]
 # Flops are coloured by the unit that their names give; other cells are grey,
-# SRAMs dark, and the power straps are not drawn.
+# SRAMs dark, routed clock wires black, and the power straps and the other
+# signal wires are not drawn.
 import struct
 import sys
 import zlib
@@ -71,6 +72,19 @@ for inst in flops:
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         paint(inst.getBBox(), (70, 70, 70))
+
+# draw the routed clock wires
+for net in block.getNets():
+    if net.getSigType() != "CLOCK" or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            if not segment.shape.isVia():
+                paint(segment.shape.getBox(), (0, 0, 0))
 
 # write the PNG
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)

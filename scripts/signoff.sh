@@ -11,8 +11,10 @@ pending=signoff/pending
 mkdir -p "$own"
 
 # run the signoff command with every check
-echo "signoff: signoff run signoff/parsley_uba.toml -D flow=$build"
-signoff run signoff/parsley_uba.toml -D flow="$build" > "$own/signoff.log" 2>&1
+# SIGNOFF_ARGS takes --record, after a change that moves the main figures
+extra=${SIGNOFF_ARGS:-}
+echo "signoff: signoff run signoff/parsley_uba.toml -D flow=$build $extra"
+signoff run signoff/parsley_uba.toml -D flow="$build" $extra > "$own/signoff.log" 2>&1
 signoff_status=$?
 verdict=$(tail -1 "$own/signoff.log")
 echo "signoff: $verdict (exit $signoff_status)"

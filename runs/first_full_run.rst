@@ -1,0 +1,108 @@
+First full runs (P9 and P10)
+============================
+
+P9 is the first run through every stage to GDS and the whole sign-off:
+``make signoff`` on the flow of commit ff6f126 (RTL, synthesis and every
+stage to detailed route) with the extraction and ECO stages of commit
+0e0c693, in a build folder whose earlier stages had been made from the same
+files. P10 is the same flow at commit d81210d, after RTL freeze (2f8f8e6),
+with register names kept through synthesis and the ECO repairing slew and
+load. Neither run was made from an empty build folder.
+
+How the trees and the route came about
+--------------------------------------
+
+Three placements led to P9. P7 fixed the clock controllers beside their
+pins (the first tree had spent 2.3 ns of clk_cmp's insertion in a gate by
+the south test pins and a mux in the middle of the core). The signoff
+structure check on P7 found one scan flop with an open scan input: repair
+had resized it before stitching, and the stitcher picked flops by the
+swapped master's name. P8 stitched by the scan pin and was routed as a
+trial of the back-end stages. At P8's global route the clk_cmp branches
+arrived 1.5 ns apart::
+
+    worst slack max -1.943
+    worst slack min -1.030
+    tns max -411.357
+
+The tree had been built for Metal5 wires and the router laid its trunks on
+Metal3 and Metal4, with twice the capacitance per um. P9 estimates and
+routes the trees on Metal4 and Metal5 alone, gives each controller's mux a
+root buffer, spaces trunk repeaters up to 1,000 um apart and buffers every
+branch point. Its post-tree setup repair without rebuffering removed chains
+of up to 33 buffers that an earlier repair had strung on single paths
+(-2.003 ns at global route before, -1.262 ns after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage (P9, slow corner)
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - after repair, placement wires
+     - -0.288 ns
+     - -2.1 ns
+     - +0.031 ns
+   * - global route
+     - -1.262 ns
+     - -367.0 ns
+     - -0.437 ns
+   * - routed, extracted, before the ECO
+     - -2.292 ns
+     - -47.0 ns
+     - -0.447 ns
+   * - sign-off, func
+     - -1.567 ns
+     - -25.1 ns
+     - +0.067 ns
+
+Global route had no overflow (Metal2 52.5%, Metal3 53.6%, Metal4 20.2%,
+Metal5 23.1% of the derated tracks). Detailed route ended with 0 violations
+and 22 nets over the antenna ratio, which the ECO's antenna repair cleared.
+
+P9's sign-off
+-------------
+
+``signoff run signoff/parsley_uba.toml`` took 62 minutes, an hour of it in
+drc. The verdict::
+
+    SIGNOFF FAIL parsley_uba (not signed off): 25 passed; failed: rtl, slack,
+    clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - P9 result
+   * - slack
+     - Setup -1.567 ns in func and capture at the slow corner (56 endpoints,
+       -25.1 ns in all), led by a lane's ``s3_a_sel`` through an
+       ``sg13g2_a22oi_1`` that drives 298 fF with a 3.8 ns slew. Hold
+       -0.001 ns at an SRAM address pin at the fast corner, and in shift
+       mode -0.100 ns (8 endpoints) on a clk_cap to clk_cmp path that
+       scan_clk times as one clock, and -0.069 ns at two ``hrdata`` outputs.
+   * - electrical
+     - 396 pins over the slew limit and 68 over the load limit at the slow
+       corner, SRAM input pins among them (``u_bank0`` ``A_WEN`` 1.55 ns
+       against 0.476 ns at the typical corner); ``clk_cmp`` and
+       ``clk_cap`` meet the controllers with no buffer between.
+   * - clocks
+     - Each controller's four flops hang on the clock port with no tree
+       between; one register clock pin at 181 ps against 150 ps at the
+       typical corner; port skew of scan_clk in shift 1.232 ns against
+       1.2 ns.
+   * - rtl
+     - 1,004 registers, 2 outputs and 3 SRAM inputs differ from the RTL,
+       with 690 RTL registers unpaired: synthesis widened two register
+       arrays and merged flops with equal inputs. Equivalence with the
+       synthesized netlist passed.
+   * - record
+     - ``runs/signoff.csv`` did not exist.
+   * - passed
+     - lock, design, size, bench, structure, placement, antenna, grid,
+       equiv, crossings, coverage, parasitics, corners, power (131.2 mW),
+       constrained, exceptions, sdc, routing (0 violations), macros,
+       gatesim, lvs, ir (0.138%, 1.65 mV), mutants, drc (0 markers), goals
