@@ -86,18 +86,58 @@ the figure that the sign-off size check counts.
      - -4.6
      - 90,171
      - 2,650.08 x 1,655.64
+   * - P7
+     - 5cba72f
+     - clock controllers fixed beside their pins
+     - placed, tree
+     - -0.447
+     -
+     -
+     - 90,171
+     - 2,650.08 x 1,655.64
+   * - P8
+     - 79f70c4
+     - resized scan flops stitched, branch points buffered
+     - routed (trial)
+     - -1.943 (global route)
+     -
+     - -411.4
+     - 90,171
+     - 2,650.08 x 1,655.64
+   * - P9
+     - ff6f126, ECO of 0e0c693
+     - trees on Metal4 and Metal5, root buffers, no post-tree rebuffering
+     - sign-off
+     - -1.567
+     - see record
+     - -25.1
+     - 90,164
+     - 2,650.08 x 1,655.64
+   * - P10
+     - d81210d
+     - RTL freeze, register names kept, ECO repairs slew and load
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - see record
+     - 2,657.28 x 1,659.42
 
-Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
+From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
+is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
 pins, which the hold repair after the clock tree has to fix. hclk has
 over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
 the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
-``clock_tree.rst`` (C1: a first clock tree on P6). P6a failed
+``clock_tree.rst`` (C1: a first clock tree on P6) and
+``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
+sign-off). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
-The picture ``placed.png`` is P6's detailed placement, drawn by
+The picture ``routed.png`` is P9's final layout with its routed clock wires
+in black, and ``routed_p10.png`` P10's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

@@ -106,3 +106,70 @@ drc. The verdict::
        equiv, crossings, coverage, parasitics, corners, power (131.2 mW),
        constrained, exceptions, sdc, routing (0 violations), macros,
        gatesim, lvs, ir (0.138%, 1.65 mV), mutants, drc (0 markers), goals
+
+P10
+---
+
+P10 rebuilt everything from synthesis at commit d81210d: the RTL of the
+freeze, register arrays mapped before Yosys widens them, flops kept apart
+until mapping, and an ECO that buffers each controller's four flops, repairs
+slew and load, then setup and hold, and repairs antennas after its reroute.
+It has 12,634 scan flops and a core of 2,637.12 x 1,636.74 um at 52.1%
+starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage (P10, slow corner)
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - after repair, placement wires
+     - -0.172 ns
+     - -0.4 ns
+     - +0.030 ns
+   * - global route
+     - -1.972 ns
+     - -395.9 ns
+     - -0.160 ns
+   * - routed, extracted, before the ECO
+     - -3.013 ns
+     - -164.4 ns
+     - -0.328 ns
+   * - sign-off, func
+     - -2.118 ns
+     - -64.3 ns
+     - met
+
+Global route had no overflow, detailed route 0 violations and 12 nets over
+the antenna ratio, and the ECO's reroute 0 violations and no antenna
+violation after three rounds of antenna repair. The estimated tree
+(placement wires, no derate) reached clk_cmp's registers in 2.330 to
+2.592 ns and clk_cap's in 1.741 to 2.222 ns.
+
+The sign-off of P10 (``scripts/signoff.sh`` with ``--record``) gave::
+
+    FAIL  electrical   10 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 394 pins over; worst _106184_/A 4.618 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 60 pins over; worst bank_dout[78]$_DFF_P_/Q 420.7 fF (at most 300)
+    FAIL  slack        50 of 57 items passed
+        fail setup/func/slow_1p08V_125C: -2.118 ns (at least 0), u_cmp.g_lane[0].u_lane.base_q[6]$_DFF_PN0_/Q
+             to u_cmp.g_lane[0].u_lane.base_q[19]$_DFF_PN0_/D; 164 of 25714 endpoints miss, by 64.28 ns in all
+        fail hold/shift/fast_1p32V_m40C: -0.10928 ns (at least 0), cfg_f_addr[2]$_DFFE_PP_/Q to u_pre.u_macro/A_ADDR[2]
+        fail output_hold/shift/fast_1p32V_m40C: -0.16015 ns (at least 0), reg_f_addr[5]$_DFFE_PP_/Q to scan_out[2]
+    FAIL  clocks       26 of 27 items passed
+        fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.36 ns (at most 1.2), cfg_h_rdata[15]$_DFFE_PP_/CLK at 1.975, mean 3.335
+
+rtl now passes (7 of 7 items: every output, register, clock, reset and
+SRAM input of the final netlist proved equal to the RTL), as do lvs, ir and
+gatesim (24 of 24). The controllers' flops now hang on a clock buffer and the clock-pin slew
+is within 150 ps, so clocks keeps only the shift-mode port skew of the
+hclk tree's port registers against the other trees'. Setup is worse than
+P9's: the ECO's repair_design left 394 slew misses, and the worst paths run
+through cells that drive long wires with 4 to 5 ns slews, which sizing alone
+does not mend. Hold misses remain in shift mode only, which the ECO does
+not time.
+
+Not done in either run: the ECO in shift mode, a repair of the slew misses
+by buffering on the routed design, and the fix of the shift-mode port skew.

@@ -10,53 +10,52 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Placed design, run P6](runs/placed.png)
+![Routed design, run P10](runs/routed_p10.png)
 
-The picture is the detailed placement of run P6: SRAMs dark grey, flops
-coloured by unit (capture green, lanes blue, measurement purple, sequencer
-orange, sample window teal). `runs/README.rst` explains the colours.
+The picture is run P10's final layout: SRAMs dark grey, flops coloured by
+unit (capture green, lanes blue, measurement purple, sequencer orange,
+sample window teal) and the routed clock wires black. `runs/README.rst`
+explains the colours.
 
 ## State
 
-At commit c46f010 the RTL, the reference model, the self-checking testbench
-and the flow through detailed placement are complete, and placed timing is
-within the specification's allowance in func and capture mode. The clock
-tree is a first unrepaired build; routing, fill, GDS, the hand-off views and
-`make signoff` do not exist yet, so the design is **not signed off** and no
-whole `signoff run` has been made. RTL freeze is not declared.
+RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
+GDS (`make gds`), and `make signoff` runs the signoff command with every
+check and the project's own checks on the result. The design is **not
+signed off**: the last whole run (P10, commit d81210d) ends in SIGNOFF FAIL,
+and every miss stands in `signoff/pending` with its figure. The record of
+the runs is `runs/first_full_run.rst`. `make signoff` has been run in build
+folders whose earlier stages were made from the same committed files, not
+yet from an empty one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` (`FIGURE cycles 7678`) |
-| LANES | 3 to 5, nearest 32,000 cells | 3 | P1 |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,171 logic cells (105,162 with buffers and ties), 12,507 scan flops | P6 |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,650.08 x 1,655.64 um, core 2,629.92 x 1,632.96 um, 52.0% start | P6 |
-| Placed slack clk_cmp, func and capture | no worse than -0.43 ns | -0.283 ns | P6 |
-| Placed slack clk_cap, func and capture | no worse than -0.61 ns | +0.03 ns | P6 |
-| Placed slack hclk | | +4.87 ns | P6 |
-| Global-route overflow | none | 0 | G1 (on P4) |
-| Bench | twelve runs under 40 s | 12 of 12 pass, 12.3 s | signoff `bench` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | signoff `mutants` |
+| Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,164 logic cells (105,155 with buffers and ties) | P9 signoff `size` |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P10 |
+| Setup, func and capture, slow corner | met | -2.118 ns, 164 endpoints (**open**) | P10 signoff `slack` |
+| Hold, shift mode | met | -0.160 ns at scan_out, -0.109 ns at u_pre (**open**) | P10 signoff `slack` |
+| Hold, func and capture | met | met at every corner | P10 signoff `slack` |
+| Slew and load | Liberty's limits | 394 and 60 pins over at the slow corner (**open**) | P10 signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.127 ns (**open**) and 2.370 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.737 ns (**open**) and 0.568 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
+| Port skew | signoff `clocks` | scan_clk in shift 1.36 ns against 1.2 ns (**open**); the rest pass | P10 |
+| Routing, DRC, LVS, antennas | none | 0 router violations; P9: 0 DRC markers, LVS clean | P10 `routing`; P9 `drc`, `lvs` |
+| Static IR drop | 3% a rail | 0.138% (1.65 mV) at 131.2 mW | P9 signoff `ir`, `power` |
+| Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | P9 signoff `mutants` |
 | Coverage | 90% lines and branches | 98.3% lines, 96.6% branches | signoff `coverage` |
-| Crossings | every crossing listed with its scheme | 14 of 14 items pass | signoff `crossings` on P2's placement |
-| Clock controllers | two pulses per capture, none in shift | 95 and 131 captures, 0 misses | `scripts/occ_sim.sh` |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on 6 outputs | `scripts/fourstate_sim.sh` |
-| Scan shift | a pattern through every chain | 16 of 16 chains at their lengths | `scripts/scan_shift_sim.sh` on the placement of 04:07 |
-| Constraints before routing | | lock, sdc, constrained, exceptions pass | `signoff run --early` in CI |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 2.841 and 2.967 ns (**open**), slow corner, estimated wires | C1 |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.222 and 0.504 ns, slow corner, estimated wires | C1 |
-| Routed timing, hold, fast corner, IR drop, DRC, LVS | see the plan | not measured | |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P9, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses | `scripts/occ_sim.sh` |
+| Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P9, `scripts/bus_latency_sim.sh` |
 
-The bench figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 135251f. The control-logic mutants sit exactly on their bar.
-
-Open items: the cell count, which is 2.8 times the planned 32,000 and 6%
-under the size check's ceiling; hold at the SRAM pins (-0.655 ns with ideal
-clocks, for the repair after the tree); the clock trees' insertion delay, 141 ps over
-2.7 ns on clk_cmp and 267 ps over on clk_cap in a first unrepaired tree on
-P6 (run C1, skew 0.22 and 0.50 ns against 0.6 ns); routing, fill, GDS, the hand-off views, the IR analysis and
-`make signoff`. The bench's survivors and what it does not check are listed
-in `tb/README.rst`.
+Open items are the rows of `signoff/pending`. The cell count is 2.8 times
+the planned 32,000 and 6% under the size check's ceiling. The bench's
+survivors and what it does not check are listed in `tb/README.rst`.
 
 ## Documents
 
@@ -86,18 +85,31 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It checks the bench cases against the model, runs the clock controllers'
-pulse simulation and the four-state reset simulation with their bad inputs,
-runs `signoff run
-signoff/parsley_uba.toml --only lock,design,bench,mutants`, builds the flow
-through detailed placement with its checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies,
-floorplan and scan targets), shows that each own check fails on its bad
-input, runs the scan shift simulation on the placed netlist with its bad
-input, and runs `signoff run --early` on the placed database. It ends with a
-line `N passed, N failed` and took about 20 minutes here.
+pulse simulation, the four-state reset simulation and the bus latency
+simulation with their bad inputs, runs `signoff run
+signoff/parsley_uba.toml --only lock,design,bench,mutants,coverage`, builds
+the flow through detailed placement with its checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies, floorplan and scan targets), builds the clock tree and shows that
+each own check fails on its bad input, runs the scan shift simulation on the
+placed netlist with its bad input, and runs `signoff run --early` on the
+placed database. It ends with a line `N passed, N failed`.
+
+`make signoff` builds every stage to GDS (`make gds`: synthesis, floorplan,
+scan, grid, placement, stitching, clock tree, hold and setup repair, global
+and detailed route, extraction, ECO, fill, GDS) and then runs
+`scripts/signoff.sh`: the signoff command with every check, followed by the
+own checks (scan shift and bus latency on the final netlist, four-state
+reset, clock controllers, clock tree on the extracted routes, starting
+utilization). An own check that fails counts as open when `signoff/pending`
+has a row under its name. `BUILD=build/NAME` builds and judges another
+folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run takes
+about three hours of flow and an hour of sign-off here, most of it in drc.
 
 Other targets: `make place` (synthesis to detailed placement with timing
-reports in `build/flow/reports`), `make cts` (a first clock tree), `make fourstate`, `make scan-shift`,
+reports), `make cts`, `make clock-tree`, `make fourstate`, `make scan-shift`,
+`make bus-latency`, `make feed-points` (regenerates
+`signoff/parsley_uba.power.toml` from the grid),
 `python3 model/parsley_model.py --schedule` (cycles per compute step at 3, 4
 and 5 lanes), `python3 model/make_cases.py` (regenerates `tests/cases`).
 `build/` can be a link to a folder elsewhere; every result is rebuilt from
