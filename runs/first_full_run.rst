@@ -171,5 +171,13 @@ through cells that drive long wires with 4 to 5 ns slews, which sizing alone
 does not mend. Hold misses remain in shift mode only, which the ECO does
 not time.
 
+P10's sign-off did not reach its verdict in this session: when the work
+was committed, drc had run for 55 minutes, and its front-end, back-end and
+well decks and five of the six parts of the extra rules had written their
+reports with 0 markers, while the sixth part was still running. So P10 has
+no report.json, no drc verdict and no ``runs/signoff.csv`` from its
+``--record``, and the own checks after the command did not run on it. P9's
+drc passed with 0 markers.
+
 Not done in either run: the ECO in shift mode, a repair of the slew misses
 by buffering on the routed design, and the fix of the shift-mode port skew.

@@ -22,8 +22,10 @@ explains the colours.
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
-signed off**: the last whole run (P10, commit d81210d) ends in SIGNOFF FAIL,
-and every miss stands in `signoff/pending` with its figure. The record of
+signed off**: the last complete run (P9) ended in SIGNOFF FAIL, and the
+run after RTL freeze (P10, commit d81210d) fails slack, electrical and
+clocks, with drc unfinished; every miss stands in `signoff/pending` with its
+figure. The record of
 the runs is `runs/first_full_run.rst`. `make signoff` has been run in build
 folders whose earlier stages were made from the same committed files, not
 yet from an empty one.
@@ -40,7 +42,7 @@ yet from an empty one.
 | Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.127 ns (**open**) and 2.370 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
 | Clock skew clk_cmp, clk_cap | 0.6 ns | 0.737 ns (**open**) and 0.568 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
 | Port skew | signoff `clocks` | scan_clk in shift 1.36 ns against 1.2 ns (**open**); the rest pass | P10 |
-| Routing, DRC, LVS, antennas | none | 0 router violations; P9: 0 DRC markers, LVS clean | P10 `routing`; P9 `drc`, `lvs` |
+| Routing, DRC, LVS, antennas | none | 0 router violations, LVS clean; DRC 0 markers (P9; P10's last extra-rule part unfinished) | P10 `routing`, `lvs`; P9 `drc` |
 | Static IR drop | 3% a rail | 0.138% (1.65 mV) at 131.2 mW | P9 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
