@@ -171,13 +171,62 @@ through cells that drive long wires with 4 to 5 ns slews, which sizing alone
 does not mend. Hold misses remain in shift mode only, which the ECO does
 not time.
 
-P10's sign-off did not reach its verdict in this session: when the work
-was committed, drc had run for 55 minutes, and its front-end, back-end and
-well decks and five of the six parts of the extra rules had written their
-reports with 0 markers, while the sixth part was still running. So P10 has
-no report.json, no drc verdict and no ``runs/signoff.csv`` from its
-``--record``, and the own checks after the command did not run on it. P9's
-drc passed with 0 markers.
+P10's whole sign-off took 70 minutes (drc 4,182 s with the extra rules)
+and ended::
+
+    SIGNOFF FAIL parsley_uba (not signed off): 26 passed; failed: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+drc had 0 markers. Its ``--record`` wrote ``runs/signoff.csv``. The power
+was 133.2 mW and the static drop 0.192% (2.31 mV). Logic cells were 90,902
+(106,093 in all), with 12,642 registers, and the cell area was
+1,824,005 um2 against a core of 4,316,280 um2 (57.5% with the SRAMs).
+Slack by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - slow_1p08V_125C
+     - -2.118 ns
+     - +0.096 ns
+   * - func
+     - typ_1p20V_25C
+     - +2.100 ns
+     - +0.053 ns
+   * - func
+     - fast_1p32V_m40C
+     - +4.339 ns
+     - +0.013 ns
+   * - capture
+     - slow_1p08V_125C
+     - -2.118 ns
+     - +0.096 ns
+   * - capture
+     - typ_1p20V_25C
+     - +2.100 ns
+     - +0.053 ns
+   * - capture
+     - fast_1p32V_m40C
+     - +4.339 ns
+     - +0.013 ns
+   * - shift
+     - slow_1p08V_125C
+     - +7.472 ns
+     - -0.101 ns
+   * - shift
+     - typ_1p20V_25C
+     - +7.839 ns
+     - -0.103 ns
+   * - shift
+     - fast_1p32V_m40C
+     - +8.052 ns
+     - -0.160 ns
 
 Not done in either run: the ECO in shift mode, a repair of the slew misses
 by buffering on the routed design, and the fix of the shift-mode port skew.

@@ -22,10 +22,9 @@ explains the colours.
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
-signed off**: the last complete run (P9) ended in SIGNOFF FAIL, and the
-run after RTL freeze (P10, commit d81210d) fails slack, electrical and
-clocks, with drc unfinished; every miss stands in `signoff/pending` with its
-figure. The record of
+signed off**: the last whole run (P10, commit d81210d, after RTL freeze)
+ended in SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical
+failed; every miss stands in `signoff/pending` with its figure. The record of
 the runs is `runs/first_full_run.rst`. `make signoff` has been run in build
 folders whose earlier stages were made from the same committed files, not
 yet from an empty one.
@@ -33,7 +32,7 @@ yet from an empty one.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,164 logic cells (105,155 with buffers and ties) | P9 signoff `size` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P10 signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P10 |
 | Setup, func and capture, slow corner | met | -2.118 ns, 164 endpoints (**open**) | P10 signoff `slack` |
 | Hold, shift mode | met | -0.160 ns at scan_out, -0.109 ns at u_pre (**open**) | P10 signoff `slack` |
@@ -42,11 +41,11 @@ yet from an empty one.
 | Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.127 ns (**open**) and 2.370 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
 | Clock skew clk_cmp, clk_cap | 0.6 ns | 0.737 ns (**open**) and 0.568 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
 | Port skew | signoff `clocks` | scan_clk in shift 1.36 ns against 1.2 ns (**open**); the rest pass | P10 |
-| Routing, DRC, LVS, antennas | none | 0 router violations, LVS clean; DRC 0 markers (P9; P10's last extra-rule part unfinished) | P10 `routing`, `lvs`; P9 `drc` |
-| Static IR drop | 3% a rail | 0.138% (1.65 mV) at 131.2 mW | P9 signoff `ir`, `power` |
+| Routing, DRC, LVS, antennas | none | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations | P10 signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.192% (2.31 mV) at 133.2 mW | P10 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | P9 signoff `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | P10 signoff `mutants` |
 | Coverage | 90% lines and branches | 98.3% lines, 96.6% branches | signoff `coverage` |
 | Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
 | Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
