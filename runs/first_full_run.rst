@@ -181,7 +181,12 @@ drc had 0 markers. Its ``--record`` wrote ``runs/signoff.csv``. The power
 was 133.2 mW and the static drop 0.192% (2.31 mV). Logic cells were 90,902
 (106,093 in all), with 12,642 registers, and the cell area was
 1,824,005 um2 against a core of 4,316,280 um2 (57.5% with the SRAMs).
-Slack by mode and corner:
+The own checks after the command passed (scan shift on all 16 chains of the
+final netlist, four-state reset, controller pulses, bus latency on the final
+netlist, starting utilization) except the clock tree check, whose row is in
+``signoff/pending``: clk_cmp reached 3.344 ns of insertion and 0.779 ns of
+skew at the slow corner on the extracted routes, clk_cap 2.376 and
+0.578 ns. Slack by mode and corner:
 
 .. list-table::
    :header-rows: 1

@@ -38,8 +38,8 @@ yet from an empty one.
 | Hold, shift mode | met | -0.160 ns at scan_out, -0.109 ns at u_pre (**open**) | P10 signoff `slack` |
 | Hold, func and capture | met | met at every corner | P10 signoff `slack` |
 | Slew and load | Liberty's limits | 394 and 60 pins over at the slow corner (**open**) | P10 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.127 ns (**open**) and 2.370 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.737 ns (**open**) and 0.568 ns, slow corner, extracted | P9, `scripts/check_clock_tree.sh` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.344 ns (**open**) and 2.376 ns, slow corner, extracted | P10, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.779 ns (**open**) and 0.578 ns, slow corner, extracted | P10, `scripts/check_clock_tree.sh` |
 | Port skew | signoff `clocks` | scan_clk in shift 1.36 ns against 1.2 ns (**open**); the rest pass | P10 |
 | Routing, DRC, LVS, antennas | none | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations | P10 signoff `routing`, `drc`, `lvs`, `antenna` |
 | Static IR drop | 3% a rail | 0.192% (2.31 mV) at 133.2 mW | P10 signoff `ir`, `power` |
@@ -49,10 +49,10 @@ yet from an empty one.
 | Coverage | 90% lines and branches | 98.3% lines, 96.6% branches | signoff `coverage` |
 | Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
 | Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P9, `scripts/scan_shift_sim.sh` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P10, `scripts/scan_shift_sim.sh` |
 | Clock controllers | two pulses per capture, none in shift | 0 misses | `scripts/occ_sim.sh` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P9, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P10, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.8 times
 the planned 32,000 and 6% under the size check's ceiling. The bench's
