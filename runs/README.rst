@@ -122,6 +122,15 @@ the figure that the sign-off size check counts.
      - see record
      - see record
      - 2,657.28 x 1,659.42
+   * - R1
+     - eb9ebf2
+     - release: make signoff from an empty build folder
+     - sign-off
+     - -2.118
+     - see record
+     - -64.3
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -131,7 +140,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
-sign-off). P6a failed
+sign-off, and R1, the first from an empty build folder). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.

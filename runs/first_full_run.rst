@@ -235,3 +235,28 @@ skew at the slow corner on the extracted routes, clk_cap 2.376 and
 
 Not done in either run: the ECO in shift mode, a repair of the slew misses
 by buffering on the routed design, and the fix of the shift-mode port skew.
+
+R1: the first release run, from an empty build folder
+-----------------------------------------------------
+
+R1 ran ``make signoff`` in a fresh clone of commit eb9ebf2, whose build
+folder was a link to a new, empty folder, so that every stage from
+synthesis to GDS was built from the committed files. The flow took 74
+minutes (synthesis 12:03, GDS 13:17 on 2026-12-24, eight cores), and the
+sign-off 55 minutes (drc 3,307 s with the extra rules). It ended::
+
+    SIGNOFF OPEN parsley_uba (not signed off): 27 passed; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults (exit 0)
+    signoff: own: scan_shift pass 94 s
+    signoff: own: fourstate pass 0 s
+    signoff: own: occ_pulses pass 1 s
+    signoff: own: clock_tree open (pending) 105 s
+    signoff: own: bus_latency pass 65 s
+    signoff: own: utilization pass 5 s
+    signoff: command and own checks give no failure outside pending
+
+Every figure equals P10's (same RTL and flow; the later commits changed
+records only): setup -2.118 ns at the slow corner in func and capture, hold
+-0.160 ns in shift mode at the fast corner, port skew 1.36 ns, drc 0
+markers, 90,902 logic cells, 133.2 mW, static drop 0.192% (2.31 mV). Its
+failures are the rows of ``signoff/pending``, which now read OPEN.
