@@ -3,7 +3,7 @@
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
-open_stage route [list $slow_corner $fast_corner]
+open_stage eco_shift [list $slow_corner $fast_corner]
 set_thread_count $route_threads
 set ::clock_tree_built 1
 read_mode func
@@ -65,11 +65,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# unroute every net of a new, resized or moved cell
+# unroute every net of a new, resized or moved cell, here or in the
+# shift-mode hold repair
+set shift_changed {}
+set in [open $build/eco_shift_cells.txt]
+foreach name [split [read $in] \n] {
+  if {$name ne ""} { dict set shift_changed $name 1 }
+}
+close $in
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {![dict exists $shift_changed $name] && [dict exists $before $name] \
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -25,6 +25,10 @@ set clock_branch_distance 50
 # read paths are budgeted with balanced clocks, so they are balanced.
 set clock_macros_early 0
 
+# scan_clk's delay into the hclk tree (see 9_hold_shift.tcl)
+set hclk_delay_cell sg13g2_dlygate4sd3_1
+set hclk_delay_cells_max 8
+
 # timing repair after the tree
 # The sign-off corners are timed one at a time, so the repair keeps a
 # small margin on each side.
@@ -32,6 +36,10 @@ set setup_margin 0.05
 set hold_margin 0.03
 
 # global route
+# Repair on the guides keeps a margin on slew and load, in percent, for the
+# change from guides to routed wires.
+set groute_slew_margin 10
+set groute_cap_margin 10
 # Metal2 and Metal3 carry most pins and the grid's via stacks, so the
 # router keeps more of their tracks free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

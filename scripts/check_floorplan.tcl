@@ -421,6 +421,15 @@ if {[dict size $lengths]} {
   }
 }
 
+# lane cells outside their band of rows under their bank
+# Reported, not judged: the placer does not keep the lanes in their bands
+# (a listed weakness), and the repair on the global route's guides buffers
+# the detours that this costs.
+set members [lane_members]
+set astray [lanes_astray $members [lane_bands]]
+puts [format "check_floorplan: note %d of %d lane cells lie outside their lane's band (lane 0: %d, lane 1: %d, lane 2: %d)" \
+  [tcl::mathop::+ {*}[dict values $astray]] [dict size $members] {*}[dict values $astray]]
+
 if {$failures} {
   puts "check_floorplan: FAIL ($failures)"
   exit 1

@@ -35,3 +35,43 @@ proc clock_tree_figures {} {
   }
   return $figures
 }
+
+# Registers that a tree's root net reaches through its buffers and inverters
+proc tree_sinks {root_inst} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $root_inst] findITerm X] getNet]]
+  set sinks {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean latency at one corner, in ns, of the registers of a tree
+proc tree_mean {latencies sinks corner} {
+  set times {}
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      if {[dict exists $sinks [get_full_name [$pin instance]]] && [dict exists $corners $corner]} {
+        lappend times [expr {[dict get $corners $corner] * 1e9}]
+      }
+    }
+  }
+  if {![llength $times]} {
+    error "no latency found for the tree's registers at $corner"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}

@@ -371,3 +371,125 @@ proc place_clock_controllers {status} {
     }
   }
 }
+
+# Lanes and their bands of rows
+# The floorplan puts "each bank in R0 with its lane's band of rows right
+# under its pin edge". The SRAM strips block Metal1 to Metal4 and Metal5
+# runs east-west, so no signal crosses a bank north-south: a net between
+# cells on both sides of one detours round its end.
+# A lane's registers keep their names, its gates do not, so a gate joins a
+# lane when every named cell that it meets over short nets is in that lane
+# and nothing else named is, repeated until no gate joins.
+proc lane_of {name} {
+  if {[regexp {^u_cmp\.g_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+# {inst lane} for the cells of each lane
+proc lane_members {} {
+  set block [ord::get_db_block]
+  set member {}
+  set open {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set lane [lane_of [$inst getName]]
+    if {$lane ne ""} {
+      dict set member $inst $lane
+    } elseif {[regexp {^_\d+_$} [$inst getName]]} {
+      lappend open $inst
+    }
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set joined 0
+    set still {}
+    foreach inst $open {
+      set lanes {}
+      set other 0
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 16} continue
+        foreach peer $pins {
+          set cell [$peer getInst]
+          if {$cell eq $inst} continue
+          if {[dict exists $member $cell]} {
+            dict set lanes [dict get $member $cell] 1
+          } elseif {![regexp {^_\d+_$} [$cell getName]]} {
+            set other 1
+          }
+        }
+      }
+      if {!$other && [dict size $lanes] == 1} {
+        dict set member $inst [lindex [dict keys $lanes] 0]
+        incr joined
+      } else {
+        lappend still $inst
+      }
+    }
+    set open $still
+    if {!$joined} break
+  }
+  return $member
+}
+
+# {lane {x0 y0 x1 y1}} in dbu: from the strip below (or the corridor) to
+# the lane's bank, across the lane stack
+proc lane_bands {} {
+  global corridor_height macro_halo
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set macros [find_sram_macros]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x_east [$core xMax]
+  set bands {}
+  for {set lane 0} {$lane < 3} {incr lane} {
+    set bank [[dict get $macros u_bank$lane] getBBox]
+    set x_west [expr {[$bank xMin] - ($x_east - [$bank xMax])}]
+    if {$lane == 0} {
+      set y_south [expr {[$core yMin] + round($corridor_height * $dbu)}]
+    } else {
+      set y_south [expr {[[[dict get $macros u_bank[expr {$lane - 1}]] getBBox] yMax] + $halo}]
+    }
+    dict set bands $lane [list $x_west $y_south $x_east [expr {[$bank yMin] - $halo}]]
+  }
+  return $bands
+}
+
+# Cells of each lane outside its band: {lane count}
+proc lanes_astray {members bands} {
+  set astray {0 0 1 0 2 0}
+  dict for {inst lane} $members {
+    lassign [$inst getLocation] x y
+    lassign [dict get $bands $lane] x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      dict incr astray $lane
+    }
+  }
+  return $astray
+}
+
+# Move each lane's cells that lie outside its band into it, mirrored at the
+# edge that they passed, so that they keep their spread
+proc lanes_home {members bands} {
+  set moved 0
+  dict for {inst lane} $members {
+    lassign [$inst getLocation] x y
+    lassign [dict get $bands $lane] x0 y0 x1 y1
+    set master [$inst getMaster]
+    set x1 [expr {$x1 - [$master getWidth]}]
+    set y1 [expr {$y1 - [$master getHeight]}]
+    set nx [expr {$x < $x0 ? 2 * $x0 - $x : ($x > $x1 ? 2 * $x1 - $x : $x)}]
+    set ny [expr {$y < $y0 ? 2 * $y0 - $y : ($y > $y1 ? 2 * $y1 - $y : $y)}]
+    set nx [expr {min(max($nx, $x0), $x1)}]
+    set ny [expr {min(max($ny, $y0), $y1)}]
+    if {$nx != $x || $ny != $y} {
+      $inst setLocation $nx $ny
+      incr moved
+    }
+  }
+  return $moved
+}
