@@ -131,6 +131,15 @@ the figure that the sign-off size check counts.
      - -64.3
      - 90,902
      - 2,657.28 x 1,659.42
+   * - P11
+     - 40c04ee
+     - repair on the guides, hclk delay in test modes, shift hold ECO
+     - sign-off
+     - -2.137
+     - see record
+     - -54.2
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -140,13 +149,15 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
-sign-off, and R1, the first from an empty build folder). P6a failed
+sign-off, and R1, the first from an empty build folder) and
+``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
+bands). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, and ``routed_p10.png`` P10's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's and ``routed_p11.png`` P11's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

@@ -10,9 +10,9 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Routed design, run P10](runs/routed_p10.png)
+![Routed design, run P11](runs/routed_p11.png)
 
-The picture is run P10's final layout: SRAMs dark grey, flops coloured by
+The picture is run P11's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -22,27 +22,30 @@ explains the colours.
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
-signed off**: the last whole run (P10, commit d81210d, after RTL freeze)
-ended in SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical
-failed; every miss stands in `signoff/pending` with its figure. The record of
-the runs is `runs/first_full_run.rst`. `make signoff` has been run in build
-folders whose earlier stages were made from the same committed files, not
-yet from an empty one.
+signed off**. Run R1 ran `make signoff` at commit eb9ebf2 in a fresh clone
+with an empty build folder: every stage from synthesis to GDS, then the
+sign-off, ended in SIGNOFF OPEN with 27 checks passed and slack, clocks and
+electrical open on their `signoff/pending` rows (`runs/first_full_run.rst`).
+The last whole run, P11 (commit 40c04ee: repair on the global route's
+guides, scan_clk delayed into the hclk tree, shift hold repaired on the
+routes), ended in SIGNOFF FAIL with 23 checks passed: the shift-mode port
+skew now passes, but its ECO left 184 nets open (routing, lvs, parasitics),
+which the ECO now mends; see `runs/repair_on_guides.rst`. Every miss stands
+in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
 | Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P10 signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P10 |
-| Setup, func and capture, slow corner | met | -2.118 ns, 164 endpoints (**open**) | P10 signoff `slack` |
-| Hold, shift mode | met | -0.160 ns at scan_out, -0.109 ns at u_pre (**open**) | P10 signoff `slack` |
-| Hold, func and capture | met | met at every corner | P10 signoff `slack` |
-| Slew and load | Liberty's limits | 394 and 60 pins over at the slow corner (**open**) | P10 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.344 ns (**open**) and 2.376 ns, slow corner, extracted | P10, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.779 ns (**open**) and 0.578 ns, slow corner, extracted | P10, `scripts/check_clock_tree.sh` |
-| Port skew | signoff `clocks` | scan_clk in shift 1.36 ns against 1.2 ns (**open**); the rest pass | P10 |
-| Routing, DRC, LVS, antennas | none | 0 router violations, 0 DRC markers, LVS clean, 0 antenna violations | P10 signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.192% (2.31 mV) at 133.2 mW | P10 signoff `ir`, `power` |
+| Setup, func and capture, slow corner | met | -2.137 ns, 131 endpoints (**open**) | P11 signoff `slack` |
+| Hold, every mode | met | -0.184 ns at u_buf1's SRAM inputs, -0.177 ns at the fast corner (**open**), read with 184 nets open | P11 signoff `slack` |
+| Slew and load | Liberty's limits | 344 and 70 pins over at the slow corner (**open**) | P11 signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.417 ns (**open**) and 2.366 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.848 ns (**open**) and 0.579 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
+| Port skew | signoff `clocks` | every port clock within its limit; scan_clk in shift 0.968 ns against 1.2 ns (P10: 1.36 ns) | P11 signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 184 nets open (**open**); 0 router violations, 0 DRC markers, 0 antenna violations | P11 signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.189% (2.27 mV) at 133.2 mW | P11 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | P10 signoff `mutants` |
