@@ -96,8 +96,12 @@ P11's sign-off
   xnor2_1 (``_121060_``) in lane 0 that drives 0.29 pF round ``u_bank0``
   with a 4.3 ns slew. The repair on the guides did not buffer it: the
   guides' parasitics gave that net 0.169 pF (0.162 pF of wire), the routed
-  extraction 0.283 pF. The flow's layer capacitances (the platform's
-  ``setRC.tcl``, 0.086 fF/um on Metal5) read low against the extraction.
+  extraction 0.283 pF. On every 40th signal net of P11's guides (2,905
+  nets, in a scratch session on ``groute.odb`` against the route stage's
+  extraction), the guides' wire capacitance summed to 28.6 pF and the
+  extraction to 25.1 pF (0.88; median ratio 0.59), but on the 103 nets over
+  50 fF extracted, the extraction was 1.29 times the guides'. The
+  platform's ``setRC.tcl`` gives Metal5 0.086 fF/um.
   Hold now misses in every mode: -0.184 ns at the slow corner at
   ``u_buf1.u_macro/A_BM[8]`` (14 endpoints) and -0.177 ns at the fast corner
   from ``u_cmp.g_lane[0].u_lane.s6_acc_sel`` (45 endpoints); P10 met hold in
@@ -119,8 +123,10 @@ one clock-tree driver without parasitics, the open leaf net.
 Next
 ----
 
-- Scale the flow's layer capacitances to the extraction, so that repair at
-  placement and on the guides sees the detours' load.
+- Fit the flow's layer capacitances to the extraction layer by layer, so
+  that repair at placement and on the guides sees the long nets' load; one
+  scale for all would not serve, since short nets read high on the guides
+  and long ones low.
 - Keep the lanes in their bands by another means than a region (the
   placer's region support failed here).
 - The clk_cmp tree: a branch buffer drove 0.49 pF, and insertion and skew
