@@ -31,29 +31,6 @@ foreach inst [$block getInsts] {
 # between a clock port and its registers. The clock gate stays on the pin.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 global_route -start_incremental
-
-# The shift-mode hold repair changed cells in a session of its own, which
-# the incremental route does not track: P11's sign-off found 184 of their
-# nets open. Their pins are connected again inside this window, so that
-# the router routes those nets afresh.
-set shift_changed {}
-set in [open $build/eco_shift_cells.txt]
-foreach name [split [read $in] \n] {
-  if {$name eq ""} continue
-  dict set shift_changed $name 1
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: $name of the shift-mode repair is not in the database"
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    $pin disconnect
-    $pin connect $net
-  }
-}
-close $in
-puts "eco: [dict size $shift_changed] cells of the shift-mode repair reconnected"
 dict for {prefix port} $controller_pins {
   set loads {}
   foreach pin [[[$block findBTerm $port] getNet] getITerms] {
@@ -90,6 +67,12 @@ report_tns -digits 3
 
 # unroute every net of a new, resized or moved cell, here or in the
 # shift-mode hold repair
+set shift_changed {}
+set in [open $build/eco_shift_cells.txt]
+foreach name [split [read $in] \n] {
+  if {$name ne ""} { dict set shift_changed $name 1 }
+}
+close $in
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

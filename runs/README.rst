@@ -140,6 +140,15 @@ the figure that the sign-off size check counts.
      - -54.2
      - 90,902
      - 2,657.28 x 1,659.42
+   * - P11a
+     - ee8ca1d
+     - P11's ECO again, shift repair's pins reconnected (taken out again)
+     - routing, lvs, parasitics only
+     - not timed
+     -
+     -
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data

@@ -89,8 +89,13 @@ P11's sign-off
   The shift-mode repair changed its cells in a session of its own, and the
   ECO destroyed the wires of their nets, but its incremental route tracks
   only the changes made inside its own window, so those nets got no new
-  guides. The ECO now connects the pins of those cells again inside the
-  window. P11's timing figures below were read with those nets open.
+  guides. That was the guess. Run P11a reran the ECO on P11's database
+  with those cells' pins connected again inside the incremental window,
+  then ran ``signoff run --only routing,lvs,parasitics``. That left 172 nets
+  open, the same ones (``_038273_``, ``net48612`` and others), so the guess
+  is not confirmed and the change was taken out again. Whether the nets
+  were already open in ``route.odb`` was not checked. P11's timing figures
+  below were read with those nets open.
 - **slack**: setup -2.137 ns at the slow corner in func and capture (131
   endpoints, TNS -54.23 ns; P10 -2.118 ns, 164, -64.28 ns), again through an
   xnor2_1 (``_121060_``) in lane 0 that drives 0.29 pF round ``u_bank0``
@@ -131,3 +136,5 @@ Next
   placer's region support failed here).
 - The clk_cmp tree: a branch buffer drove 0.49 pF, and insertion and skew
   are over their targets.
+- The open nets: check ``route.odb`` (``-D stage=route``) to see which
+  stage leaves them open.

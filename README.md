@@ -29,8 +29,9 @@ electrical open on their `signoff/pending` rows (`runs/first_full_run.rst`).
 The last whole run, P11 (commit 40c04ee: repair on the global route's
 guides, scan_clk delayed into the hclk tree, shift hold repaired on the
 routes), ended in SIGNOFF FAIL with 23 checks passed: the shift-mode port
-skew now passes, but its ECO left 184 nets open (routing, lvs, parasitics),
-which the ECO now mends; see `runs/repair_on_guides.rst`. Every miss stands
+skew now passes, but 184 nets were open (routing, lvs, parasitics), and a
+first try at mending them (run P11a) left 172; see
+`runs/repair_on_guides.rst`. Every miss stands
 in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
