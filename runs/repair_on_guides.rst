@@ -93,8 +93,9 @@ P11's sign-off
   with those cells' pins connected again inside the incremental window,
   then ran ``signoff run --only routing,lvs,parasitics``. That left 172 nets
   open, the same ones (``_038273_``, ``net48612`` and others), so the guess
-  is not confirmed and the change was taken out again. Whether the nets
-  were already open in ``route.odb`` was not checked. P11's timing figures
+  is not confirmed and the change was taken out again. ``signoff run
+  --only routing -D stage=route`` on P11's ``route.odb`` found no open
+  net, so the ECO stages open them. P11's timing figures
   below were read with those nets open.
 - **slack**: setup -2.137 ns at the slow corner in func and capture (131
   endpoints, TNS -54.23 ns; P10 -2.118 ns, 164, -64.28 ns), again through an
@@ -136,5 +137,4 @@ Next
   placer's region support failed here).
 - The clk_cmp tree: a branch buffer drove 0.49 pF, and insertion and skew
   are over their targets.
-- The open nets: check ``route.odb`` (``-D stage=route``) to see which
-  stage leaves them open.
+- The open nets: the ECO stages open them; find how.
