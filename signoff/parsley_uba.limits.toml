@@ -75,3 +75,8 @@ load_ff = 10.0
 figure = "burst_cycles_at_three_lanes"
 value = "bench_cycles * bench_lanes / 3.0"
 max = 10000
+
+# Outline at RTL freeze: 1.6:1 with the long side east-west at 52% starting utilization (die 2,657.28 x 1,659.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4410000
