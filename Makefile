@@ -51,11 +51,12 @@ STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift r
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
+# Each make writes its own temporary file, because CI runs several at once.
 define stamp
 $(BUILD)/stamps/$(1): $(filter $(BUILD)/%,$($(1)_inputs)) FORCE
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
-	@sha256sum $($(1)_inputs) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $($(1)_inputs) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 $(foreach stage,$(STAGES),$(eval $(call stamp,$(stage))))
 
@@ -206,6 +207,7 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 	  echo "check_floorplan passed tests/cases/floorplan_wrong_settings.tcl"; exit 1; fi
 	@grep -q "pins on the wrong edge" $(BUILD)/logs/case_floorplan.log
 	@grep -q "u_buf1 is R0, not MX" $(BUILD)/logs/case_floorplan.log
+	@grep -q "u_bank0's pins face south, not lane 0's band" $(BUILD)/logs/case_floorplan.log
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
 	@bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree_cases --expect-fail > /dev/null \
 	  || { echo "check_clock_tree passed a bad case in tests/cases"; exit 1; }

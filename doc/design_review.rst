@@ -146,3 +146,84 @@ Second review
        requires the MAP parser to send one after each capture reset.
      - ``test=reset_alone`` (after a capture reset) and ``test=registers``
        (after the first reset): ``desc_ready`` low until the pulse
+
+Floorplan review at RTL freeze
+------------------------------
+
+The redesigned floorplan (the lane stack sized from the unit areas, each
+bank at the edge of its lane's band) was reviewed before its first run from
+the requirements and the floorplan plan alone. The review worked the areas,
+the tracks past each macro, the bus corridor, the longest broadcast and
+bank nets and the clock pin through the plan. Its cases that worked out are
+kept in the plan's figures: the stack width of 1,098 um, 328 tracks on each
+of Metal2 and Metal4 at each end of the bank pair, 97 of the corridor's 262
+Metal5 tracks for the bus, and the spacing, halos, orientations and pin
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The netlist has 91,000 cells and 12,634 flops against the estimate of
+       32,000 and 5,000, so the core is 1.76 times the planned area and the
+       longest nets grow from about 1.3 mm to 1.7 to 2.8 mm.
+     - high
+     - None in the layout. The RTL is frozen and the outline is a locked
+       goal. The cell count stays a listed weakness in the README.
+     - The runs table (cell area of each run)
+   * - P2
+     - After a repair growth of 14% the compute side reaches 0.593 against
+       the placer's target density of 0.60, so a region that grows by more
+       than 15.5% overflows, and the outline has no room for a fourth lane.
+     - medium
+     - None in the plan. The outline is fixed at three lanes, and a change
+       of lane count needs a new outline. The capture strip's free rows
+       (P3) take the overflow, because the placer keeps no region.
+     - Lane cells outside their band in ``check_floorplan`` and the
+       density of each placement run
+   * - P3
+     - The capture strip holds about 110,000 um2 in 376,600 um2 of rows,
+       0.29 at the start, while the rest of the block is at 0.52.
+     - low
+     - None. The strip's width is set by ``u_pre``, and the placer can use
+       its free rows for compute logic, since no region is enforced.
+     - Placement picture of each run
+   * - P4
+     - The operand broadcast from the compute area to the far end of lane
+       2 is 2.4 to 2.8 mm, about 1.4 ns with repeaters, which fails if it
+       feeds the 6.8 ns multiply in the same cycle.
+     - medium
+     - None in the plan. The lanes register their operands in the compute
+       core's operand stores (``g_operand``), which now count as part of
+       each lane and are placed with it.
+     - Worst setup paths of each placement and global-route run
+   * - P5
+     - A bank data pin at one end of the 784.48 um pin edge is up to
+       1,321 um from its band's far corner, and a read feeding the
+       multiply in the same cycle would leave no time for the SRAM access.
+     - high
+     - None needed in the plan. Each bank wrapper registers its read data
+       (``dout``) and the lane registers its write data (``bank_din``), so
+       a bank net spans one cycle from a register.
+     - Worst setup paths of each placement and global-route run
+   * - P6
+     - The clk_cmp pin is not placed by the plan, and from the middle of
+       the host strip the farthest clk_cmp flop is 3,040 um away, which
+       puts the 2.7 ns insertion limit at risk.
+     - medium
+     - The pin is placed at the x of the compute core's register centroid
+       (1,523 um on P11's netlist), at the west edge of the lane stack.
+     - The clock tree check on each routed run
+   * - P7
+     - The bands are not whole rows: 369 um is 97.6 rows.
+     - low
+     - None. The banks are placed on whole rows, and a band is whatever
+       rows lie between a bank's halo and the next.
+     - ``check_floorplan`` (each band's edge within a row of its bank's
+       halo)

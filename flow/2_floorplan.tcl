@@ -17,12 +17,15 @@ remove_buffers
 repair_tie_fanout -separation 5 sg13g2_stdcell_$slow_corner/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_$slow_corner/sg13g2_tiehi/L_HI
 
-# size the outline from the netlist
-lassign [design_area] cell_area macro_area
-lassign [outline_size $cell_area $macro_area] die_width die_height core_width core_height
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+# lay out the fixed outline
+lassign $die_size die_width die_height
 lassign $core_margin core_x0 core_y0
+set core_width [expr {$die_width - 2.0 * $core_x0}]
+set core_height [expr {$die_height - 2.0 * $core_y0}]
+lassign [design_area] cell_area macro_area
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% starting utilization" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
@@ -39,7 +42,7 @@ set macros [find_sram_macros]
 set channel_middle [expr {([microns [[[dict get $macros u_buf0] getBBox] yMax]] + [microns [[[dict get $macros u_buf1] getBBox] yMin]]) / 2.0}]
 set pre_bottom [microns [[[dict get $macros u_pre] getBBox] yMin]]
 set host_west [microns [[[dict get $macros u_rpt] getBBox] xMax]]
-set lane_west [microns [[[dict get $macros u_bank0] getBBox] xMin]]
+set lane_west [expr {$core_x1 - $lane_stack_width}]
 
 # pin the west edge: bus at the south end, then stream, capture clock, descriptors
 place_pin_group [bus_bits bus_in] west [expr {$core_y0 + 4.0}] [expr {$corridor_top - 4.0}]
@@ -53,17 +56,18 @@ place_pin_group [concat [bus_bits desc_data] desc_valid desc_ready desc_time_syn
 place_pin_group [bus_bits bus_out] east [expr {$core_y0 + 4.0}] [expr {$corridor_top - 4.0}]
 
 # pin the north edge: AHB-Lite over the host strip, its clock in the
-# middle, the compute clock where the host strip meets the lane stack
+# middle, the compute clock over its sinks
+set clock_x [snap [clk_cmp_pin_x $core_x0 $lane_west $core_x1] $site_width]
 set ahb_inputs [concat hsel [bus_bits haddr] [bus_bits htrans] hwrite [bus_bits hsize] [bus_bits hburst] \
   [bus_bits hprot] hmastlock hready [bus_bits hwdata]]
 set ahb_outputs [concat [bus_bits hrdata] hreadyout hresp irq]
 set ahb_west [expr {$host_west + 20.0}]
-set ahb_east [expr {$lane_west - 60.0}]
+set ahb_east [expr {min($lane_west, $clock_x) - 60.0}]
 set ahb_middle [expr {($ahb_west + $ahb_east) / 2.0}]
 place_pin_group $ahb_inputs north $ahb_west [expr {$ahb_middle - 15.0}]
 place_pin_group {hclk hresetn} north [expr {$ahb_middle - 5.0}] [expr {$ahb_middle + 5.0}]
 place_pin_group $ahb_outputs north [expr {$ahb_middle + 15.0}] $ahb_east
-place_pin_group {clk_cmp rst_cmp_n} north [expr {$lane_west - 30.0}] [expr {$lane_west - 20.0}]
+place_pin_group {clk_cmp rst_cmp_n} north $clock_x [expr {$clock_x + 10.0}]
 
 # pin the south edge: one scan_in and scan_out pair for each chain in chain
 # order, test controls in the middle

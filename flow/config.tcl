@@ -24,8 +24,11 @@ set dont_use {
 }
 
 # floorplan outline
+# The outline was sized at RTL freeze from the synthesized netlist at 52%
+# starting utilization and 1.6:1, and is now fixed.
 set utilization 0.52
 set aspect_ratio 1.6
+set die_size {2657.28 1659.42}
 set site_width 0.48
 set row_height 3.78
 set track_pitch_y 0.42
@@ -33,24 +36,25 @@ set track_pitch_y 0.42
 # the site, row and track grids.
 set core_margin {10.08 11.34}
 
-# region plan, in um on a 1,980 um wide core
-set plan_width 1980.0
+# region plan, in um of core coordinates
 set corridor_height 110.0
-set capture_strip {0 250}
-set buffer_pair {270 955}
+set capture_width 270.0
+set buffer_west 290.0
 set buffer_channel 90.0
-set compute_spine {975 1175}
-set lane_stack {1175 1980}
+set lane_stack_width 1100.0
+set lane_astray_limit 0.05
 set bus_stage_width 100.0
 
 # macros
+# The banks face their lanes: u_bank0 under the north edge with its pins
+# down, u_bank1 and u_bank2 back to back with their pins up and down.
 set macro_halo 10.0
 set macro_spacing 20.0
 set macro_orient {
   u_buf0 MX
   u_buf1 R0
   u_bank0 R0
-  u_bank1 R0
+  u_bank1 MX
   u_bank2 R0
   u_pre R0
   u_rpt R0

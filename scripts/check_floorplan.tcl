@@ -165,6 +165,7 @@ dict for {wrapper inst} $macros {
     }
   }
   set edge [expr {$south >= $north ? "south" : "north"}]
+  dict set macro_pin_edge $wrapper $edge
   set room [expr {$edge eq "south" ? [um [expr {[$box yMin] - [$die yMin]}]] : [um [expr {[$die yMax] - [$box yMax]}]]}]
   if {$room < $corridor_height} {
     fail [format "%s has its pins on its %s edge, %.1f um from the die edge" $wrapper $edge $room]
@@ -421,14 +422,44 @@ if {[dict size $lengths]} {
   }
 }
 
-# lane cells outside their band of rows under their bank
-# Reported, not judged: the placer does not keep the lanes in their bands
-# (a listed weakness), and the repair on the global route's guides buffers
-# the detours that this costs.
+# lanes: each band free of macros, with its bank's pin edge on it
+set bands [lane_bands]
+dict for {lane band} $bands {
+  lassign $band x0 y0 x1 y1
+  set bank [dict get $macros u_bank$lane]
+  set box [$bank getBBox]
+  set blocked {}
+  dict for {wrapper inst} $macros {
+    if {[overlaps [corners [$inst getBBox]] $band]} {
+      lappend blocked $wrapper
+    }
+  }
+  set edge [dict get $macro_pin_edge u_bank$lane]
+  set face [expr {$edge eq "south" ? [$box yMin] - $halo : [$box yMax] + $halo}]
+  set side [expr {$edge eq "south" ? $y1 : $y0}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {[llength $blocked]} {
+    fail "lane $lane's band holds [join $blocked {, }]"
+  } elseif {abs($face - $side) > $row || [$box xMin] < $x0 || [$box xMax] > $x1} {
+    fail [format "u_bank%d's pins face %s, not lane %d's band (%.1f to %.1f um by %.1f to %.1f um)" \
+      $lane $edge $lane [um $x0] [um $x1] [um $y0] [um $y1]]
+  } else {
+    pass [format "lane %d: band %.1f to %.1f um by %.1f to %.1f um, u_bank%d's pins face it from the %s" \
+      $lane [um $x0] [um $x1] [um $y0] [um $y1] $lane [expr {$edge eq "south" ? "north" : "south"}]]
+  }
+}
+
+# lane cells outside their own lane's band
 set members [lane_members]
-set astray [lanes_astray $members [lane_bands]]
-puts [format "check_floorplan: note %d of %d lane cells lie outside their lane's band (lane 0: %d, lane 1: %d, lane 2: %d)" \
+set astray [lanes_astray $members $bands]
+set share [expr {double([tcl::mathop::+ {*}[dict values $astray]]) / [dict size $members]}]
+set figures [format "%d of %d lane cells outside their lane's band (lane 0: %d, lane 1: %d, lane 2: %d)" \
   [tcl::mathop::+ {*}[dict values $astray]] [dict size $members] {*}[dict values $astray]]
+if {$share > $lane_astray_limit} {
+  fail [format "%s, %.1f%% against %.1f%%" $figures [expr {100 * $share}] [expr {100 * $lane_astray_limit}]]
+} else {
+  pass [format "%s, %.1f%%" $figures [expr {100 * $share}]]
+}
 
 if {$failures} {
   puts "check_floorplan: FAIL ($failures)"

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+logs=build/ci
+mkdir -p "$logs"
 
 # run one step and count it
 step() {
@@ -23,6 +25,38 @@ step() {
   fi
 }
 
+# run one step in the background, its output in a log of its own
+declare -A started
+declare -A pids
+background() {
+  local name=$1
+  shift
+  local log="$logs/$(echo "$name" | tr -c 'a-z0-9\n' '_').log"
+  echo "ci: ${name} started, log in ${log}"
+  started[$name]=$SECONDS
+  "$@" > "$log" 2>&1 &
+  pids[$name]=$!
+  logfile[$name]=$log
+}
+declare -A logfile
+
+# collect every background step
+collect() {
+  local name
+  for name in "${!pids[@]}"; do
+    if wait "${pids[$name]}"; then
+      passed=$((passed + 1))
+      echo "ci: ${name} passed in $((SECONDS - started[$name])) s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: ${name} FAILED after $((SECONDS - started[$name])) s, last lines of ${logfile[$name]}:"
+      tail -20 "${logfile[$name]}"
+    fi
+  done
+  pids=()
+}
+
 step "bench cases match the model" python3 model/make_cases.py --check
 step "clock controller pulse simulation" bash scripts/occ_sim.sh
 step "clock controller simulation fails on bad inputs" bash scripts/occ_sim.sh --expect-fail
@@ -30,12 +64,18 @@ step "four-state reset simulation" bash scripts/fourstate_sim.sh
 step "bus latency simulation" bash scripts/bus_latency_sim.sh
 step "bus latency simulation fails on a three-stage bus" bash scripts/bus_latency_sim.sh --expect-fail
 step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh --expect-fail
-step "signoff lock, design, bench, mutants, coverage" make signoff-function
+
+# The sign-off of the function needs no layout, so it runs beside the flow.
+background "signoff lock, design, bench, mutants, coverage" make signoff-function
 step "flow through placement with its checks" make ci-flow
-step "own checks fail on bad inputs" make check-fails
-step "scan shift simulation" make scan-shift
+collect
+
+# The checks on the placed design read it and write logs of their own.
+background "own checks fail on bad inputs" make check-fails
+background "scan shift simulation" make scan-shift
+background "signoff early on the placed design" make signoff-early
+collect
 step "scan shift simulation fails on a broken chain" bash scripts/scan_shift_sim.sh --expect-fail
-step "signoff early on the placed design" make signoff-early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -13,13 +13,12 @@ holds the placed design to the figures of this section.
 Outline
 -------
 
-The core is sized so that the standard cells and the macros fill 52% of it.
-The cell area is taken after the synthesis buffers are removed, with every
-flop that the scan stage swaps counted at the area of ``sg13g2_sdfrbpq_1``
-(63.50 um2 instead of 48.99 um2). With ``A`` the core area, ``r = 1.6`` and
-the margins ``mx`` and ``my`` between die and core, the die height ``h``
-solves ``(r h - 2 mx) (h - 2 my) = A``. The core is then rounded to whole
-sites (0.48 um) across and whole rows (3.78 um) up.
+The outline was sized at RTL freeze from the synthesized netlist so that the
+standard cells and the macros fill 52% of the core, with the long side
+east-west at 1.6:1. It is now fixed in ``flow/config.tcl`` (``die_size``) and
+is no longer recomputed from each synthesis. The cell area counts every flop
+that the scan stage swaps at the area of ``sg13g2_sdfrbpq_1`` (63.50 um2
+instead of 48.99 um2), after the synthesis buffers are removed.
 
 The margins are 10.08 um (21 sites) on the west and east edges and 11.34 um
 (3 rows) on the south and north edges. Both are whole tracks of the signal
@@ -32,68 +31,154 @@ reach the pins.
 
    * - Item
      - Plan estimate
-     - Run P6 (commit c46f010)
+     - Fixed outline (run P11's netlist)
    * - Standard cells
      - 615,000 um2
-     - 1,575,482 um2
+     - 1,588,308 um2
    * - Macros (seven SRAMs)
      - 658,455 um2
      - 658,457 um2
    * - Core at 52%
      - 2.45 mm2, 1,980 x 1,240 um
-     - 4.29 mm2, 2,629.92 x 1,632.96 um
+     - 4.32 mm2, 2,637.12 x 1,636.74 um
    * - Die
      -
-     - 2,650.08 x 1,655.64 um
+     - 2,657.28 x 1,659.42 um
 
-The synthesized block has about 90,000 logic cells against the planned
-32,000, with 12,507 flops against about 5,000, so the core is much larger
-than the first estimate (the runs record gives the count of every unit).
-The flow writes the count of every unit to
-``build/flow/reports/synth_units.txt``. The plan's regions keep their order
-and their share of the width.
+The synthesized block has about 91,000 logic cells against the planned
+32,000, with 12,634 flops against about 5,000. The flow writes the cell count
+of every unit to ``reports/synth_units.txt`` and the area of every unit, on a
+quick mapping of each module, to ``reports/synth_units_stat.txt``.
+
+Unit areas
+----------
+
+The regions are sized from the area of their units. The quick mapping
+reads each module alone, so it misses what the flat mapping adds, and the
+compute core's operand stores (``g_operand``, one for each lane) sit in
+``cmp_core`` but serve one lane each. The second column therefore counts
+the flat netlist as the floorplan stage reads it: a register belongs to the
+unit of its name, the operand stores to their lane, and a gate to the unit
+that most of its neighbours on short nets belong to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Quick mapping (um2)
+     - Flat netlist (um2)
+     - Share
+   * - Three lanes (``mac_lane`` and its operand store)
+     - 3 x 177,600
+     - 3 x 232,100
+     - 44%
+   * - Compute core's own logic (register files, broadcast)
+     - 344,300
+     - 365,200
+     - 23%
+   * - Measurement unit
+     - 133,800
+     - 148,800
+     - 9%
+   * - Sequencer, sample window, scalar unit, report writer
+     - 163,800
+     - 158,200
+     - 10%
+   * - Capture core
+     - 91,400
+     - 98,200
+     - 6%
+   * - Bus pipeline, AHB slave and bridges
+     - 29,100
+     - 15,800
+     - 1%
+   * - SRAM wrapper registers, tie cells, others
+     -
+     - 104,100
+     - 7%
+
+The capture side (about 110,000 um2) fills a small part of its strip, which
+must be as wide as ``u_pre``. Everything else, about 1,478,000 um2, lies on
+the compute side east of ``x = 290`` um, whose rows hold 2,850,000 um2 once
+the buffer pair, the banks and ``u_rpt`` with their halos are taken out. That
+is a local density of 0.52 at the start. In run P11 the repairs and the
+clock trees added 14% to the cell area by the repair stage (1,815,000 um2),
+so the compute side ends near 0.59, just under the global placer's target
+density of 0.60. The lanes take
+the same local density as the rest of the compute side. Their 696,300 um2
+need 1,341,000 um2 of the 2,850,000 um2, so the lane stack is
+``(1,341,000 + 335,000) / 1,527 = 1,098`` um wide, with 335,000 um2 for the
+three banks and their halos and 1,527 um of core height over the corridor.
+The plan takes 1,100 um.
 
 Regions
 -------
 
-The x positions of the plan are given on a 1,980 um core and scale with the
-real core width ``W`` by ``s = W / 1980``. Two regions keep a minimum width
-because they hold a macro: the capture strip is at least as wide as
-``u_pre`` and its halos (236.80 + 2 x 10 = 256.80 um), and the lane stack at
-least as wide as a bank and its halos (784.48 + 2 x 10 = 804.48 um). The lane
-stack is measured from the east edge of the core, and the compute spine takes
-what is left between the buffer pair and the lane stack.
+Positions are in um of core coordinates, from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
 
    * - Region
-     - Plan (um)
+     - Place (um)
      - Contents
    * - Bus corridor
      - full width, y 0 to 110
      - Bus pins at the south ends of the west and east edges, the two bus
        stages and their repeaters. No macro and no Metal5 strap.
    * - Capture strip
-     - x 0 to 250
+     - x 0 to 270
      - Stream, descriptor and correlator logic, ``u_pre`` at the north end
    * - Buffer pair
-     - x 270 to 955
+     - x 290 to 975.5
      - ``u_buf0`` under ``u_buf1`` with a 90 um channel for the write logic
        and the read registers
    * - Compute spine
-     - x 975 to 1,175
+     - x 975.5 to 1,537
      - Sample window, operand broadcast, buffer read path
-   * - Lane stack
-     - x 1,175 to 1,980
-     - The three banks, each over its lane's rows
    * - Compute area
-     - above the buffers
-     - Sequencer, scalar unit, measurement unit, report writer
+     - x 290 to 1,537, above the buffers
+     - Compute core's register files, sequencer, scalar unit, measurement
+       unit, report writer
    * - Host strip
      - north edge of the compute area
-     - AHB slave and bridges, ``u_rpt``, the clk_cmp controller
+     - AHB slave and bridges, ``u_rpt``, the clk_cmp controller at its pin
+   * - Lane stack
+     - x 1,537 to 2,637, above the corridor
+     - The three lanes in bands of 369 um, each with its bank at the edge
+       of its band
+
+Each lane's band runs across the whole lane stack, and its bank stands at
+the band's edge with its pins facing in, so no macro lies between a lane's
+cells and its bank's pins. From the north edge down, the stack holds
+``u_bank0`` (pins down), lane 0, lane 1, ``u_bank1`` (MX, pins up),
+``u_bank2`` (pins down) and lane 2 on the corridor. Lanes 0 and 1 meet
+halfway between ``u_bank0`` and ``u_bank1``. The band height is the core
+height less the corridor, three banks (118.78 um), four halos and the 20 um
+between the back-to-back pair, in three: ``(1,636.74 - 110 - 356.34 - 40 -
+20) / 3 = 370.1`` um, and 369 um once the banks are placed on whole rows.
+Each bank is centred across the stack, which leaves 157.8 um of rows beside
+each end of each bank.
+
+Tracks past the macros
+----------------------
+
+The SRAMs block Metal1 to Metal4, and their Metal5 supply grid (2.0 um
+straps at a 15 um pitch) leaves about 234 of the 282 east-west Metal5
+tracks over a bank free. No signal crosses a bank north-south, so a lane-1
+net to lane 2 or to the corridor passes the bank pair at either end: 157.8
+um there gives 328 tracks on Metal2 and 328 on Metal4 at each end. The
+compute spine is 561.5 um wide less a halo, about 1,150 north-south tracks
+on each of Metal2 and Metal4. The bus corridor keeps all of its 262 Metal5
+tracks for the 97 bits of the bus and its repeaters.
+
+The longest nets of the plan are the operand broadcast from the compute
+core's register files in the compute area to the far (east) end of each
+lane, about 1,700 um of Manhattan length for lane 0, which the repair
+buffers on Metal4 and Metal5. A bank-to-lane net is at most 369 um north
+and 550 um east-west, from the bank's pin edge to its band's far corner.
 
 Macros
 ------
@@ -123,11 +208,22 @@ computed place breaks that.
      - 685.49 x 219.77
      - R0
      - 90 um over ``u_buf0``, pins down
-   * - ``u_bank0`` to ``u_bank2``
+   * - ``u_bank0``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - R0
-     - Centred in the lane stack, each at the top of its third, pins down
+     - Centred in the lane stack, 10 um under the north edge, pins down
+   * - ``u_bank1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - MX
+     - Centred in the lane stack, 20 um over ``u_bank2``, pins up
+   * - ``u_bank2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - R0
+     - Centred in the lane stack, one band and a halo over the corridor,
+       pins down
    * - ``u_pre``
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 236.80 x 118.78
@@ -139,14 +235,10 @@ computed place breaks that.
      - R0
      - West end of the host strip, 10 um under the north edge, pins down
 
-The pins of these macros lie on one edge, the bottom in R0. The buffer pair
-therefore faces its channel from both sides: the channel runs from
-110 + 10 + 219.77 = 339.77 um to 429.77 um over the core's south edge, and
-the pair ends at 649.54 um (each place is then rounded to whole rows). The lane stack above the corridor is split into three slots of
-``(H - 10 - 110) / 3``, where ``H`` is the core height. Each bank takes the top
-of its slot, so its lane's rows lie right under its pin edge. In run P6 a
-slot is 504.32 um and the band of rows under each bank 385.54 um. No pin edge faces a die edge: the check requires at least the
-corridor's 110 um of core in front of every pin edge.
+The pins of these macros lie on one edge, the bottom in R0 and the top in
+MX. The buffer pair therefore faces its channel from both sides. No pin edge
+faces a die edge: the check requires at least the corridor's 110 um of core
+in front of every pin edge.
 
 Pins
 ----
@@ -183,7 +275,9 @@ spread evenly and at least two tracks apart.
      - Over the host strip east of ``u_rpt``
    * - North
      - ``clk_cmp``, ``rst_cmp_n``
-     - 20 to 30 um west of the lane stack
+     - At the x of the compute core's register centroid, with each lane's
+       registers counted at the middle of the lane stack and the others at
+       the middle of the compute area
    * - South
      - ``scan_in[i]`` and ``scan_out[i]`` in pairs, chain 0 in the west
      - The south edge, both sides of the middle

@@ -30,22 +30,6 @@ proc design_area {} {
   return [list $cells $macros]
 }
 
-# Die and core in um, {die_width die_height core_width core_height}. With
-# margins mx and my, the die height h solves (r h - 2 mx) (h - 2 my) = core
-# area, and the core is then rounded to whole sites and rows.
-proc outline_size {cell_area macro_area} {
-  global utilization aspect_ratio core_margin site_width row_height
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set r $aspect_ratio
-  lassign $core_margin mx my
-  set b [expr {-2.0 * ($mx + $r * $my)}]
-  set c [expr {4.0 * $mx * $my - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $r * $c)) / (2.0 * $r)}]
-  set core_width [snap [expr {$r * $die_height - 2.0 * $mx}] $site_width]
-  set core_height [snap [expr {$die_height - 2.0 * $my}] $row_height]
-  return [list [expr {$core_width + 2.0 * $mx}] [expr {$core_height + 2.0 * $my}] $core_width $core_height]
-}
-
 # Signal tracks on the cells' grid
 proc make_signal_tracks {} {
   global site_width track_pitch_y
@@ -73,23 +57,28 @@ proc macro_size {inst} {
 }
 
 # Macro places in core coordinates, {wrapper {x y orientation}}, from the
-# region plan. The capture strip and the buffer pair scale from the west
-# with the core width, and the lane stack keeps the width that its bank and
-# halo need at the east edge. The spine takes what is left.
+# region plan. The lane stack holds three bands of equal height, lane 0 under
+# u_bank0 at the north edge, lane 1 over u_bank1 and lane 2 under u_bank2,
+# the two lower banks back to back.
 proc plan_macros {macros core_width core_height} {
-  global plan_width corridor_height capture_strip buffer_pair buffer_channel lane_stack
-  global macro_halo macro_spacing macro_orient
-  set scale [expr {$core_width / $plan_width}]
+  global corridor_height capture_width buffer_west buffer_channel lane_stack_width
+  global macro_halo macro_spacing macro_orient row_height
   lassign [macro_size [dict get $macros u_pre]] pre_width pre_height
   lassign [macro_size [dict get $macros u_buf0]] buf_width buf_height
   lassign [macro_size [dict get $macros u_bank0]] bank_width bank_height
   lassign [macro_size [dict get $macros u_rpt]] rpt_width rpt_height
 
   # region edges
-  set capture_east [expr {max($scale * [lindex $capture_strip 1], $pre_width + 2.0 * $macro_halo)}]
-  set buffer_west [expr {max($scale * [lindex $buffer_pair 0], $capture_east + $macro_spacing)}]
-  set lane_width [expr {max($scale * ([lindex $lane_stack 1] - [lindex $lane_stack 0]), $bank_width + 2.0 * $macro_halo)}]
-  set lane_west [expr {$core_width - $lane_width}]
+  if {$capture_width < $pre_width + 2.0 * $macro_halo} {
+    error "the capture strip is $capture_width um wide, too narrow for u_pre and its halos"
+  }
+  if {$buffer_west < $capture_width + $macro_spacing} {
+    error "the buffer pair starts at $buffer_west um, inside the capture strip's spacing"
+  }
+  if {$lane_stack_width < $bank_width + 2.0 * $macro_halo} {
+    error "the lane stack is $lane_stack_width um wide, too narrow for a bank and its halos"
+  }
+  set lane_west [expr {$core_width - $lane_stack_width}]
   set spine [expr {$lane_west - $buffer_west - $buf_width}]
   if {$spine < $macro_spacing} {
     error "the compute spine is $spine um wide, so the core is too narrow for the buffer pair and the lane stack"
@@ -97,19 +86,21 @@ proc plan_macros {macros core_width core_height} {
 
   # capture strip, preamble store at its north end
   set top [expr {$core_height - $macro_halo}]
-  dict set places u_pre [list [expr {($capture_east - $pre_width) / 2.0}] [expr {$top - $pre_height}]]
+  dict set places u_pre [list [expr {($capture_width - $pre_width) / 2.0}] [expr {$top - $pre_height}]]
 
   # buffer pair over the corridor, channel between
   set buf0_y [expr {$corridor_height + $macro_halo}]
   dict set places u_buf0 [list $buffer_west $buf0_y]
   dict set places u_buf1 [list $buffer_west [expr {$buf0_y + $buf_height + $buffer_channel}]]
 
-  # lane stack, each bank at the top of its slot over its lane's rows
-  set slot [expr {($top - $corridor_height) / 3.0}]
-  set bank_x [expr {$lane_west + ($lane_width - $bank_width) / 2.0}]
-  foreach lane {0 1 2} {
-    dict set places u_bank$lane [list $bank_x [expr {$corridor_height + ($lane + 1) * $slot - $bank_height}]]
-  }
+  # lane stack
+  set band [lane_band_height $core_height $bank_height]
+  set bank_x [expr {$lane_west + ($lane_stack_width - $bank_width) / 2.0}]
+  set bank2_y [expr {$corridor_height + $band + $macro_halo}]
+  dict set places u_bank2 [list $bank_x $bank2_y]
+  set pitch [expr {ceil(($bank_height + $macro_spacing) / $row_height) * $row_height}]
+  dict set places u_bank1 [list $bank_x [expr {$bank2_y + $pitch}]]
+  dict set places u_bank0 [list $bank_x [expr {$top - $bank_height}]]
 
   # host strip, report buffer at its west end
   dict set places u_rpt [list $buffer_west [expr {$top - $rpt_height}]]
@@ -119,6 +110,14 @@ proc plan_macros {macros core_width core_height} {
     dict set plan $wrapper [list {*}$place [dict get $macro_orient $wrapper]]
   }
   return $plan
+}
+
+# Height of one lane's band: the stack over the corridor less the three
+# banks, their halos and the spacing of the back-to-back pair, in three
+proc lane_band_height {core_height bank_height} {
+  global corridor_height macro_halo macro_spacing
+  set banks [expr {3.0 * $bank_height + 4.0 * $macro_halo + $macro_spacing}]
+  return [expr {($core_height - $corridor_height - $banks) / 3.0}]
 }
 
 # Place every SRAM on the row and site grid and confirm the spacing
@@ -163,6 +162,28 @@ proc place_sram_macros {core_width core_height} {
       }
     }
   }
+}
+
+# x of the clk_cmp pin in um of die coordinates: the centroid of the
+# compute core's registers, each lane's at the middle of the lane stack and
+# the rest at the middle of the compute area west of it
+proc clk_cmp_pin_x {core_x0 lane_west core_x1} {
+  global buffer_west
+  set lanes 0
+  set others 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match u_cmp.* [$inst getName]]} continue
+    if {[lane_of [$inst getName]] ne ""} {
+      incr lanes
+    } else {
+      incr others
+    }
+  }
+  set lane_x [expr {($lane_west + $core_x1) / 2.0}]
+  set other_x [expr {($core_x0 + $buffer_west + $lane_west) / 2.0}]
+  set x [expr {($lanes * $lane_x + $others * $other_x) / double($lanes + $others)}]
+  puts [format "clk_cmp pin: %d lane and %d other registers, centroid at x %.1f um" $lanes $others $x]
+  return $x
 }
 
 # Pins of one group spread evenly over a stretch of an edge, on the tracks
@@ -373,15 +394,15 @@ proc place_clock_controllers {status} {
 }
 
 # Lanes and their bands of rows
-# The floorplan puts "each bank in R0 with its lane's band of rows right
-# under its pin edge". The SRAM strips block Metal1 to Metal4 and Metal5
-# runs east-west, so no signal crosses a bank north-south: a net between
-# cells on both sides of one detours round its end.
-# A lane's registers keep their names, its gates do not, so a gate joins a
-# lane when every named cell that it meets over short nets is in that lane
-# and nothing else named is, repeated until no gate joins.
+# The SRAM strips block Metal1 to Metal4 and Metal5 runs east-west, so no
+# signal crosses a bank north-south: a net between cells on both sides of
+# one detours round its end. A lane holds its mac_lane and its operand
+# stores in the compute core (g_operand). Its registers keep their names,
+# its gates do not, so a gate joins a lane when every named cell that it
+# meets over short nets is in that lane and nothing else named is, repeated
+# until no gate joins.
 proc lane_of {name} {
-  if {[regexp {^u_cmp\.g_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+  if {[regexp {^u_cmp\.g_(lane|operand)\\?\[(\d+)\\?\]\.} $name -> unit lane]} {
     return $lane
   }
   return ""
@@ -435,28 +456,26 @@ proc lane_members {} {
   return $member
 }
 
-# {lane {x0 y0 x1 y1}} in dbu: from the strip below (or the corridor) to
-# the lane's bank, across the lane stack
+# {lane {x0 y0 x1 y1}} in dbu: each lane's band across the lane stack,
+# from its bank's pin edge to the next bank or the corridor. Lanes 0 and 1
+# meet halfway between u_bank0 and u_bank1.
 proc lane_bands {} {
-  global corridor_height macro_halo
+  global corridor_height macro_halo lane_stack_width
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set macros [find_sram_macros]
   set halo [expr {round($macro_halo * $dbu)}]
-  set x_east [$core xMax]
-  set bands {}
-  for {set lane 0} {$lane < 3} {incr lane} {
-    set bank [[dict get $macros u_bank$lane] getBBox]
-    set x_west [expr {[$bank xMin] - ($x_east - [$bank xMax])}]
-    if {$lane == 0} {
-      set y_south [expr {[$core yMin] + round($corridor_height * $dbu)}]
-    } else {
-      set y_south [expr {[[[dict get $macros u_bank[expr {$lane - 1}]] getBBox] yMax] + $halo}]
-    }
-    dict set bands $lane [list $x_west $y_south $x_east [expr {[$bank yMin] - $halo}]]
-  }
-  return $bands
+  set x0 [expr {[$core xMax] - round($lane_stack_width * $dbu)}]
+  set x1 [$core xMax]
+  set bank0 [[dict get $macros u_bank0] getBBox]
+  set bank1 [[dict get $macros u_bank1] getBBox]
+  set bank2 [[dict get $macros u_bank2] getBBox]
+  set middle [expr {([$bank0 yMin] - $halo + [$bank1 yMax] + $halo) / 2}]
+  return [list \
+    0 [list $x0 $middle $x1 [expr {[$bank0 yMin] - $halo}]] \
+    1 [list $x0 [expr {[$bank1 yMax] + $halo}] $x1 $middle] \
+    2 [list $x0 [expr {[$core yMin] + round($corridor_height * $dbu)}] $x1 [expr {[$bank2 yMin] - $halo}]]]
 }
 
 # Cells of each lane outside its band: {lane count}
@@ -472,24 +491,33 @@ proc lanes_astray {members bands} {
   return $astray
 }
 
-# Move each lane's cells that lie outside its band into it, mirrored at the
-# edge that they passed, so that they keep their spread
-proc lanes_home {members bands} {
-  set moved 0
-  dict for {inst lane} $members {
-    lassign [$inst getLocation] x y
-    lassign [dict get $bands $lane] x0 y0 x1 y1
-    set master [$inst getMaster]
-    set x1 [expr {$x1 - [$master getWidth]}]
-    set y1 [expr {$y1 - [$master getHeight]}]
-    set nx [expr {$x < $x0 ? 2 * $x0 - $x : ($x > $x1 ? 2 * $x1 - $x : $x)}]
-    set ny [expr {$y < $y0 ? 2 * $y0 - $y : ($y > $y1 ? 2 * $y1 - $y : $y)}]
-    set nx [expr {min(max($nx, $x0), $x1)}]
-    set ny [expr {min(max($ny, $y0), $y1)}]
-    if {$nx != $x || $ny != $y} {
-      $inst setLocation $nx $ny
-      incr moved
+# Start each lane's cells in the middle half of its band and every other
+# movable cell in the middle half of the compute area, at random from a
+# fixed seed. The placer's own start pulls every cell to the block's centre,
+# from where the lanes spread over each other and over both sides of the
+# banks, and its regions cannot serve here, because each region is charged
+# the block's whole fixed area.
+proc seed_lanes {members bands} {
+  global lane_stack_width buffer_west
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set compute [list [expr {[$core xMin] + round($buffer_west * $dbu)}] [$core yMin] \
+    [expr {[$core xMax] - round($lane_stack_width * $dbu)}] [$core yMax]]
+  expr {srand(1)}
+  set seeded 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+    if {[dict exists $members $inst]} {
+      lassign [dict get $bands [dict get $members $inst]] x0 y0 x1 y1
+    } else {
+      lassign $compute x0 y0 x1 y1
     }
+    set x [expr {round(($x0 + $x1) / 2.0 + (rand() - 0.5) * 0.5 * ($x1 - $x0))}]
+    set y [expr {round(($y0 + $y1) / 2.0 + (rand() - 0.5) * 0.5 * ($y1 - $y0))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr seeded
   }
-  return $moved
+  puts "seed: $seeded cells, [dict size $members] of them in the lane bands"
 }
