@@ -22,7 +22,7 @@ PIN := $(if $(CORES),taskset -c $(CORES))
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-SETUP := flow/lib/setup.tcl flow/config.tcl $(FLOW_SETTINGS)
+SETUP := flow/lib/setup.tcl flow/lib/layer_rc.tcl flow/config.tcl $(FLOW_SETTINGS)
 LAYOUT_SETUP := $(SETUP) flow/config_layout.tcl
 MODES := func shift capture
 SDC := $(MODES:%=constraints/%.sdc) constraints/scan_chains.tcl
@@ -170,6 +170,27 @@ feed-points: $(BUILD)/grid.odb
 .PHONY: clock-tree
 clock-tree: $(BUILD)/cts.odb
 	$(PIN) bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree
+
+# layer RC fit on a routed build folder, for example
+# make rc-fit BUILD=build/flow/p11 RC_RUN=P11
+# It reads groute.odb, route.odb and route.spef and rewrites flow/lib/layer_rc.tcl.
+RC_RUN ?= $(notdir $(BUILD))
+PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+.PHONY: rc-fit
+rc-fit:
+	@mkdir -p $(BUILD)/logs
+	@for stage in groute route; do \
+	  STAGE=$$stage $(PIN) $(OPENROAD) scripts/rc_lengths.tcl > $(BUILD)/logs/rc_lengths_$$stage.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/rc_lengths_$$stage.log; exit 1; }; \
+	  grep "^rc_lengths:" $(BUILD)/logs/rc_lengths_$$stage.log; \
+	done
+	$(PIN) $(PYTHON) scripts/fit_rc.py fit --build $(BUILD) --platform $(PLATFORM_RC) --out flow/lib/layer_rc.tcl --run "$(RC_RUN)"
+	@for check in groute:platform groute:fit route:extracted; do \
+	  STAGE=$${check%:*} RC=$${check#*:} $(PIN) $(OPENROAD) scripts/rc_check.tcl > $(BUILD)/logs/rc_check_$${check/:/_}.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/rc_check_$${check/:/_}.log; exit 1; }; \
+	  grep "^rc_check:\|^worst slack\|^tns" $(BUILD)/logs/rc_check_$${check/:/_}.log; \
+	done
+	$(PIN) $(PYTHON) scripts/fit_rc.py check --build $(BUILD)
 
 # own simulations
 .PHONY: fourstate scan-shift bus-latency

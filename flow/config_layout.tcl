@@ -4,9 +4,12 @@
 # Liberty allows a fanout of 8 on clocks too, so the leaf clusters hold 8
 # sinks at most.
 # The tree is estimated on Metal4 and Metal5 and routed on them alone. Routed
-# on Metal3 to Metal5 as well, with twice Metal5's capacitance per um on
-# Metal3 and Metal4, the first trees' branches came 1.5 ns apart at global
-# route.
+# on Metal3 to Metal5 as well, with the platform's layer values (twice
+# Metal5's capacitance per um on Metal3 and Metal4), the first trees'
+# branches came 1.5 ns apart at global route.
+# The clock wire values are the mean of the two layers' values fitted on P11
+# (0.180 fF/um and 0.495 ohm/um, against the platform's 0.126 and 0.658),
+# so the buffer distances below were chosen on lighter wires.
 set clock_layers {Metal4 Metal5}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -37,9 +40,13 @@ set hold_margin 0.03
 
 # global route
 # Repair on the guides keeps a margin on slew and load, in percent, for the
-# change from guides to routed wires.
-set groute_slew_margin 10
-set groute_cap_margin 10
+# change from guides to routed wires. On P11, with the fitted layer values,
+# the routed slew and load of 95% of the nets over 100 fF or 0.5 ns came
+# within 1.23 times their guide figures, and of the 200 worst setup nets
+# within 1.25 times, so 20% covers them. The record "RC fit on P11's
+# extraction" derives it.
+set groute_slew_margin 20
+set groute_cap_margin 20
 # Metal2 and Metal3 carry most pins and the grid's via stacks, so the
 # router keeps more of their tracks free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -61,9 +61,14 @@ proc read_views {corners} {
   }
 }
 
+# The platform's layer values were fitted on other designs and read this
+# block's long nets about 1.3 times low on the guides, so the layers and
+# vias are fitted on the block's own extraction (make rc-fit). The
+# placement wire values stay the platform's.
 proc set_layer_parasitics {} {
   global platform
   source $platform/setRC.tcl
+  source flow/lib/layer_rc.tcl
 }
 
 # A constraint that matches nothing shows only as a warning, so the reading
