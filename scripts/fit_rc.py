@@ -46,6 +46,8 @@ def read_spef(path):
             elif keyword == "*D_NET":
                 if None in units.values():
                     fail(f"{path}:{number}: net before the units")
+                if net is not None:
+                    fail(f"{path}:{number}: net {net} has no *END")
                 net = plain_name(names.get(fields[1], fields[1]))
                 capacitance[net] = float(fields[2]) * units["C"]
                 resistance[net] = 0.0
@@ -54,6 +56,7 @@ def read_spef(path):
                 section = "res"
             elif keyword == "*END":
                 section = None
+                net = None
             elif keyword.startswith("*") and section == "map" and len(fields) == 2:
                 names[keyword] = fields[1]
             elif section == "res":
@@ -62,6 +65,8 @@ def read_spef(path):
                 resistance[net] += float(fields[3]) * units["R"]
             elif section == "map":
                 section = None
+    if net is not None:
+        fail(f"{path}: ends inside net {net}")
     if not capacitance:
         fail(f"{path}: no nets")
     return capacitance, resistance
