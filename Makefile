@@ -28,7 +28,7 @@ MODES := func shift capture
 SDC := $(MODES:%=constraints/%.sdc) constraints/scan_chains.tcl
 
 # stage inputs, whose checksums decide whether a stage runs again
-synth_inputs := flow/1_synth.tcl $(SETUP) design.json $(RTL_FILES)
+synth_inputs := flow/1_synth.tcl $(filter-out flow/lib/layer_rc.tcl,$(SETUP)) design.json $(RTL_FILES)
 floorplan_inputs := flow/2_floorplan.tcl $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BUILD)/synth.v
 scan_inputs := flow/3_scan.tcl $(SETUP) flow/lib/scan.tcl $(BUILD)/floorplan.odb
 grid_inputs := flow/4_grid.tcl $(SETUP) $(BUILD)/scan.odb
