@@ -11,11 +11,9 @@ read_mode func
 place_bus_stages FIRM
 place_clock_controllers FIRM
 
-# start the lanes in their bands, then place for timing and routability on
-# the signal layers from there
-seed_lanes [lane_members] [lane_bands]
+# place for timing and routability on the signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+global_placement -density $place_density -timing_driven -routability_driven
 foreach {stage flops} [bus_stages] {
   foreach pair $flops {
     [lindex $pair 1] setPlacementStatus PLACED

@@ -490,34 +490,3 @@ proc lanes_astray {members bands} {
   }
   return $astray
 }
-
-# Start each lane's cells in the middle half of its band and every other
-# movable cell in the middle half of the compute area, at random from a
-# fixed seed. The placer's own start pulls every cell to the block's centre,
-# from where the lanes spread over each other and over both sides of the
-# banks, and its regions cannot serve here, because each region is charged
-# the block's whole fixed area.
-proc seed_lanes {members bands} {
-  global lane_stack_width buffer_west
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set compute [list [expr {[$core xMin] + round($buffer_west * $dbu)}] [$core yMin] \
-    [expr {[$core xMax] - round($lane_stack_width * $dbu)}] [$core yMax]]
-  expr {srand(1)}
-  set seeded 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
-    if {[dict exists $members $inst]} {
-      lassign [dict get $bands [dict get $members $inst]] x0 y0 x1 y1
-    } else {
-      lassign $compute x0 y0 x1 y1
-    }
-    set x [expr {round(($x0 + $x1) / 2.0 + (rand() - 0.5) * 0.5 * ($x1 - $x0))}]
-    set y [expr {round(($y0 + $y1) / 2.0 + (rand() - 0.5) * 0.5 * ($y1 - $y0))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr seeded
-  }
-  puts "seed: $seeded cells, [dict size $members] of them in the lane bands"
-}
