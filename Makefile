@@ -42,11 +42,12 @@ repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.o
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
-eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
+eco_shift_inputs := flow/13_eco_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
+eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
 final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -104,6 +105,9 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 $(BUILD)/route.spef: $(BUILD)/stamps/extract
 	$(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract.log 2>&1 || { tail -20 $(BUILD)/logs/extract.log; exit 1; }
 
+$(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
+	$(PIN) $(OPENROAD) flow/13_eco_shift.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || { tail -20 $(BUILD)/logs/eco_shift.log; exit 1; }
+
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(PIN) $(OPENROAD) flow/13_eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 
@@ -117,7 +121,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco final gds place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -130,6 +134,7 @@ hold-shift: $(BUILD)/hold_shift.odb
 repair: $(BUILD)/repair.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco-shift: $(BUILD)/eco_shift.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
