@@ -137,4 +137,5 @@ Next
   placer's region support failed here).
 - The clk_cmp tree: a branch buffer drove 0.49 pF, and insertion and skew
   are over their targets.
-- The open nets: the ECO stages open them; find how.
+- The open nets: the shift repair's session took their guides, and run
+  P11b mended it (``eco_window.rst``).

@@ -31,7 +31,10 @@ guides, scan_clk delayed into the hclk tree, shift hold repaired on the
 routes), ended in SIGNOFF FAIL with 23 checks passed: the shift-mode port
 skew now passes, but 184 nets were open (routing, lvs, parasitics), and a
 first try at mending them (run P11a) left 172; see
-`runs/repair_on_guides.rst`. Every miss stands
+`runs/repair_on_guides.rst`. Run P11b (commit f5222e9) repaired shift hold
+inside an incremental global route and then had no open net in the routing,
+LVS and parasitics checks, the only ones it ran (`runs/eco_window.rst`).
+Every miss stands
 in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
@@ -45,7 +48,7 @@ in `signoff/pending` with its figure.
 | Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.417 ns (**open**) and 2.366 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
 | Clock skew clk_cmp, clk_cap | 0.6 ns | 0.848 ns (**open**) and 0.579 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
 | Port skew | signoff `clocks` | every port clock within its limit; scan_clk in shift 0.968 ns against 1.2 ns (P10: 1.36 ns) | P11 signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 184 nets open (**open**); 0 router violations, 0 DRC markers, 0 antenna violations | P11 signoff `routing`, `drc`, `lvs`, `antenna` |
+| Routing, DRC, LVS, antennas | none | 0 nets open in P11b (P11: 184); 0 router violations, 0 DRC markers, 0 antenna violations | P11b signoff `routing`, `lvs`; P11 `drc`, `antenna` |
 | Static IR drop | 3% a rail | 0.189% (2.27 mV) at 133.2 mW | P11 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
