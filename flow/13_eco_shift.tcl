@@ -22,9 +22,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco_shift: before repair"
 report_worst_slack -min -digits 3
+
+# repair inside an incremental route
+# A change made outside a window takes the wires and guides of some of its
+# nets, and no later window routes them again: P11 left 184 nets open that
+# way. The window's end routes them afresh and stores their guides.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 puts "eco_shift: after repair"
 report_worst_slack -min -digits 3
 
