@@ -172,7 +172,7 @@ clock-tree: $(BUILD)/cts.odb
 	$(PIN) bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree
 
 # own simulations
-.PHONY: fourstate scan-shift bus-latency
+.PHONY: fourstate scan-shift bus-latency occ-routed
 bus-latency: $(BUILD)/synth.v
 	$(PIN) bash scripts/bus_latency_sim.sh
 	$(PIN) bash scripts/bus_latency_sim.sh --expect-fail
@@ -183,6 +183,15 @@ fourstate:
 
 scan-shift: $(BUILD)/detail.odb
 	bash scripts/scan_shift_sim.sh --odb $(BUILD)/detail.odb --chains $(BUILD)/reports/scan_chains.txt
+
+# The routed controller pulses take the parasitics that the signoff command
+# extracted, so run them after it. CI has no final database, so the bad
+# input of this check runs here and in make signoff, not in check-fails.
+OCC_SPEF_DIR ?= build/signoff/parsley_uba/parasitics
+occ-routed: $(BUILD)/final.odb
+	$(PIN) bash scripts/occ_sim.sh --routed --odb $(BUILD)/final.odb --spef-dir $(OCC_SPEF_DIR) --out $(BUILD)/occ
+	$(PIN) bash scripts/occ_sim.sh --routed --expect-fail --odb $(BUILD)/final.odb --spef-dir $(OCC_SPEF_DIR) \
+	  --out $(BUILD)/occ_cases
 
 # each own check must fail on its bad case
 .PHONY: check-fails

@@ -151,3 +151,77 @@ The tester must keep to this protocol in every pattern:
   pattern, also during shift.
 - In test mode the reset pins drive the flops directly, so hold them high
   except where a pattern tests a reset.
+
+Pulse simulation
+~~~~~~~~~~~~~~~~
+
+``scripts/occ_sim.sh`` drives one controller at a time through the protocol
+above. After 40 functional cycles it enters shift, then lets ``scan_en``
+fall at every 0.1 ns phase of the functional period, 87 phases for clk_cmp
+and 123 for clk_cap, each with a 120 ns capture window, and ends with eight
+captures with ``test_occ_en`` low. A run passes when every capture with the
+controller enabled passes exactly two pulses, the disabled ones none, and
+every pulse in shift is a ``scan_clk`` pulse. Capture pulses must be as wide
+as the functional clock's pulses and one period apart, to within 1 ps. On
+the RTL (``make ci``) the controller source is simulated at zero delay.
+
+With ``--routed`` the script cuts both controllers out of the routed
+database (``scripts/occ_cut.tcl``) and simulates them with the routed delays
+at both corners. The cut holds every cell named ``u_occ_cmp.*`` or
+``u_occ_cap.*``, the logic that synthesis moved out of those names, the
+cells that drive them back to the pins, and one path down each tree through
+the first buffer of every level to a register clock pin. The bench watches
+that clock pin and runs the other domain's clock at its own period with its
+controller disabled, which must stay silent in every capture window. It
+measures the insertion delay and pulse width of the functional clock and of
+``scan_clk`` at the sink and checks the captures against them. You run it
+after the signoff command has extracted the final layout::
+
+    make occ-routed
+
+which reads ``build/signoff/parsley_uba/parasitics/CORNER.spef`` (set
+``OCC_SPEF_DIR`` for another folder) and then runs the bad input
+``tests/cases/occ_gate_on_meta.tcl``, which must give three pulses per
+clk_cmp capture at both corners. ``make signoff`` runs both as the own checks
+``occ_routed`` and ``occ_routed_cases``. They are not part of
+``make check-fails`` because CI builds no final database.
+
+OpenSTA writes the SDF of the whole block from the database and the
+parasitics of each corner, and the script keeps the entries of the cut. The
+table lists what reaches the simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In the routed simulation
+   * - Cell delays
+     - Annotated from the SDF: the late delays at the slow corner, the early
+       ones at the fast corner
+   * - Wire delays
+     - Annotated (Icarus ``-ginterconnect``)
+   * - Conditional select paths of the clock muxes
+     - Icarus drops the kit's ``ifnone`` edge paths, and whether it applies
+       the SDF's conditional select delays was not checked. The select
+       changes only while both mux inputs are low, so no pulse edge depends
+       on it.
+   * - Timing checks
+     - Not annotated. Icarus has none, so the SDF's checks are left out and
+       the synchronizers never go unknown.
+   * - 5% OCV derate
+     - Not applied, because the SDF holds the corner's own delays
+   * - Slew
+     - Fixed per arc from the timer's slews
+   * - Cells outside the cut
+     - Not simulated, though their loads are in the delays
+
+The kit's models declare a precision of 10 ps, and Icarus rounds every
+annotated delay to it. The script therefore compiles a copy of the models
+with a precision of 1 ps in its build folder. Icarus also splits instance
+names at escaped dots, so the cut gives every cell a plain identifier. The
+run fails on a missing database or extraction, a cut that does not finish,
+any SDF error or warning, an insertion delay under 0.1 ns (delays not
+annotated), a functional duty cycle outside 40% to 60%, a simulation without
+its result line, and a net of the cut without parasitics. The figures of
+P11 are in the run record on the routed controller simulation.

@@ -160,7 +160,8 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
-bands). P6a failed
+bands) and ``occ_routed.rst`` (the controller pulse simulation on P11's
+routed netlist). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.

@@ -41,6 +41,10 @@ own_check() {
 own_check scan_shift bash scripts/scan_shift_sim.sh --odb "$build/final.odb" --chains "$build/reports/scan_chains.txt"
 own_check fourstate bash scripts/fourstate_sim.sh
 own_check occ_pulses bash scripts/occ_sim.sh
+own_check occ_routed bash scripts/occ_sim.sh --routed --odb "$build/final.odb" --spef-dir "$out/parasitics" \
+  --out "$own/occ_routed"
+own_check occ_routed_cases bash scripts/occ_sim.sh --routed --expect-fail --odb "$build/final.odb" \
+  --spef-dir "$out/parasitics" --out "$own/occ_routed_cases"
 own_check clock_tree bash scripts/check_clock_tree.sh --odb "$build/final.odb" --spef-dir "$out/parasitics" --out "$own/clock_tree"
 own_check bus_latency bash scripts/bus_latency_sim.sh --netlist "$out/layout/final.v"
 own_check utilization env ODB="$build/detail.odb" openroad -no_splash -no_init -exit scripts/check_floorplan.tcl

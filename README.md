@@ -54,7 +54,7 @@ in `signoff/pending` with its figure.
 | Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
 | Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
 | Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P10, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses | `scripts/occ_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on P11's routed cut at both corners, one of its nets without parasitics (open) | `scripts/occ_sim.sh`, P11 `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
 | Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P10, `scripts/bus_latency_sim.sh` |
 
@@ -105,14 +105,14 @@ scan, grid, placement, stitching, clock tree, hold and setup repair, global
 and detailed route, extraction, ECO, fill, GDS) and then runs
 `scripts/signoff.sh`: the signoff command with every check, followed by the
 own checks (scan shift and bus latency on the final netlist, four-state
-reset, clock controllers, clock tree on the extracted routes, starting
-utilization). An own check that fails counts as open when `signoff/pending`
+reset, clock controllers on the RTL and on the routed netlist with its bad
+input, clock tree on the extracted routes, starting utilization). An own check that fails counts as open when `signoff/pending`
 has a row under its name. `BUILD=build/NAME` builds and judges another
 folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run takes
 about three hours of flow and an hour of sign-off here, most of it in drc.
 
 Other targets: `make place` (synthesis to detailed placement with timing
-reports), `make cts`, `make clock-tree`, `make fourstate`, `make scan-shift`,
+reports), `make cts`, `make clock-tree`, `make occ-routed`, `make fourstate`, `make scan-shift`,
 `make bus-latency`, `make feed-points` (regenerates
 `signoff/parsley_uba.power.toml` from the grid),
 `python3 model/parsley_model.py --schedule` (cycles per compute step at 3, 4
