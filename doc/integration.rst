@@ -224,4 +224,4 @@ run fails on a missing database or extraction, a cut that does not finish,
 any SDF error or warning, an insertion delay under 0.1 ns (delays not
 annotated), a functional duty cycle outside 40% to 60%, a simulation without
 its result line, and a net of the cut without parasitics. The figures of
-P11 are in the run record on the routed controller simulation.
+P11 are in the run record "Clock controllers on P11's routed netlist".
