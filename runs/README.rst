@@ -162,7 +162,8 @@ sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
 bands). The record "RC fit on P11's extraction" fits the flow's layer
 parasitics to P11's extraction and derives the slew and load margins of the
-repair on the guides. P6a failed
+repair on the guides, and ``occ_routed.rst`` holds the controller pulse
+simulation on P11's routed netlist. P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
