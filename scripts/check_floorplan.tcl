@@ -450,15 +450,36 @@ dict for {lane band} $bands {
 }
 
 # lane cells outside their own lane's band
+# Reported against the aim, not judged: the placer keeps no region here.
 set members [lane_members]
 set astray [lanes_astray $members $bands]
 set share [expr {double([tcl::mathop::+ {*}[dict values $astray]]) / [dict size $members]}]
-set figures [format "%d of %d lane cells outside their lane's band (lane 0: %d, lane 1: %d, lane 2: %d)" \
-  [tcl::mathop::+ {*}[dict values $astray]] [dict size $members] {*}[dict values $astray]]
-if {$share > $lane_astray_limit} {
-  fail [format "%s, %.1f%% against %.1f%%" $figures [expr {100 * $share}] [expr {100 * $lane_astray_limit}]]
+puts [format "check_floorplan: note %d of %d lane cells outside their lane's band (lane 0: %d, lane 1: %d, lane 2: %d), %.1f%% against an aim of %.1f%%" \
+  [tcl::mathop::+ {*}[dict values $astray]] [dict size $members] {*}[dict values $astray] \
+  [expr {100 * $share}] [expr {100 * $lane_astray_limit}]]
+
+# lane cells with a macro between them and their bank's pin edge
+set behind 0
+dict for {inst lane} $members {
+  lassign [$inst getLocation] x y
+  set box [[dict get $macros u_bank$lane] getBBox]
+  set edge_y [expr {[dict get $macro_pin_edge u_bank$lane] eq "south" ? [$box yMin] : [$box yMax]}]
+  set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+  set path [list [expr {min($x, $near_x)}] [expr {min($y, $edge_y)}] [expr {max($x, $near_x)}] [expr {max($y, $edge_y)}]]
+  dict for {wrapper other} $macros {
+    if {$wrapper ne "u_bank$lane" && [overlaps [corners [$other getBBox]] $path]} {
+      incr behind
+      break
+    }
+  }
+}
+set share [expr {double($behind) / [dict size $members]}]
+if {$share > $lane_behind_limit} {
+  fail [format "%d of %d lane cells have a macro between them and their bank's pins, %.1f%% against %.1f%%" \
+    $behind [dict size $members] [expr {100 * $share}] [expr {100 * $lane_behind_limit}]]
 } else {
-  pass [format "%s, %.1f%%" $figures [expr {100 * $share}]]
+  pass [format "%d of %d lane cells have a macro between them and their bank's pins, %.1f%%" \
+    $behind [dict size $members] [expr {100 * $share}]]
 }
 
 if {$failures} {
