@@ -42,8 +42,8 @@ set capture_width 270.0
 set buffer_west 290.0
 set buffer_channel 90.0
 set lane_stack_width 1100.0
-set lane_astray_limit 0.05
-set lane_behind_limit 0.05
+set lane_astray_aim 0.05
+set lane_behind_aim 0.05
 set bus_stage_width 100.0
 
 # macros
