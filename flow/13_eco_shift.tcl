@@ -32,7 +32,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

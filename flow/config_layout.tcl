@@ -37,6 +37,10 @@ set hclk_delay_cells_max 8
 # small margin on each side.
 set setup_margin 0.05
 set hold_margin 0.03
+# In P11b the functional ECO and its reroute after the shift repair moved
+# shift hold from 0.030 to -0.027 ns at the fast corner, and shift is not
+# repaired again after them, so its repair keeps a wider margin.
+set shift_hold_margin 0.10
 
 # global route
 # Repair on the guides keeps a margin on slew and load, in percent, for the
