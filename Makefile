@@ -140,6 +140,103 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan
 
+# hand-off views, from the final database
+# They are built from what the final stage left, and their rules never run
+# the flow again, so that they can be built in any finished build folder.
+# The stamp holds the checksums of the final stage's outputs.
+HANDOFF := $(BUILD)/handoff
+THREADS ?= 1
+HANDOFF_OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+HANDOFF_ENV := FLOW_THREADS=$(THREADS)
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MODELS := $(CORNERS:%=func_%) shift_slow_1p08V_125C shift_fast_1p32V_m40C capture_slow_1p08V_125C capture_fast_1p32V_m40C
+VIEWS := parsley_uba.lef parsley_uba_pins.txt parsley_uba_chains.txt $(MODES:%=parsley_uba_%.sdc) $(MODELS:%=parsley_uba_%.lib)
+HANDOFF_FILES := $(VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/parsley_uba.gds $(HANDOFF)/parsley_uba.v $(HANDOFF)/parsley_uba.spef \
+  $(CORNERS:%=$(HANDOFF)/parsley_uba_%.spef)
+final_outputs := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/reports/scan_chains.txt
+
+$(HANDOFF)/stamps/final: FORCE
+	@for file in $(final_outputs); do \
+	  [ -f $$file ] || { echo "handoff: $$file not found, build it with make gds BUILD=$(BUILD)"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
+	@sha256sum $(final_outputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: final database changed"; fi
+
+$(HANDOFF)/parsley_uba.gds: $(HANDOFF)/stamps/final
+	cp $(BUILD)/final.gds $@
+
+$(HANDOFF)/parsley_uba.v: $(HANDOFF)/stamps/final
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/parsley_uba.spef: $(HANDOFF)/stamps/final flow/handoff/extract.tcl flow/lib/handoff.tcl
+	$(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/extract.tcl > $(HANDOFF)/logs/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/extract.log; exit 1; }
+
+# The kit's extraction rules have one corner, so each corner's name links to the one SPEF.
+$(CORNERS:%=$(HANDOFF)/parsley_uba_%.spef): $(HANDOFF)/parsley_uba.spef
+	ln -sf parsley_uba.spef $@
+
+$(HANDOFF)/parsley_uba.lef $(HANDOFF)/parsley_uba_pins.txt &: $(HANDOFF)/stamps/final flow/handoff/abstract.tcl \
+    flow/lib/handoff.tcl scripts/check_abstract.tcl
+	$(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/abstract.log; rm -f $(HANDOFF)/parsley_uba.lef; exit 1; }
+	$(PIN) $(HANDOFF_OPENROAD) scripts/check_abstract.tcl > $(HANDOFF)/logs/check_abstract.log 2>&1 \
+	  || { grep "check_abstract:" $(HANDOFF)/logs/check_abstract.log; rm -f $(HANDOFF)/parsley_uba.lef; exit 1; }
+	@grep "check_abstract:" $(HANDOFF)/logs/check_abstract.log
+
+$(HANDOFF)/parsley_uba_chains.txt: $(HANDOFF)/stamps/final flow/handoff/chains.tcl flow/lib/handoff.tcl
+	$(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/chains.tcl > $(HANDOFF)/logs/chains.log 2>&1 \
+	  || { grep "handoff:\|Error" $(HANDOFF)/logs/chains.log; exit 1; }
+
+$(HANDOFF)/parsley_uba_%.sdc: $(HANDOFF)/parsley_uba.spef flow/handoff/constraints.tcl flow/lib/handoff.tcl $(SDC)
+	MODE=$* $(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+
+# A model's stem is MODE_CORNER.
+$(HANDOFF)/parsley_uba_%.lib: $(HANDOFF)/parsley_uba.spef $(MODES:%=$(HANDOFF)/parsley_uba_%.sdc) flow/handoff/model.tcl flow/lib/handoff.tcl
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) $(HANDOFF_ENV) \
+	  $(PIN) $(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/model_$*.log; exit 1; }
+
+.PHONY: handoff views check-standalone-sdc read-views check-handoff-fails
+handoff: $(HANDOFF_FILES)
+	@ls -lL $(HANDOFF_FILES) | awk '{print "handoff:", $$5, $$NF}'
+
+# Copy the small views into views/ for a commit; make signoff compares them with rebuilt ones.
+views: handoff
+	cp $(VIEWS:%=$(HANDOFF)/%) views/
+
+# The standalone constraints must time the flat block as the mode files do.
+check-standalone-sdc: handoff
+	$(PIN) bash scripts/check_standalone_sdc.sh --build $(BUILD) --threads $(THREADS)
+
+# The views around a top level, against the flat block
+read-views: handoff
+	$(PIN) bash scripts/read_views.sh --build $(BUILD) --threads $(THREADS)
+
+# Endpoints of every timing exception, for the integration notes
+.PHONY: exception-endpoints
+exception-endpoints: handoff
+	@for mode in $(MODES); do \
+	  MODE=$$mode $(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) scripts/exception_endpoints.tcl > $(HANDOFF)/logs/exceptions_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/exceptions_$$mode.log; exit 1; }; \
+	  grep "exception_endpoints:" $(HANDOFF)/logs/exceptions_$$mode.log; \
+	done
+
+check-handoff-fails: handoff
+	@if LEF=tests/cases/abstract_bad.lef $(PIN) $(HANDOFF_OPENROAD) scripts/check_abstract.tcl \
+	    > $(HANDOFF)/logs/case_abstract.log 2>&1; then echo "check_abstract passed tests/cases/abstract_bad.lef"; exit 1; fi
+	@grep -q "obstructions on TopMetal2" $(HANDOFF)/logs/case_abstract.log
+	@grep -q "VDD is USE SIGNAL" $(HANDOFF)/logs/case_abstract.log
+	@echo "check-handoff-fails: check_abstract fails on tests/cases/abstract_bad.lef"
+	@if CHAINS=tests/cases/scan_chains_short.txt $(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/chains.tcl \
+	    > $(HANDOFF)/logs/case_chains.log 2>&1; then echo "chains.tcl passed tests/cases/scan_chains_short.txt"; exit 1; fi
+	@grep -q "chain 0 has 621 flops in the database and 2 in" $(HANDOFF)/logs/case_chains.log
+	@echo "check-handoff-fails: chains.tcl fails on tests/cases/scan_chains_short.txt"
+	@$(PIN) bash scripts/check_standalone_sdc.sh --build $(BUILD) --threads $(THREADS) --expect-fail
+	@echo "check-handoff-fails: check_standalone_sdc fails on tests/cases/standalone_uncertainty.sdc"
+
 # checks of the placed design
 .PHONY: ci-flow check-constraints check-layout check-floorplan
 ci-flow: check-constraints check-layout check-floorplan
@@ -216,6 +313,7 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 # The whole sign-off: every stage to GDS, the signoff command and the
 # project's own checks.
 signoff: $(BUILD)/final.gds
+	$(MAKE) handoff
 	BUILD=$(BUILD) bash scripts/signoff.sh
 
 ci:

@@ -1,13 +1,75 @@
 PARSLEY-UBA integration
 =======================
 
-PARSLEY-UBA is delivered as one flat hard block for IHP SG13G2. You receive
-the GDS, an abstract LEF, Liberty timing models for the slow, typical and fast
-corners, the constraints of the three modes (``constraints/func.sdc``,
-``constraints/shift.sdc``, ``constraints/capture.sdc``), the scan netlist and
-the pin order. This page tells you how to place, feed, clock and test it.
-The views are rebuilt by ``make`` from the repository; the README lists which
-of them exist at the current commit.
+PARSLEY-UBA is delivered as one flat hard block for IHP SG13G2, 2,657.28 um
+wide and 1,659.42 um tall. You receive the views below. ``make handoff``
+builds them from the final routed database of a build folder
+(``BUILD=build/NAME``, default ``build/flow``) into ``$BUILD/handoff/``.
+The small text views are also committed in ``views/``, and ``make signoff``
+shows that they equal the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Built by
+   * - Layout
+     - ``parsley_uba.gds``
+     - a copy of the final stage's ``final.gds``
+   * - Abstract
+     - ``parsley_uba.lef``
+     - ``flow/handoff/abstract.tcl`` (write_abstract_lef), then read back
+       and compared with the database by ``scripts/check_abstract.tcl``
+   * - Pin order
+     - ``parsley_uba_pins.txt``
+     - ``flow/handoff/abstract.tcl``
+   * - Timing models
+     - ``parsley_uba_MODE_CORNER.lib``
+     - ``flow/handoff/model.tcl`` (write_timing_model), one session per
+       model
+   * - Constraints
+     - ``parsley_uba_func.sdc``, ``parsley_uba_shift.sdc``,
+       ``parsley_uba_capture.sdc``
+     - ``flow/handoff/constraints.tcl`` (write_sdc of each mode file)
+   * - Scan netlist
+     - ``parsley_uba.v``
+     - a copy of the final stage's ``final.v``
+   * - Chain table
+     - ``parsley_uba_chains.txt``
+     - ``flow/handoff/chains.tcl``, traced in the database and compared
+       with the stitch stage's list
+   * - Parasitics
+     - ``parsley_uba.spef`` and a link for each corner
+     - ``flow/handoff/extract.tcl``, with the flow's extraction rules
+
+The views are built by one command per view and run no flow stage again, so
+you can build them in any finished build folder. A view names its generator
+in its first lines and holds no date or path, so two builds of one database
+give equal files. The kit's extraction rules have one corner, so
+``parsley_uba_slow_1p08V_125C.spef``, ``parsley_uba_typ_1p20V_25C.spef`` and
+``parsley_uba_fast_1p32V_m40C.spef`` all link to the one extraction.
+
+Building the views
+------------------
+
+You build the views in a finished build folder, after ``make gds`` or ``make
+signoff``, and copy the small ones into ``views/`` for a commit:
+
+::
+
+    make handoff BUILD=build/NAME CORES=0-3 THREADS=1
+    make views BUILD=build/NAME
+
+``make handoff`` stops at once if the folder has no ``final.odb``,
+``final.v``, ``final.gds`` or ``reports/scan_chains.txt``. It rebuilds a
+view only when the final stage's outputs, its scripts or the mode files
+change. Three more targets check the built views. ``make check-standalone-sdc`` compares the
+standalone SDCs with the mode files, ``make read-views`` reads the views
+around a top level and compares the models with the flat block, and ``make
+check-handoff-fails`` shows that the abstract, chain and constraint checks
+fail on their bad inputs in ``tests/cases``.
 
 Placement in the chip
 ---------------------
@@ -23,101 +85,417 @@ The bus pins are at the south ends of the west and east edges, inside the
 block's bus corridor. The block uses Metal1 to Metal5 for signals and
 TopMetal1 for its supply straps. TopMetal2 is left free for the chip.
 
+The abstract obstructs the drawn shapes of the block on Metal1 to TopMetal1
+and has no shape on TopMetal2. Its obstructions follow the routed wires, so
+they leave gaps, but the block was timed and checked with nothing above it
+below TopMetal2. Put a routing blockage over the whole block on Metal1 to
+TopMetal1 and route over it on TopMetal2 only.
+
 Pin order
 ---------
 
 The flow places the pins by script, by interface and edge, on Metal3 on the
-west and east edges and on Metal4 on the north and south edges. The order on
-each edge, south to north or west to east:
+west and east edges and on Metal4 on the north and south edges. Every pin is
+0.3 um wide along its edge and 1 um deep. ``parsley_uba_pins.txt`` lists
+every signal pin with its edge, index along the edge, direction, layer,
+centre and size, and then the supply straps. The order on each edge, south
+to north or west to east:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 10 78
 
    * - Edge
+     - Pins
      - Order
    * - West
+     - 200
      - ``bus_in[0]`` to ``bus_in[96]`` inside the corridor, then
        ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``, then
        ``clk_cap`` and ``rst_cap_n`` at the height of the buffer channel, then
        ``desc_data``, ``desc_valid``, ``desc_ready`` and ``desc_time_sync``
    * - East
+     - 97
      - ``bus_out[0]`` to ``bus_out[96]`` inside the corridor
    * - North
+     - 99
      - AHB-Lite inputs, ``hclk`` and ``hresetn``, AHB-Lite outputs and
        ``irq`` over the host strip, then ``clk_cmp`` and ``rst_cmp_n`` west of
        the lane stack
    * - South
+     - 37
      - ``scan_in[i]`` and ``scan_out[i]`` in pairs, chain 0 in the west, with
        ``scan_clk``, ``scan_en``, ``test_mode`` and ``test_occ_en`` in the
        middle
 
-The placed coordinates of every pin are written by the flow to
-``build/flow/reports/pins.txt``. The floorplan section of the plan gives the
-stretches and the spacing.
+The floorplan section of the plan gives the stretches and the spacing.
 
 Supply
 ------
 
 The block has one supply net pair, VDD and VSS at 1.2 V. Its supply pins are
 the TopMetal1 straps that run north-south across the core, 2.2 um wide, at a
-pitch of 75.6 um for each net with VDD and VSS 37.8 um apart. Feed them from
-the chip's TopMetal2 straps, which cross them east-west: every crossing of a
-chip strap with a block strap of the same net is a feed point, joined by
-TopVia2. The static IR analysis of the block takes these crossings as its
-sources. Give the block chip straps at a pitch of no more than 150 um, so
-that every block strap is fed at least every 150 um along its length. The
-IR analysis places the chip straps at exactly that pitch, centred on the
-core, with a VDD strap 37.5 um below the core's centre line, a VSS strap
-37.5 um above it, and the others of each net every 150 um from there. The
-block's share of the static drop is 3% of the supply on each net.
+pitch of 75.6 um for each net with VDD and VSS 37.8 um apart. The abstract
+gives them as ``PIN VDD`` (``USE POWER``, 37 shapes) and ``PIN VSS`` (``USE
+GROUND``, 35 shapes). Two of the VDD shapes are short pieces in the
+north-west corner, beside ``u_pre``, and are not fed.
+
+Feed the straps from the chip's TopMetal2 straps, which cross them
+east-west. Every crossing of a chip strap with a full-height block strap of
+the same net is a feed point, joined by TopVia2. Give the block chip straps
+at a pitch of no more than 150 um, so that every block strap is fed at least
+every 150 um along its length. ``scripts/feed_points.py`` (``make
+feed-points``) writes the feed points into the block's power settings: chip
+straps at exactly 150 um, centred on the core, with a VDD strap 37.5 um
+below the core's centre line, a VSS strap 37.5 um above it, and the others of
+each net every 150 um from there. That gives 11 rows of chip straps per net
+and 385 feed points per net (35 straps each).
+
+The static IR analysis of the block takes the feed points as ideal sources.
+The specification's limit is 3% of the supply on each rail for the chip's
+grid and the block's together, because their drops add. The block's share
+is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
+supply pins to the feed points. The block measured 0.189% on VDD (2.27 mV)
+and 0.183% on VSS in run P11's sign-off. The block's own sign-off check
+still holds the block to the full 3%, so the share is kept by this page and
+the run records, not by a check.
 
 Clocks and resets
 -----------------
 
+The three functional clocks are asynchronous to each other and need no
+phase relation. Insertion delay is the latest arrival of the rising edge at
+a register's clock pin, from the block's clock pin, controller included,
+with the extracted routes and the 5% derate. The figures are from
+``scripts/check_clock_tree.sh`` on run P11's database in the ``build/x1``
+folder, with the hand-off SPEF (record ``runs/handoff_views.rst``). The
+timing models hold the same trees as ``max_clock_tree_path`` and
+``min_clock_tree_path``, without derate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 13 11 19 19 38
 
    * - Pin
      - Period
+     - Insertion, slow
+     - Insertion, fast
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - Enters the clk_cmp clock controller at the pin. Insertion delay from
-       the pin, controller included, is targeted at 2.7 ns.
+     - 3.293 ns (target 2.7)
+     - 1.769 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.777 ns slow,
+       0.581 ns fast (target 0.6).
    * - ``clk_cap``
      - 12.207 ns
+     - 2.299 ns (target 2.7)
+     - 1.194 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin, with the same insertion target.
+       clock controller at the pin. Skew 0.543 ns slow, 0.370 ns fast.
    * - ``hclk``
      - 20 ns
+     - 1.24 to 1.29 ns
+     - 0.56 to 0.59 ns
      - The AHB fabric's clock. Its tree root is a mux that selects
        ``scan_clk`` in test mode.
    * - ``scan_clk``
      - 40 ns
-     - Tester clock, used only in test mode.
+     - 3.83 ns in shift
+     - 2.03 ns in shift
+     - Tester clock, used only in test mode. It reaches every register in
+       shift.
 
-The three functional clocks are asynchronous to each other and need no
-phase relation. Each reset is active low, asserts asynchronously and is
-released inside the block on its own clock. Hold each reset low for at least
-400 ns. A reset of one domain alone is allowed, and its effect is given in
-the plan. After every capture reset the MAP parser must send one
-``desc_time_sync`` pulse, because the block accepts no descriptor until it
-has one.
+The hclk and scan_clk figures are the models' ``max_clock_tree_path`` (rise
+and fall), which carry no derate. The clock controllers' own four flops sit at the pins and are
+clocked after about 0.15 ns at the slow corner, which is the models'
+``min_clock_tree_path`` for clk_cmp and clk_cap. Note that clk_cmp is over
+its insertion target (see the last section).
+
+Each reset is active low, asserts asynchronously and is released inside the
+block on its own clock. In test mode the reset pins drive the flops
+directly. A reset of one domain alone is allowed, and its effect is given in
+the plan. Each reset must be held low for at least the length below, which
+covers the longest handshake that it must clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 44
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Worst handshake to clear
+   * - ``rst_cmp_n``
+     - clk_cmp
+     - 400 ns (46 clk_cmp cycles)
+     - 8 hclk and 8 clk_cmp cycles, 230 ns
+   * - ``rst_cap_n``
+     - clk_cap
+     - 400 ns (32 clk_cap cycles)
+     - 8 hclk and 8 clk_cap cycles, 258 ns
+   * - ``hresetn``
+     - hclk
+     - 400 ns (20 hclk cycles)
+     - 21 clk_cap cycles, 256 ns
+
+After every capture reset the MAP parser must send one ``desc_time_sync``
+pulse, because the block accepts no descriptor until it has one.
+
+Timing models
+-------------
+
+The models are written by OpenSTA's write_timing_model on the routed
+database with its extracted parasitics, one corner per session, because
+with several corners loaded the fast model took the slow corner's delays.
+There are models of the functional mode at the slow, typical and fast
+corners, and of the shift and capture modes at the slow and fast corners:
+
+- ``parsley_uba_func_slow_1p08V_125C.lib``, ``parsley_uba_func_typ_1p20V_25C.lib``,
+  ``parsley_uba_func_fast_1p32V_m40C.lib``
+- ``parsley_uba_shift_slow_1p08V_125C.lib``, ``parsley_uba_shift_fast_1p32V_m40C.lib``
+- ``parsley_uba_capture_slow_1p08V_125C.lib``, ``parsley_uba_capture_fast_1p32V_m40C.lib``
+
+Each model holds setup and hold arcs from every timed input to its clock
+pin, a clock-to-output arc for every output, and the clock tree paths. A
+model is built with its mode's case analysis, so use the model of the mode
+that you time. When you use them, keep to these rules:
+
+- The models carry no on-chip variation. Apply your 5% derate to the block's
+  cell as to your own cells.
+- A clock-to-output arc holds the latest delay only. Do not check hold on
+  the block's outputs against the model. The flat hold slacks of the outputs
+  are in the port budget table below, and for a hold check of your own load
+  on an output, time the flat netlist with its SPEF.
+- The input setup arcs are optimistic against the flat block, at the slow
+  corner by up to 0.26 ns in func and 0.54 ns in shift and capture, because
+  a derate does not reach a check arc. Keep that margin on the inputs.
+  Input hold and output setup agree with the flat block within 0.23 ns and
+  0.37 ns.
+
+The comparison behind these rules is in ``runs/handoff_views.rst``.
+
+Constraints and port budgets
+----------------------------
+
+The mode files in ``constraints/`` source a port arrival helper of the
+sign-off tool's installation. The hand-off SDCs are the same constraints
+read into the timer on the final database and written back with every value
+resolved, so they need nothing else. ``scripts/check_standalone_sdc.sh``
+(``make check-standalone-sdc``) times the flat block at the slow corner with
+each mode file and with its standalone SDC and fails unless setup WNS and
+TNS and hold WNS and TNS are equal.
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The standalone SDCs keep this as a ``-reference_pin``, the clock
+pin of the register nearest the mean, chosen at the slow corner:
+``bufa_addr[1]$_DFF_P_/CLK`` for clk_cap, ``bank_dout[13]$_DFF_P_/CLK``
+for clk_cmp, ``cfg_h_addr[3]$_DFFE_PP_/CLK`` for hclk (and for scan_clk
+in capture), and ``u_cmp.g_lane[0].u_lane.term_q[30]$_DFF_P_/CLK`` for
+scan_clk in shift. These pins exist only in the flat netlist. Around the
+models, count your budgets from the clock edge at the block's pin. Every
+minimum input and output delay is 0. Every port is driven by a sg13g2_buf_4
+and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Functional
+     - Capture
+     - Shift
+   * - ``s_axis_*``, ``desc_*``
+     - clk_cap, in 4.9 ns, out 6.1 ns
+     - clk_cap, in 4.9 ns, out 6.1 ns
+     - scan_clk, 10 ns each way
+   * - ``bus_in``, ``bus_out``
+     - clk_cap, 6.1 ns each way
+     - clk_cap, 6.1 ns each way
+     - scan_clk, 10 ns each way
+   * - AHB-Lite
+     - hclk, in 11 ns, out 9 ns
+     - scan_clk, in 11 ns, out 9 ns
+     - scan_clk, 10 ns each way
+   * - ``irq``
+     - hclk, out 8 ns
+     - scan_clk, out 8 ns
+     - scan_clk, 10 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, a quarter period each way (clk_cap 3.052 ns,
+       hclk 5 ns, clk_cmp 2.174 ns)
+     - as functional, with the hclk chain on scan_clk (10 ns)
+     - scan_clk, 10 ns each way
+   * - ``rst_cmp_n``, ``rst_cap_n``, ``hresetn``
+     - bounded to 8.695, 12.207 and 20 ns
+     - bounded to 40 ns
+     - bounded to 40 ns
+   * - ``test_occ_en[0]``, ``test_occ_en[1]``
+     - bounded to 8.695 and 12.207 ns
+     - bounded to 40 ns
+     - bounded to 40 ns
+   * - ``test_mode``, ``scan_en``
+     - held at 0 and 0
+     - held at 1 and 0
+     - held at 1 and 1
+
+The flat block's worst port slacks with these budgets counted from the clock
+pin, at the slow corner and with the 5% derate, from run P11's database
+(development figures, see the last section):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Func setup
+     - Func hold
+     - Shift setup
+     - Shift hold
+   * - ``s_axis_*``, ``desc_*``
+     - 1.578 ns
+     - -1.435 ns
+     - 24.002 ns
+     - -2.070 ns
+   * - ``bus_in``
+     - 5.992 ns
+     - -1.024 ns
+     - 29.623 ns
+     - -1.659 ns
+   * - ``bus_out``
+     - 1.089 ns
+     - 2.933 ns
+     - 23.513 ns
+     - 3.504 ns
+   * - AHB-Lite inputs
+     - 7.103 ns
+     - -0.795 ns
+     - 28.694 ns
+     - -2.120 ns
+   * - AHB-Lite outputs, ``irq``
+     - 4.035 ns
+     - 2.272 ns
+     - 21.110 ns
+     - 3.462 ns
+   * - ``scan_in``
+     - 6.805 ns
+     - -1.981 ns
+     - 29.755 ns
+     - -2.715 ns
+   * - ``scan_out``
+     - 1.914 ns
+     - 2.783 ns
+     - 23.720 ns
+     - 3.563 ns
+
+A negative input hold slack here comes from the block's clock insertion,
+which a budget counted from the pin does not include. Your data must change
+at least that much after the clock edge at the block's pin, or the block's
+clock must be inserted early by as much.
+
+Timing exceptions
+-----------------
+
+Every exception of the three modes is listed below. The endpoint counts
+were taken with the timer on run P11's database at the slow corner by
+``scripts/exception_endpoints.tcl`` (``make exception-endpoints``): the
+endpoints of the setup (and recovery) paths that the exception's ``-from`` and ``-to`` select. Each
+``set_false_path -hold`` beside a bound cuts the hold (and removal) checks
+of the same paths. No exception lies inside one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 12 50
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_max_delay 8.695 -from rst_cmp_n``, hold cut
+     - 5
+     - An asynchronous reset pin reaches only its reset synchronizers, so
+       it is bounded to the period of the fastest clock that samples it.
+   * - func
+     - ``set_max_delay 12.207 -from rst_cap_n``, hold cut
+     - 5
+     - As above, for the capture reset.
+   * - func
+     - ``set_max_delay 20 -from hresetn``, hold cut
+     - 3
+     - As above, for the host reset.
+   * - func
+     - ``set_max_delay 8.695 -from test_occ_en[0]`` and ``12.207 -from
+       test_occ_en[1]``, hold cut
+     - 1 and 1
+     - The chip holds the capture enables static outside test, and each
+       meets only its own controller.
+   * - func
+     - ``set_max_delay`` of the receiving period between each pair of
+       clk_cmp, clk_cap and hclk, hold cut
+     - 246 in all, see below
+     - Every crossing is a four-phase handshake on synchronized levels with
+       the data held from request to acknowledge, so the data settles a
+       receiving cycle before the synchronizer passes the request.
+   * - shift
+     - ``set_max_delay 40 -from`` the three resets and ``test_occ_en``,
+       hold cut
+     - 3,072, 197, 71, 1 and 1
+     - In test mode the reset pins drive the flops directly, and the tester
+       changes the resets and the capture enables only between patterns.
+   * - capture
+     - as in shift
+     - 3,072, 197, 71, 1 and 1
+     - As in shift.
+   * - capture
+     - ``set_max_delay`` of the receiving period between each pair of
+       clk_cmp, clk_cap and scan_clk, hold cut
+     - 231 in all, see below
+     - The functional handshakes, with scan_clk standing in for hclk.
+
+The crossing endpoints in func (capture in parentheses, with scan_clk for
+hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 37 (37), clk_cap to
+clk_cmp 75 (75), clk_cap to hclk 17 (17), hclk to clk_cmp 51 (51), hclk to
+clk_cap 48 (48). Over the three modes these are 7,161 endpoints.
 
 Test
 ----
 
 Scan is full scan in sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Each
-chain holds the flops of one clock domain only (clk_cmp, clk_cap or hclk), so
-no chain needs a lockup latch. The flops of the two clock controllers are not
-scanned. The chains are stitched by placement, and the scan netlist gives
-their order.
+chain holds the flops of one clock domain only, so no chain needs a lockup
+latch. The flops of the two clock controllers are not scanned. The chains are
+stitched after placement. ``parsley_uba_chains.txt`` gives each chain's
+ports, clock and length and the order of its flops from ``scan_in``, traced
+in the final database through the buffers that repair put into the scan
+paths:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 18 46
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Length
+     - Note
+   * - 0, 1
+     - clk_cap
+     - 621 each
+     - capture strip, buffer channel and bus pipeline
+   * - 2
+     - hclk
+     - 152
+     - host strip
+   * - 3 to 15
+     - clk_cmp
+     - 864 or 865
+     - compute area and lanes
+
+The longest chain has 865 flops, so a full load takes 865 ``scan_clk``
+cycles (34.6 us at 25 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
 
    * - Mode
      - ``test_mode``
@@ -135,19 +513,54 @@ their order.
      - 1
      - 0
      - Two functional-rate pulses on the domain whose ``test_occ_en`` bit is
-       set ([0] clk_cmp, [1] clk_cap); the hclk domain captures on
-       ``scan_clk``
+       set ([0] clk_cmp, [1] clk_cap). The hclk domain captures on
+       ``scan_clk``, at the shift rate.
 
-The tester must keep to this protocol in every pattern:
+Each controller synchronizes the fall of ``scan_en`` on its functional clock
+and then passes the next two rising edges, at the functional period and full
+width. Both pulses end within 4.5 functional periods of the fall (55 ns for
+clk_cap, 39 ns for clk_cmp), plus the synchronizer's setup window. The tester
+must keep to this protocol in every pattern:
 
-- ``test_mode`` and ``test_occ_en`` are static during a pattern, with one bit
-  of ``test_occ_en`` set for an at-speed capture.
+- ``test_mode`` and ``test_occ_en`` are static during a pattern, with exactly
+  one bit of ``test_occ_en`` set for an at-speed capture, so that each
+  capture pattern tests one domain.
 - ``scan_en`` changes only while ``scan_clk`` is low.
 - ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns) in
-  each capture. The controller synchronizes the fall of ``scan_en`` on the
-  functional clock and then passes two pulses, and clk_cap's second pulse can
-  end up to about 55 ns after the fall.
+  each capture, which holds both pulses.
 - clk_cmp and clk_cap run at their functional periods throughout the
-  pattern, also during shift.
-- In test mode the reset pins drive the flops directly, so hold them high
+  pattern, also during shift, because the controllers' flops must settle
+  (three functional cycles of shift).
+- An hclk-domain capture is a ``scan_clk`` pulse while ``scan_en`` is low.
+- The reset pins drive the flops directly in test mode, so hold them high
   except where a pattern tests a reset.
+
+What is not signed off
+----------------------
+
+The block is not signed off. ``signoff/pending`` lists every miss with its
+figure. In run P11 these were setup at the slow corner (-2.137 ns in func
+and capture), hold in every mode (-0.184 ns slow, -0.177 ns fast), 344 slew
+and 70 load violations, 184 open signal nets (routing, LVS and parasitics),
+and the clk_cmp tree over its insertion and skew targets (3.417 ns and
+0.848 ns against 2.7 and 0.6 ns).
+
+The committed views were built from run P11's database in the ``build/x1``
+folder, whose ECO was run again as P11a and has 172 open nets. Their figures
+are for development only. The views must be rebuilt with ``make handoff``
+from the signed-off run before the chip uses them.
+
+These hand-off points are known weaknesses:
+
+- The SPEF has one corner, the kit's, and every corner reads it.
+- The hand-off SPEF uses the flow's extraction rules, as the route stage's
+  extraction does. The sign-off tool extracts with the kit's rules and its
+  own via resistances, so the hand-off timing differs from the sign-off's
+  (func setup -1.700 ns against -2.137 ns on P11).
+- The standalone SDCs fix the reference registers as chosen at the slow
+  corner. The mode files let the helper choose them at each corner, so at
+  the fast corner the two can differ by the spread of arrivals around the
+  mean. Only the slow corner was compared.
+- The models hold no minimum clock-to-output delay, and their input setup
+  arcs are optimistic by up to 0.54 ns.
+- The IR-drop share of 0.5% is not enforced by a check.

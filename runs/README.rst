@@ -149,6 +149,15 @@ the figure that the sign-off size check counts.
      -
      - 90,902
      - 2,657.28 x 1,659.42
+   * - V1
+     - see record
+     - hand-off views built from P11a's final database (build/x1)
+     - hand-off
+     - -1.700 (flow's extraction)
+     - see record
+     - -30.4
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -160,7 +169,8 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
-bands). P6a failed
+bands) and ``handoff_views.rst`` (V1, the hand-off views read back against
+the flat block). P6a failed
 the floorplan and scan check: its repair put buffers into two stitched
 chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.

@@ -43,6 +43,7 @@ own_check fourstate bash scripts/fourstate_sim.sh
 own_check occ_pulses bash scripts/occ_sim.sh
 own_check clock_tree bash scripts/check_clock_tree.sh --odb "$build/final.odb" --spef-dir "$out/parasitics" --out "$own/clock_tree"
 own_check bus_latency bash scripts/bus_latency_sim.sh --netlist "$out/layout/final.v"
+own_check standalone_sdc bash scripts/check_standalone_sdc.sh --build "$build"
 own_check utilization env ODB="$build/detail.odb" openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # summarize

@@ -25,6 +25,23 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# hand-off views, committed in views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "$flow/handoff/*.txt"
+
 # SRAMs from the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
