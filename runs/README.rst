@@ -150,7 +150,7 @@ the figure that the sign-off size check counts.
      - 90,902
      - 2,657.28 x 1,659.42
    * - V1
-     - see record
+     - 4f110fb
      - hand-off views built from P11a's final database (build/x1)
      - hand-off
      - -1.700 (flow's extraction)

@@ -1,8 +1,8 @@
 V1: hand-off views from run P11's database
 ==========================================
 
-V1 built the hand-off views with ``make handoff`` and read them back as the
-chip team will. It ran on a copy of the ``build/x1`` folder of run P11
+V1 built the hand-off views with ``make handoff`` at commit 4f110fb and read
+them back as the chip team will. It ran on a copy of the ``build/x1`` folder of run P11
 (``final.odb``, ``final.gds``, ``final.v``, ``route.spef``, ``reports/``,
 ``synth.v``). That folder's ECO was run again as P11a, so its final database
 has 172 open signal nets and every figure below is for development only. The
@@ -66,8 +66,11 @@ The trace now stops only at ``scan_out`` ports.
 
 Two builds in two build folders (``build/flow`` with ``-j3`` and
 ``build/flow2``, whose final files are links to the first) gave
-byte-equal views, GDS and netlist. After the last script change both folders
-were built again and compared, and ``views/`` was copied from them. The
+byte-equal views, GDS and netlist. After the last change to the scripts'
+output both folders were built again and compared, and ``views/`` was
+copied from them. The comparisons below ran before two later changes that
+only moved code into procedures, after which the abstract, pin order and
+chain table were built again and were byte-equal to ``views/``. The
 sign-off tool's ``rebuilt`` check then passed:
 
 ::
