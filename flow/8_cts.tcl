@@ -18,10 +18,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# build each tree from its controller's mux at the pin, keeping the kit's
-# fanout limit of 8 down to the leaves
+# build the designed trunks
+# Left to itself, the tree builder put a buffer at every branch point of
+# clk_cmp's tree across the core, 17 levels in P11. A trunk of three buffer
+# levels takes the clock to equal groups of sinks instead, and the builder
+# fills each group below its tap.
+set block [ord::get_db_block]
+set tree_nets {}
+dict for {mux clock} $clock_roots {
+  if {[dict exists $clock_trunks $clock]} {
+    lappend tree_nets {*}[build_trunk $mux $clock [dict get $clock_trunks $clock]]
+  } else {
+    lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+  }
+}
+
+# build each tree below its root or tap, keeping the kit's fanout limit of
+# 8 down to the leaves
 set balance [expr {$clock_macros_early ? {} : {-no_insertion_delay}}]
-clock_tree_synthesis -clk_nets [clock_root_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -branching_point_buffers_distance $clock_branch_distance \
@@ -31,12 +46,12 @@ global_connect
 
 # drive each tree from a root buffer beside its controller's mux
 # The mux alone drove the wire to the tree's first buffer in the middle of
-# its sinks, 0.21 pF, and took 0.5 ns. The buffer goes in after the tree,
-# because the tree builder skips a net that a buffer already drives.
-set block [ord::get_db_block]
+# its sinks, 0.21 pF, and took 0.5 ns. clk_cap's buffer goes in after the
+# tree, as in the runs before the trunk, while clk_cmp's trunk has its own.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {mux clock} $clock_roots {
   if {[lindex [split $mux .] 0] ni $controller_instances} continue
+  if {[dict exists $clock_trunks $clock]} continue
   set driver [$block findInst $mux]
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell $clock_root_buffer -net [[[$driver findITerm X] getNet] getName] \
@@ -52,6 +67,27 @@ dict for {mux clock} $clock_roots {
   puts "clock root [[[lindex $loads 0] getInst] getName] on $clock"
 }
 
+# widen the trunk wires
+# The rule doubles width and spacing on the trunk layers, which halves the
+# resistance of the long branches and keeps neighbours off them.
+create_ndr -name clock_trunk -width [concat {*}[lmap layer $clock_layers {list $layer $clock_trunk_width}]] \
+  -spacing [concat {*}[lmap layer $clock_layers {list $layer $clock_trunk_spacing}]]
+dict for {mux clock} $clock_roots {
+  if {![dict exists $clock_trunks $clock]} continue
+  lassign [dict get $clock_trunks $clock] regions groups
+  set trunk_nets [list ${clock}_trunk]
+  for {set index 0} {$index < $regions} {incr index} {
+    lappend trunk_nets ${clock}_branch$index
+  }
+  for {set index 0} {$index < $regions * $groups} {incr index} {
+    lappend trunk_nets [[[[$block findInst ${clock}_tap$index] findITerm X] getNet] getName]
+  }
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  puts "trunk $clock: rule clock_trunk on [llength $trunk_nets] nets"
+}
+
 # legalize the tree buffers
 detailed_placement
 check_placement -verbose
@@ -59,12 +95,44 @@ check_placement -verbose
 # time against the built tree, with the port delays read again
 set ::clock_tree_built 1
 read_mode func
+
+# balance the trunk's groups
+# The tree builder gives each group a tree of its own depth, so the groups'
+# latest registers come out up to two buffer stages apart.
+dict for {mux clock} $clock_roots {
+  if {[dict exists $clock_trunks $clock]} {
+    balance_trunk $clock [tcl::mathop::* {*}[dict get $clock_trunks $clock]]
+  }
+}
+check_placement -verbose
+
 estimate_parasitics -placement
 dict for {clock figure} [clock_tree_figures] {
   lassign $figure registers least mean most
   puts [format "clock: %-8s %5d registers, insertion %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
     $clock $registers $least $most $mean [expr {$most - $least}]]
 }
+dict for {mux clock} $clock_roots {
+  lassign [tree_levels $mux] least most
+  puts [format "clock: %-8s %d to %d buffer levels below the mux" $clock $least $most]
+}
+set heaviest {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output $pin
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]]} continue
+  set load [[get_nets [$net getName]] capacitance [sta::cmd_scene] max]
+  if {![llength $heaviest] || $load > [lindex $heaviest 0]} {
+    set heaviest [list $load [$inst getName] [$net getName]]
+  }
+}
+puts [format "clock: largest buffer load %.3f pF, %s on %s" [expr {[lindex $heaviest 0] * 1e12}] \
+  [lindex $heaviest 1] [lindex $heaviest 2]]
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 report_worst_slack -max -digits 3

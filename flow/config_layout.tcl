@@ -20,10 +20,25 @@ set clock_cluster_diameter 100
 # Metal5 about 20 ps, so the trunks get a repeater every 1,000 um only.
 set clock_buffer_distance 1000
 set clock_branch_distance 50
-# The tree builder clocks the SRAMs early by its estimate of their inner
-# clock delay unless told to balance their pins with the registers'. Their
-# read paths are budgeted with balanced clocks, so they are balanced.
+# The tree builder can clock the SRAMs early by their inner clock delay,
+# but the timer reads every SRAM arc at the clock pin and the read paths
+# are budgeted with balanced clocks. An early SRAM clock would also take
+# the same time from the writes into it and count in the skew, so the SRAM
+# clock pins are balanced with the registers'.
 set clock_macros_early 0
+# clk_cmp spans the core from a pin on the north edge. Its trunk splits the
+# sinks into 8 regions of 8 groups, about 175 sinks a group, so that no
+# trunk buffer drives more than the fanout limit and each group's own tree
+# stays shallow. The trunk wires take twice the default width and spacing.
+set clock_trunks {clk_cmp {8 8}}
+set clock_tap_buffer sg13g2_buf_16
+set clock_trunk_width 0.4
+set clock_trunk_spacing 0.42
+# A group whose latest register is more than half a buffer stage early gets
+# a buffer in front of its tap.
+set clock_delay_buffer sg13g2_buf_4
+set clock_balance_tolerance 0.07
+set clock_balance_rounds 4
 
 # scan_clk's delay into the hclk tree (see 9_hold_shift.tcl)
 set hclk_delay_cell sg13g2_dlygate4sd3_1

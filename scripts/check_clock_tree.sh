@@ -115,20 +115,20 @@ if [ $expect_fail -eq 0 ]; then
 
   # print the summary table from every session's summary lines
   echo
-  printf "%-8s %-16s %-8s %6s %10s %8s  %s\n" mode corner clock sinks "insertion" skew verdict
+  printf "%-8s %-16s %-8s %6s %10s %8s %8s  %s\n" mode corner clock sinks "insertion" skew slew verdict
   for mode in func capture; do
     for corner in $corners; do
       log=$out/${mode}_$corner.log
       if ! grep -q "^check_clock_tree: summary " "$log"; then
-        printf "%-8s %-16s %-8s %6s %10s %8s  %s\n" "$mode" "$corner" - - - - "FAIL (no result, see $log)"
+        printf "%-8s %-16s %-8s %6s %10s %8s %8s  %s\n" "$mode" "$corner" - - - - - "FAIL (no result, see $log)"
         continue
       fi
-      grep "^check_clock_tree: summary " "$log" | while read -r _ _ row_mode row_corner clock sinks insertion skew verdict; do
-        printf "%-8s %-16s %-8s %6s %10s %8s  %s\n" "$row_mode" "$row_corner" "$clock" "$sinks" "$insertion" "$skew" "$verdict"
+      grep "^check_clock_tree: summary " "$log" | while read -r _ _ row_mode row_corner clock sinks insertion skew slew verdict; do
+        printf "%-8s %-16s %-8s %6s %10s %8s %8s  %s\n" "$row_mode" "$row_corner" "$clock" "$sinks" "$insertion" "$skew" "$slew" "$verdict"
       done
     done
   done
-  echo "(insertion and skew in ns, from the late arrivals)"
+  echo "(insertion and skew in ns, from the late arrivals; slew in ns, the clock net of least slack against its limit)"
   echo
 
   if [ $failed -eq 0 ]; then
@@ -140,8 +140,8 @@ if [ $expect_fail -eq 0 ]; then
 fi
 
 # each bad input must fail on its own line
-echo "check_clock_tree: expecting misses from tests/cases/clock_targets_tight.tcl and tests/cases/clock_slew_limit.sdc"
-for file in tests/cases/clock_targets_tight.tcl tests/cases/clock_slew_limit.sdc; do
+echo "check_clock_tree: expecting misses from tests/cases/clock_targets_tight.tcl, clock_slew_limit.sdc and clock_weak_buffers.tcl"
+for file in tests/cases/clock_targets_tight.tcl tests/cases/clock_slew_limit.sdc tests/cases/clock_weak_buffers.tcl; do
   if [ ! -f "$file" ]; then
     echo "check_clock_tree: FAIL, $file not found"
     exit 2
@@ -154,6 +154,18 @@ start_session "$tight_log" MODE=func CORNER=$corner CLOCK_TARGETS=tests/cases/cl
 tight_pid=$!
 start_session "$slew_log" MODE=func CORNER=$corner SDC=tests/cases/clock_slew_limit.sdc
 slew_pid=$!
+
+# build the database with weak clock buffers
+weak_odb=$out/clock_weak_buffers.odb
+weak_log=$out/case_weak_buffers.log
+echo "check_clock_tree: writing $weak_odb from $odb"
+if ! ODB="$odb" OUT="$weak_odb" timeout 600 openroad -no_splash -no_init -threads 1 -exit tests/cases/clock_weak_buffers.tcl \
+    >"$out/case_weak_buffers_build.log" 2>&1 || [ ! -f "$weak_odb" ]; then
+  echo "check_clock_tree: FAIL, tests/cases/clock_weak_buffers.tcl did not write $weak_odb (log $out/case_weak_buffers_build.log)"
+  wait
+  exit 2
+fi
+grep "^clock_weak_buffers:" "$out/case_weak_buffers_build.log"
 
 # check that a failure is shown by the expected lines and not by a stop
 caught() {
@@ -186,10 +198,22 @@ fi
 finish_session $slew_pid "$slew_log"
 status=$?
 grep "^check_clock_tree: FAIL" "$slew_log"
-if [ $status -eq 1 ] && caught "$slew_log" "clk_cmp clock-path slew" "clk_cap clock-path slew"; then
+if [ $status -eq 1 ] && caught "$slew_log" "clk_cmp clock-path slew over the constraints' limit" \
+    "clk_cap clock-path slew over the constraints' limit"; then
   echo "check_clock_tree: clock-path slew limit failed as expected"
 else
   echo "check_clock_tree: clock-path slew limit was not caught (log $slew_log)"
+  missed=$((missed + 1))
+fi
+odb=$weak_odb
+start_session "$weak_log" MODE=func CORNER=$corner
+finish_session $! "$weak_log"
+status=$?
+grep "^check_clock_tree: FAIL" "$weak_log"
+if [ $status -eq 1 ] && caught "$weak_log" "clk_cmp clock-path slew over the Liberty limit"; then
+  echo "check_clock_tree: weak clock buffers failed as expected"
+else
+  echo "check_clock_tree: weak clock buffers were not caught (log $weak_log)"
   missed=$((missed + 1))
 fi
 

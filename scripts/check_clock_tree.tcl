@@ -308,7 +308,7 @@ set stopped [catch {
     }
   }
   if {![dict size $limits]} {
-    say "no clock-path slew limit is set in $sdc (set_max_transition -clock_path), so no clock slew is checked"
+    say "no clock-path slew limit is set in $sdc (set_max_transition -clock_path), so the Liberty limits alone apply"
   } else {
     dict for {clock values} $limits {
       say "clock-path slew limit of $clock: [join [lmap {transition value} $values {format "%s %.3f ns" $transition $value}] {, }]"
@@ -332,17 +332,18 @@ set stopped [catch {
     }
   }
   set worst {}
-  set over {}
-  set checked {}
+  set nets {}
+  set pins_checked {}
+  set pins_over {}
   foreach pin $tree_pins {
     set slews [list rise [get_property $pin slew_max_rise] fall [get_property $pin slew_max_fall]]
+    set slew [tcl::mathfunc::max {*}[dict values $slews]]
     foreach clock [lmap object [get_property $pin clocks] {get_name $object}] {
-      set slew [tcl::mathfunc::max {*}[dict values $slews]]
       if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
         dict set worst $clock [list $slew [get_full_name $pin]]
       }
       if {![dict exists $limits $clock]} continue
-      dict incr checked $clock
+      dict incr pins_checked $clock
       set excess {}
       dict for {transition limit} [dict get $limits $clock] {
         set margin [expr {[dict get $slews $transition] - $limit}]
@@ -351,8 +352,13 @@ set stopped [catch {
         }
       }
       if {[llength $excess]} {
-        dict lappend over $clock $excess
+        dict lappend pins_over $clock $excess
       }
+    }
+    # A port's pin gives NULL for its net.
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && $net ne "NULL"} {
+      dict set nets [get_full_name $net] 1
     }
   }
   foreach clock [lsort -unique [concat $tree_clocks [dict keys $limits]]] {
@@ -361,21 +367,78 @@ set stopped [catch {
       say [format "%s worst clock-network slew %.3f ns at %s" $clock $slew $name]
     }
   }
-  dict for {clock values} $limits {
+
+  # hold every clock net to Liberty's slew limit
+  # The timer reports the pin of least slack on each net against its Liberty
+  # limit. It leaves the constraints' clock-path limits out, so those are
+  # compared pin by pin further down.
+  set checked {}
+  set over {}
+  set least {}
+  dict for {net unused} $nets {
+    set lines [captured {report_check_types -max_slew -net $net -digits 3}]
+    set found 0
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew slack state]} continue
+      set found 1
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "slew check of $net names pin $name, which is not found"
+      }
+      foreach clock [lmap object [get_property $pin clocks] {get_name $object}] {
+        dict incr checked $clock
+        if {![dict exists $least $clock] || $slack < [lindex [dict get $least $clock] 0]} {
+          dict set least $clock [list $slack $slew $limit $name]
+        }
+        if {$state eq "VIOLATED"} {
+          dict lappend over $clock [list $slack $slew $limit $name]
+        }
+      }
+    }
+    if {!$found && [llength [get_pins -quiet -of_objects [get_nets $net]]] > 1} {
+      error "no slew check line for clock net $net:\n[join $lines \n]"
+    }
+  }
+  foreach clock $tree_clocks {
     if {![dict exists $checked $clock]} {
+      fail "$clock has no clock net with a slew check"
+      continue
+    }
+    lassign [dict get $least $clock] slack slew limit name
+    say [format "%s least clock-path slew slack %.3f ns, %.3f ns against the Liberty limit of %.3f ns at %s, %d nets" \
+      $clock $slack $slew $limit $name [dict get $checked $clock]]
+    if {[dict exists $summary $clock]} {
+      dict set summary $clock [linsert [dict get $summary $clock] 3 [format %.3f $slew]]
+    }
+    if {![dict exists $over $clock]} {
+      say "ok $clock clock-path slew within the Liberty limit on [dict get $checked $clock] nets"
+      continue
+    }
+    set cases [lsort -real -index 0 [dict get $over $clock]]
+    lassign [lindex $cases 0] slack slew limit name
+    fail [format "%s clock-path slew over the Liberty limit on %d of %d nets, worst %.3f ns against %.3f ns at %s" \
+      $clock [llength $cases] [dict get $checked $clock] $slew $limit $name]
+    if {[dict exists $summary $clock]} {
+      dict set summary $clock [lreplace [dict get $summary $clock] 4 4 FAIL]
+    }
+  }
+
+  # hold every clock-network pin to the constraints' clock-path limit
+  dict for {clock values} $limits {
+    if {![dict exists $pins_checked $clock]} {
       fail "$clock has a clock-path slew limit but no clock-network pin"
       continue
     }
-    if {![dict exists $over $clock]} {
-      say "ok $clock clock-path slew within the limit at [dict get $checked $clock] pins"
+    if {![dict exists $pins_over $clock]} {
+      say "ok $clock clock-path slew within the constraints' limit at [dict get $pins_checked $clock] pins"
       continue
     }
-    set cases [lsort -real -decreasing -index 0 [dict get $over $clock]]
+    set cases [lsort -real -decreasing -index 0 [dict get $pins_over $clock]]
     lassign [lindex $cases 0] margin slew transition limit name
-    fail [format "%s clock-path slew over the limit at %d of %d pins, worst %.3f ns (%s) against %.3f ns at %s" \
-      $clock [llength $cases] [dict get $checked $clock] $slew $transition $limit $name]
-    if {[dict exists $summary $clock]} {
-      dict set summary $clock [lreplace [dict get $summary $clock] 3 3 FAIL]
+    fail [format "%s clock-path slew over the constraints' limit at %d of %d pins, worst %.3f ns (%s) against %.3f ns at %s" \
+      $clock [llength $cases] [dict get $pins_checked $clock] $slew $transition $limit $name]
+    if {[dict exists $summary $clock] && [llength [dict get $summary $clock]] == 5} {
+      dict set summary $clock [lreplace [dict get $summary $clock] 4 4 FAIL]
     }
   }
 } message]
@@ -389,9 +452,12 @@ if {$stopped} {
 
 # sum up each tree, every one failing if the check stopped or the parasitics are incomplete
 foreach clock $tree_clocks {
-  set figures [expr {[dict exists $summary $clock] ? [dict get $summary $clock] : {0 - - FAIL}}]
+  set figures [expr {[dict exists $summary $clock] ? [dict get $summary $clock] : {0 - - - FAIL}}]
+  if {[llength $figures] == 4} {
+    set figures [linsert $figures 3 -]
+  }
   if {$stopped || $unannotated} {
-    set figures [lreplace $figures 3 3 FAIL]
+    set figures [lreplace $figures 4 4 FAIL]
   }
   say "summary $mode $corner $clock [join $figures { }]"
 }

@@ -240,23 +240,40 @@ spans the rest of the core but the hclk logic of the host strip.
 
 Each controller's cells are placed beside its pin before global placement
 and stay fixed through the tree, because the tree builder otherwise moves a
-clock mux to the middle of its sinks. ``make cts`` builds the trees from the
-root nets of the three muxes (``clk_cmp_root``, ``clk_cap_root``,
-``hclk_root``) with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaf clusters of 8
+clock mux to the middle of its sinks.
+
+clk_cmp's tree starts with a designed trunk, which ``make cts`` derives from
+the sinks' and the mux's positions in the database. The sinks are split by
+recursive bisection into 8 regions of 8 groups of equal count. An
+``sg13g2_buf_16`` beside the mux drives one branch buffer a region, and each
+branch buffer one tap buffer a group, all ``sg13g2_buf_16``. Each branch and
+tap buffer is placed so that the wire from its driver through it to its
+part's centroid is as long for every sibling. The trunk nets take a
+non-default rule of twice the width and spacing on Metal4 and Metal5. The
+tree builder then builds one tree below each tap, and a group whose latest
+register is more than 0.07 ns early gets an ``sg13g2_buf_4`` in front of its
+tap. clk_cap's and hclk's trees are built from the muxes' root nets
+(``clk_cap_root``, ``hclk_root``), and an ``sg13g2_buf_16`` beside clk_cap's
+mux then drives the wire to the tree's first buffer.
+
+Every tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaf clusters of 8
 within 100 um, a buffer at every branch point more than 50 um from its
-parent and repeaters at most 1,000 um apart on the trunks. A buffer stage
-costs 0.12 to 0.15 ns at the slow corner and 400 um of Metal5 about 20 ps,
-so the trunks carry few repeaters. The SRAM clock pins are balanced with the
-registers', because the SRAM read paths are budgeted with balanced clocks.
-An ``sg13g2_buf_16`` beside each controller's mux then drives the wire to
-the tree's first buffer. The trees are estimated on Metal4 and Metal5 and
-routed on those layers alone.
+parent and repeaters at most 1,000 um apart. A buffer stage costs 0.12 to
+0.15 ns at the slow corner and 400 um of Metal5 about 20 ps, so stages are
+what the tree's insertion delay is made of. The SRAM clock pins are balanced
+with the registers', because the timer reads the SRAM arcs at the clock pin
+and the SRAM read paths are budgeted with balanced clocks. The trees are
+estimated on Metal4 and Metal5 and routed on those layers alone.
 
 The project's clock tree check (``make clock-tree``) measures, in func and
 capture modes at both corners, the latest rising-edge arrival from the pin at
 every register and SRAM clock pin of clk_cmp and clk_cap, with the late
-derate, and the spread of those arrivals. On run P9's tree with wires
-estimated from the placement:
+derate, and the spread of those arrivals. It also holds the slew on every
+clock net to the tighter of Liberty's limit and any clock-path limit in the
+constraints, since the specification sets no clock slew limit of its own.
+Liberty allows 2.507 ns at the standard-cell pins, and 0.595 ns (slow
+corner) or 0.38 ns (fast corner) at the SRAM clock pins.
+On run P9's tree with wires estimated from the placement:
 
 .. list-table::
    :header-rows: 1

@@ -1,20 +1,5 @@
 # Clock tree procedures
 
-# Root nets of the trees: the output of each clock mux at the pins
-proc clock_root_nets {} {
-  global clock_roots
-  set block [ord::get_db_block]
-  set nets {}
-  dict for {root domain} $clock_roots {
-    set inst [$block findInst $root]
-    if {$inst eq "NULL"} {
-      error "no clock root $root"
-    }
-    lappend nets [[[$inst findITerm X] getNet] getName]
-  }
-  return $nets
-}
-
 # Insertion delay from the pin and spread at the registers of each tree,
 # from the latencies that the constraints' arrival helper measures. The
 # controllers' own flops sit on the pin clocks, ahead of the trees, and are
@@ -74,4 +59,261 @@ proc tree_mean {latencies sinks corner} {
     error "no latency found for the tree's registers at $corner"
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Sink pins on a tree's root net with their positions in DBU, the
+# controllers' own flops left out
+proc root_sinks {net} {
+  global controller_instances
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {[lindex [split [[$pin getInst] getName] .] 0] in $controller_instances} continue
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      set box [[$pin getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $pin $x $y]
+  }
+  return $sinks
+}
+
+# Split sinks into count groups of about equal size, cutting each set
+# across its longer side
+proc bisect_sinks {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sinks]) * $first / $count)}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc sink_centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# True if a point lies in the core and off every macro and its halo
+proc free_point {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  set halo [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc add_clock_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create clock buffer $name"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# Place one buffer a part of a set of sinks, each where the wire from the
+# driver at x y through the buffer to the part's centroid is as long as the
+# longest such path, so that every branch carries the same wire. The buffer
+# is pushed sideways out of the box of its driver and centroid where the
+# branch is short. Returns {x y wire} a part, in DBU.
+proc branch_points {x y parts} {
+  set centers [lmap part $parts {sink_centroid $part}]
+  set longest 0
+  foreach center $centers {
+    lassign $center center_x center_y
+    set longest [expr {max($longest, abs($center_x - $x) + abs($center_y - $y))}]
+  }
+  set points {}
+  foreach center $centers {
+    lassign $center center_x center_y
+    set spare [expr {($longest - abs($center_x - $x) - abs($center_y - $y)) / 2}]
+    set middle_x [expr {($center_x + $x) / 2}]
+    set middle_y [expr {($center_y + $y) / 2}]
+    set candidates [list $middle_x $middle_y]
+    if {$spare > 0} {
+      set candidates [list \
+        $middle_x [expr {min($center_y, $y) - $spare}] \
+        [expr {min($center_x, $x) - $spare}] $middle_y \
+        [expr {max($center_x, $x) + $spare}] $middle_y \
+        $middle_x [expr {max($center_y, $y) + $spare}]]
+    }
+    set point [lrange $candidates 0 1]
+    foreach {point_x point_y} $candidates {
+      if {[free_point $point_x $point_y]} {
+        set point [list $point_x $point_y]
+        break
+      }
+    }
+    lassign $point point_x point_y
+    lappend points [list $point_x $point_y \
+      [expr {abs($point_x - $x) + abs($point_y - $y) + abs($center_x - $point_x) + abs($center_y - $point_y)}]]
+  }
+  return $points
+}
+
+# Build a trunk from a controller's mux to groups of its sinks. A root
+# buffer beside the mux drives one branch buffer a region, and each branch
+# buffer one tap buffer a group of its region, for fanouts {regions groups}.
+# Each tap drives a net with its group's sinks, for the tree builder to
+# fill. Returns the group nets.
+proc build_trunk {mux clock fanouts} {
+  global clock_root_buffer clock_tap_buffer
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver [$block findInst $mux]
+  set root_net [[$driver findITerm X] getNet]
+  lassign $fanouts regions groups
+
+  # add the root buffer beside the mux
+  lassign [$driver getLocation] root_x root_y
+  set trunk [odb::dbNet_create $block ${clock}_trunk]
+  $trunk setSigType CLOCK
+  set sinks [root_sinks $root_net]
+  add_clock_buffer $clock_root_buffer [lindex [split $mux .] 0].u_root $root_x $root_y $root_net $trunk
+  puts [format "trunk %s: %d sinks in %d regions of %d groups" $clock [llength $sinks] $regions $groups]
+
+  # add a branch buffer a region and a tap buffer a group
+  set nets {}
+  set index 0
+  set region 0
+  set parts [bisect_sinks $sinks $regions]
+  foreach part $parts point [branch_points $root_x $root_y $parts] {
+    lassign $point x y wire
+    set branch [odb::dbNet_create $block ${clock}_branch$region]
+    $branch setSigType CLOCK
+    add_clock_buffer $clock_tap_buffer ${clock}_branch$region $x $y $trunk $branch
+    puts [format "trunk %s: region %d, %d sinks, branch buffer at %.0f %.0f um, %.0f um to the centroid" \
+      $clock $region [llength $part] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($wire) / $dbu}]]
+    set groups_of_region [bisect_sinks $part $groups]
+    foreach group $groups_of_region tap [branch_points $x $y $groups_of_region] {
+      lassign $tap tap_x tap_y
+      set net [odb::dbNet_create $block ${clock}_group$index]
+      $net setSigType CLOCK
+      add_clock_buffer $clock_tap_buffer ${clock}_tap$index $tap_x $tap_y $branch $net
+      foreach sink $group {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      lappend nets [$net getName]
+      incr index
+    }
+    incr region
+  }
+  return $nets
+}
+
+# Fewest and most buffers, inverters and clock gates between a root cell
+# and its sinks
+proc tree_levels {root_inst} {
+  set block [ord::get_db_block]
+  set nets [list [list [[[$block findInst $root_inst] findITerm X] getNet] 0]]
+  set least {}
+  set most 0
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend nets [list [$out getNet] [expr {$depth + 1}]] }
+        }
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        set least [expr {$least eq "" ? $depth : min($least, $depth)}]
+        set most [expr {max($most, $depth)}]
+      }
+    }
+  }
+  return [list $least $most]
+}
+
+# Latest late arrival in ns of the registers below each tap of a trunk
+proc tap_latest {clock groups} {
+  set latest {}
+  set names {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set names [string map {\\ {}} [get_full_name [$pin instance]]] [tcl::mathfunc::max {*}[dict values $corners]]
+  }
+  for {set index 0} {$index < $groups} {incr index} {
+    set times {}
+    foreach name [dict keys [tree_sinks ${clock}_tap$index]] {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $names $name]} {
+        lappend times [dict get $names $name]
+      }
+    }
+    if {![llength $times]} {
+      error "no register found below ${clock}_tap$index"
+    }
+    lappend latest [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+  }
+  return $latest
+}
+
+# Delay the taps of early groups, one buffer in front of a tap at a time,
+# until every group's latest register is within tolerance of the latest
+# group's before balancing. The target stays fixed, because a buffer can
+# overshoot by up to half a stage and a moving target then climbs.
+proc balance_trunk {clock groups} {
+  global clock_delay_buffer clock_balance_tolerance clock_balance_rounds
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest [tap_latest $clock $groups]
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}$latest]
+    }
+    puts "trunk $clock: round $round, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
+    set added 0
+    for {set index 0} {$index < $groups} {incr index} {
+      if {$target - [lindex $latest $index] <= $clock_balance_tolerance} continue
+      set tap [$block findInst ${clock}_tap$index]
+      lassign [$tap getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_buffer -net [[[$tap findITerm A] getNet] getName] \
+        -load_pins [list [get_pins ${clock}_tap$index/A]] -buffer_name ${clock}_delay${index}_$round \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    if {!$added} {
+      return
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  set latest [tap_latest $clock $groups]
+  puts "trunk $clock: after $clock_balance_rounds rounds, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
 }
