@@ -157,6 +157,7 @@ over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
 the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
+``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
