@@ -209,7 +209,7 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
 	@bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree_cases --expect-fail > /dev/null \
 	  || { echo "check_clock_tree passed a bad case in tests/cases"; exit 1; }
-	@echo "check-fails: check_clock_tree fails on tests/cases/clock_targets_tight.tcl and clock_slew_limit.sdc"
+	@echo "check-fails: check_clock_tree fails on tests/cases/clock_targets_tight.tcl, clock_slew_limit.sdc and clock_weak_buffers.tcl"
 
 # continuous integration
 .PHONY: ci signoff signoff-function signoff-early
