@@ -122,8 +122,12 @@ report for three digits, so its slew figures above are rounded that far.
 Not checked
 -----------
 
-- Nothing after the cts stage ran on C2: no timing repair, global route,
-  detailed route or extraction. P11's routed tree came out 0.9 ns later than
+- After the cts stage, only the shift hold and repair stages finished on
+  C2. On the placement estimate, repair ended at -0.123 ns worst setup
+  slack, -0.588 ns TNS and +0.031 ns hold, against P11's -0.172 ns,
+  -0.403 ns and +0.030 ns with the pin at its old place. The global route
+  was started and stopped unfinished for lack of time, and no detailed
+  route or extraction ran. P11's routed tree came out 0.9 ns later than
   its placement estimate (3.417 ns against 2.510 ns), so the routed figures
   of the trunk are still to be measured, and they decide the specification's
   2.7 ns and 0.6 ns.
