@@ -159,8 +159,9 @@ halfway between ``u_bank0`` and ``u_bank1``. The band height is the core
 height less the corridor, three banks (118.78 um), four halos and the 20 um
 between the back-to-back pair, in three: ``(1,636.74 - 110 - 356.34 - 40 -
 20) / 3 = 370.1`` um, and 369 um once the banks are placed on whole rows.
-Each bank is centred across the stack, which leaves 157.8 um of rows beside
-each end of each bank.
+Each bank stands at the east edge of the stack, so the rows beside its west
+end are 295.5 um wide less a halo, and every net that passes the bank pair
+north-south uses that one gap next to the compute area.
 
 Tracks past the macros
 ----------------------
@@ -168,8 +169,11 @@ Tracks past the macros
 The SRAMs block Metal1 to Metal4, and their Metal5 supply grid (2.0 um
 straps at a 15 um pitch) leaves about 234 of the 282 east-west Metal5
 tracks over a bank free. No signal crosses a bank north-south, so a lane-1
-net to lane 2 or to the corridor passes the bank pair at either end: 157.8
-um there gives 328 tracks on Metal2 and 328 on Metal4 at each end. The
+net to lane 2 or to the corridor passes the bank pair at its west end:
+295.5 um there gives about 615 tracks on each of Metal2 and Metal4. In run
+F3, with the banks centred and 328 tracks on each layer at each end, the
+repair on the guides buffered the nets that cross the pair, and the route
+after it sent them round detours of more than 2 mm (-14.7 ns). The
 compute spine is 561.5 um wide less a halo, about 1,150 north-south tracks
 on each of Metal2 and Metal4. The bus corridor keeps all of its 262 Metal5
 tracks for the 97 bits of the bus and its repeaters.
@@ -212,18 +216,19 @@ computed place breaks that.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - R0
-     - Centred in the lane stack, 10 um under the north edge, pins down
+     - At the east edge of the lane stack, 10 um under the north edge, pins
+       down
    * - ``u_bank1``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - MX
-     - Centred in the lane stack, 20 um over ``u_bank2``, pins up
+     - At the east edge of the lane stack, 20 um over ``u_bank2``, pins up
    * - ``u_bank2``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - R0
-     - Centred in the lane stack, one band and a halo over the corridor,
-       pins down
+     - At the east edge of the lane stack, one band and a halo over the
+       corridor, pins down
    * - ``u_pre``
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 236.80 x 118.78

@@ -95,7 +95,10 @@ proc plan_macros {macros core_width core_height} {
 
   # lane stack
   set band [lane_band_height $core_height $bank_height]
-  set bank_x [expr {$lane_west + ($lane_stack_width - $bank_width) / 2.0}]
+  # The banks stand at the east edge, so that the nets that pass the bank
+  # pair north-south share one wide gap at its west end, next to the
+  # compute area, instead of two narrow ones.
+  set bank_x [expr {$core_width - $macro_halo - $bank_width}]
   set bank2_y [expr {$corridor_height + $band + $macro_halo}]
   dict set places u_bank2 [list $bank_x $bank2_y]
   set pitch [expr {ceil(($bank_height + $macro_spacing) / $row_height) * $row_height}]
