@@ -72,7 +72,8 @@ First review
        (120 ns) per capture.
      - ``scripts/occ_sim.sh``: each controller with ``scan_en`` falling at
        every phase of its functional clock, two full pulses per capture,
-       none in shift
+       none in shift; the capture testbench (``test=capture``): clk_cap's
+       two pulses counted at ``bus_out`` in six captures through the ports
    * - R6
      - A capture reset clears both bus stages, so about 18 words of zeros
        reach the spectrum analyzer as samples.

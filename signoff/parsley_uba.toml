@@ -1,6 +1,12 @@
 include = ["signoff/parsley_uba.limits.toml", "signoff/parsley_uba.power.toml"]
 design = "design.json"
 
+# test mode at the ports, which the top-level testbench holds low
+[[extra_bench]]
+top = "parsley_uba_capture_tb"
+files = ["tb/parsley_uba_capture_tb.sv"]
+plusargs = ["+test=capture"]
+
 # the build folder and the layout stage judged: final, or an earlier one
 # with -D stage=NAME
 [vars]
