@@ -6,6 +6,7 @@ module parsley_uba_capture_tb;
 
   localparam logic [11:0] HOST_ID     = 12'h000;
   localparam logic [11:0] HOST_STATUS = 12'h004;
+  localparam logic [11:0] IRQ_ENABLE  = 12'h010;
   localparam logic [11:0] CMP_CONFIG  = 12'h104;
   localparam logic [11:0] CAP_CTRL    = 12'h200;
 
@@ -38,6 +39,7 @@ module parsley_uba_capture_tb;
   logic [11:0] haddr  = '0;
   logic [1:0]  htrans = 2'b00;
   logic        hwrite = 1'b0;
+  logic [31:0] hwdata = '0;
   logic [31:0] hrdata;
   logic        hreadyout;
   logic        hresp;
@@ -62,7 +64,6 @@ module parsley_uba_capture_tb;
     .hprot          (4'b0011),
     .hmastlock      (1'b0),
     .hready         (hreadyout),
-    .hwdata         ('0),
     .irq            (),
     .scan_in        ('0),
     .scan_out       (),
@@ -113,8 +114,9 @@ module parsley_uba_capture_tb;
   assign capturing = test_mode & ~scan_en;
 
   // drive the bus
-  // In shift the bus changes after each scan_clk edge, otherwise after each
-  // clk_cap edge, so every edge that clocks the pipe takes a fresh word.
+  // In shift the bus changes after each falling scan_clk edge, otherwise
+  // after each falling clk_cap edge, so every edge that clocks the stages
+  // takes a fresh word.
   function automatic logic [96:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -197,14 +199,15 @@ module parsley_uba_capture_tb;
     if (test_mode) check_bus();
   end
 
-  // AHB-Lite reads
+  // AHB-Lite transfers
   // The host domain runs on hclk in functional mode and on scan_clk in test
   // mode, where hclk is held low.
   logic host_clock;
 
   assign host_clock = test_mode ? scan_clk : hclk;
 
-  task automatic read_reg(input logic [11:0] address, output logic [31:0] data, output bit error);
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit error);
     int waits;
 
     // address phase
@@ -213,11 +216,12 @@ module parsley_uba_capture_tb;
     hsel   = 1'b1;
     haddr  = address;
     htrans = 2'b10;
-    hwrite = 1'b0;
+    hwrite = write;
     do @(posedge host_clock); while (!hreadyout);
     #1;
     hsel   = 1'b0;
     htrans = 2'b00;
+    hwdata = wdata;
 
     // data phase
     waits = 0;
@@ -225,25 +229,44 @@ module parsley_uba_capture_tb;
       @(posedge host_clock);
       waits++;
     end while (!hreadyout && waits < 100);
-    data  = hrdata;
+    rdata = hrdata;
     error = hresp;
-    if (!hreadyout) fail($sformatf("read of 0x%03h: no response in 100 cycles", address));
+    if (!hreadyout) fail($sformatf("access to 0x%03h: no response in 100 cycles", address));
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    transfer(1'b1, address, data, rdata, error);
+    if (error) fail($sformatf("%s: write of 0x%03h got ERROR", what, address));
   endtask
 
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input string what);
     logic [31:0] data;
     bit          error;
-    read_reg(address, data, error);
+    transfer(1'b0, address, '0, data, error);
     if (error) fail($sformatf("%s: read of 0x%03h got ERROR", what, address));
     else if (data !== value) fail($sformatf("%s: 0x%03h reads 0x%h, expected 0x%h", what, address, data, value));
+  endtask
+
+  task automatic wait_alive();
+    logic [31:0] status;
+    bit          error;
+    int          tries;
+    tries = 0;
+    do begin
+      transfer(1'b0, HOST_STATUS, '0, status, error);
+      tries++;
+    end while (status[1:0] != 2'b11 && tries < 20);
   endtask
 
   task automatic read_registers(input string what);
     expect_reg(HOST_ID, ID_VALUE, what);
     expect_reg(HOST_STATUS, 32'd3, what);
+    expect_reg(IRQ_ENABLE, 32'd0, what);
     expect_reg(CMP_CONFIG, LOAD_SHIFT_RESET, what);
     expect_reg(CAP_CTRL, 32'd0, what);
-    note($sformatf("%s: host, compute and capture registers read", what));
+    note($sformatf("%s: reset values of host, compute and capture registers read", what));
   endtask
 
   // wait for the low phase of scan_clk
@@ -302,16 +325,7 @@ module parsley_uba_capture_tb;
     rst_cap_n = 1'b1;
     hresetn   = 1'b1;
     repeat (6) @(posedge hclk);
-    begin
-      logic [31:0] status;
-      bit          error;
-      int          tries;
-      tries = 0;
-      do begin
-        read_reg(HOST_STATUS, status, error);
-        tries++;
-      end while (status[1:0] != 2'b11 && tries < 20);
-    end
+    wait_alive();
     read_registers("functional");
 
     // enter test mode in shift
@@ -332,7 +346,29 @@ module parsley_uba_capture_tb;
     pattern(2'b01, 7.0);
     pattern(2'b00, 11.0);
     test_occ_en = 2'b10;
-    read_registers("shift after the captures");
+
+    // reset every domain in shift
+    // In test mode the reset pins drive the flops directly, so each register
+    // written here must be back at its reset value afterwards.
+    write_reg(IRQ_ENABLE, 32'd1, "shift");
+    write_reg(CMP_CONFIG, 32'd5, "shift");
+    write_reg(CAP_CTRL, 32'd1, "shift");
+    expect_reg(IRQ_ENABLE, 32'd1, "shift");
+    expect_reg(CMP_CONFIG, 32'd5, "shift");
+    expect_reg(CAP_CTRL, 32'd1, "shift");
+    scan_low(2.0);
+    rst_cmp_n = 1'b0;
+    rst_cap_n = 1'b0;
+    hresetn   = 1'b0;
+    #(RESET_NS);
+    scan_low(2.0);
+    rst_cmp_n = 1'b1;
+    rst_cap_n = 1'b1;
+    hresetn   = 1'b1;
+    note("all three resets pulsed in shift");
+    repeat (4) @(posedge scan_clk);
+    wait_alive();
+    read_registers("shift after the resets");
 
     // leave test mode
     scan_low(2.0);
