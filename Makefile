@@ -334,7 +334,7 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 	  echo "check_floorplan passed tests/cases/floorplan_wrong_settings.tcl"; exit 1; fi
 	@grep -q "pins on the wrong edge" $(BUILD)/logs/case_floorplan.log
 	@grep -q "u_buf1 is R0, not MX" $(BUILD)/logs/case_floorplan.log
-	@grep -q "u_bank0's pins face south, not lane 0's band" $(BUILD)/logs/case_floorplan.log
+	@grep -q "lane 0's band holds" $(BUILD)/logs/case_floorplan.log
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
 	@bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree_cases --expect-fail > /dev/null \
 	  || { echo "check_clock_tree passed a bad case in tests/cases"; exit 1; }

@@ -42,7 +42,9 @@ set macros [find_sram_macros]
 set channel_middle [expr {([microns [[[dict get $macros u_buf0] getBBox] yMax]] + [microns [[[dict get $macros u_buf1] getBBox] yMin]]) / 2.0}]
 set pre_bottom [microns [[[dict get $macros u_pre] getBBox] yMin]]
 set host_west [microns [[[dict get $macros u_rpt] getBBox] xMax]]
-set lane_west [expr {$core_x1 - $lane_stack_width}]
+set bank_box [[dict get $macros u_bank0] getBBox]
+set lane_west [expr {[microns [$bank_box xMin]] - ($core_x1 - [microns [$bank_box xMax]])}]
+set buffer_x [microns [[[dict get $macros u_buf0] getBBox] xMin]]
 
 # pin the west edge: bus at the south end, then stream, capture clock, descriptors
 place_pin_group [bus_bits bus_in] west [expr {$core_y0 + 4.0}] [expr {$corridor_top - 4.0}]
@@ -57,7 +59,7 @@ place_pin_group [bus_bits bus_out] east [expr {$core_y0 + 4.0}] [expr {$corridor
 
 # pin the north edge: AHB-Lite over the host strip, its clock in the
 # middle, the compute clock over its sinks
-set clock_x [snap [clk_cmp_pin_x $core_x0 $lane_west $core_x1] $site_width]
+set clock_x [snap [clk_cmp_pin_x $buffer_x $lane_west $core_x1] $site_width]
 set ahb_inputs [concat hsel [bus_bits haddr] [bus_bits htrans] hwrite [bus_bits hsize] [bus_bits hburst] \
   [bus_bits hprot] hmastlock hready [bus_bits hwdata]]
 set ahb_outputs [concat [bus_bits hrdata] hreadyout hresp irq]

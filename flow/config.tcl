@@ -36,26 +36,27 @@ set track_pitch_y 0.42
 # the site, row and track grids.
 set core_margin {10.08 11.34}
 
-# region plan, in um of core coordinates
+# region plan, in um on a 1,980 um wide core
+set plan_width 1980.0
 set corridor_height 110.0
-set capture_width 270.0
-set buffer_west 290.0
+set capture_strip {0 250}
+set buffer_pair {270 955}
 set buffer_channel 90.0
-set lane_stack_width 1100.0
+set compute_spine {975 1175}
+set lane_stack {1175 1980}
+set bus_stage_width 100.0
+set lane_banks {u_bank0 u_bank1 u_bank2}
 set lane_astray_aim 0.05
 set lane_behind_aim 0.05
-set bus_stage_width 100.0
 
 # macros
-# The banks face their lanes: u_bank0 under the north edge with its pins
-# down, u_bank1 and u_bank2 back to back with their pins up and down.
 set macro_halo 10.0
 set macro_spacing 20.0
 set macro_orient {
   u_buf0 MX
   u_buf1 R0
   u_bank0 R0
-  u_bank1 MX
+  u_bank1 R0
   u_bank2 R0
   u_pre R0
   u_rpt R0

@@ -426,7 +426,8 @@ if {[dict size $lengths]} {
 set bands [lane_bands]
 dict for {lane band} $bands {
   lassign $band x0 y0 x1 y1
-  set bank [dict get $macros u_bank$lane]
+  set bank_name [lindex $lane_banks $lane]
+  set bank [dict get $macros $bank_name]
   set box [$bank getBBox]
   set blocked {}
   dict for {wrapper inst} $macros {
@@ -434,18 +435,18 @@ dict for {lane band} $bands {
       lappend blocked $wrapper
     }
   }
-  set edge [dict get $macro_pin_edge u_bank$lane]
+  set edge [dict get $macro_pin_edge $bank_name]
   set face [expr {$edge eq "south" ? [$box yMin] - $halo : [$box yMax] + $halo}]
   set side [expr {$edge eq "south" ? $y1 : $y0}]
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
   if {[llength $blocked]} {
     fail "lane $lane's band holds [join $blocked {, }]"
   } elseif {abs($face - $side) > $row || [$box xMin] < $x0 || [$box xMax] > $x1} {
-    fail [format "u_bank%d's pins face %s, not lane %d's band (%.1f to %.1f um by %.1f to %.1f um)" \
-      $lane $edge $lane [um $x0] [um $x1] [um $y0] [um $y1]]
+    fail [format "%s's pins face %s, not lane %d's band (%.1f to %.1f um by %.1f to %.1f um)" \
+      $bank_name $edge $lane [um $x0] [um $x1] [um $y0] [um $y1]]
   } else {
-    pass [format "lane %d: band %.1f to %.1f um by %.1f to %.1f um, u_bank%d's pins face it from the %s" \
-      $lane [um $x0] [um $x1] [um $y0] [um $y1] $lane [expr {$edge eq "south" ? "north" : "south"}]]
+    pass [format "lane %d: band %.1f to %.1f um by %.1f to %.1f um, %s's pins face it from the %s" \
+      $lane [um $x0] [um $x1] [um $y0] [um $y1] $bank_name [expr {$edge eq "south" ? "north" : "south"}]]
   }
 }
 
@@ -464,12 +465,13 @@ puts [format "check_floorplan: note %d of %d lane cells outside their lane's ban
 set behind 0
 dict for {inst lane} $members {
   lassign [$inst getLocation] x y
-  set box [[dict get $macros u_bank$lane] getBBox]
-  set edge_y [expr {[dict get $macro_pin_edge u_bank$lane] eq "south" ? [$box yMin] : [$box yMax]}]
+  set bank_name [lindex $lane_banks $lane]
+  set box [[dict get $macros $bank_name] getBBox]
+  set edge_y [expr {[dict get $macro_pin_edge $bank_name] eq "south" ? [$box yMin] : [$box yMax]}]
   set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
   set path [list [expr {min($x, $near_x)}] [expr {min($y, $edge_y)}] [expr {max($x, $near_x)}] [expr {max($y, $edge_y)}]]
   dict for {wrapper other} $macros {
-    if {$wrapper ne "u_bank$lane" && [overlaps [corners [$other getBBox]] $path]} {
+    if {$wrapper ne $bank_name && [overlaps [corners [$other getBBox]] $path]} {
       incr behind
       break
     }

@@ -26,15 +26,13 @@ step() {
 }
 
 # run one step in the background, its output in a log of its own
-declare -A started
 declare -A pids
 background() {
   local name=$1
   shift
   local log="$logs/$(echo "$name" | tr -c 'a-z0-9\n' '_').log"
   echo "ci: ${name} started, log in ${log}"
-  started[$name]=$SECONDS
-  "$@" > "$log" 2>&1 &
+  ( begin=$SECONDS; "$@"; status=$?; echo $((SECONDS - begin)) > "$log.time"; exit $status ) > "$log" 2>&1 &
   pids[$name]=$!
   logfile[$name]=$log
 }
@@ -46,11 +44,11 @@ collect() {
   for name in "${!pids[@]}"; do
     if wait "${pids[$name]}"; then
       passed=$((passed + 1))
-      echo "ci: ${name} passed in $((SECONDS - started[$name])) s"
+      echo "ci: ${name} passed in $(cat "${logfile[$name]}.time") s"
     else
       failed=$((failed + 1))
       failures+=("$name")
-      echo "ci: ${name} FAILED after $((SECONDS - started[$name])) s, last lines of ${logfile[$name]}:"
+      echo "ci: ${name} FAILED after $(cat "${logfile[$name]}.time" 2>/dev/null) s, last lines of ${logfile[$name]}:"
       tail -20 "${logfile[$name]}"
     fi
   done

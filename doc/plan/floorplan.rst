@@ -100,7 +100,7 @@ that most of its neighbours on short nets belong to.
 
 The capture side (about 110,000 um2) fills a small part of its strip, which
 must be as wide as ``u_pre``. Everything else, about 1,478,000 um2, lies on
-the compute side east of ``x = 290`` um, whose rows hold 2,850,000 um2 once
+the compute side east of the capture strip, whose rows hold 2,850,000 um2 once
 the buffer pair, the banks and ``u_rpt`` with their halos are taken out. That
 is a local density of 0.52 at the start. In run P11 the repairs and the
 clock trees added 14% to the cell area by the repair stage (1,815,000 um2),
@@ -110,79 +110,51 @@ the same local density as the rest of the compute side. Their 696,300 um2
 need 1,341,000 um2 of the 2,850,000 um2, so the lane stack is
 ``(1,341,000 + 335,000) / 1,527 = 1,098`` um wide, with 335,000 um2 for the
 three banks and their halos and 1,527 um of core height over the corridor.
-The plan takes 1,100 um.
+The lane stack in use is 1,072 um wide (the plan's 805 um scaled by 1.332),
+close to that figure.
 
 Regions
 -------
 
-Positions are in um of core coordinates, from the core's south-west corner.
+The x positions of the plan are given on a 1,980 um core and scale with the
+real core width ``W`` by ``s = W / 1980``, so ``s = 1.332`` on the fixed
+outline. Two regions keep a minimum width
+because they hold a macro: the capture strip is at least as wide as
+``u_pre`` and its halos (236.80 + 2 x 10 = 256.80 um), and the lane stack at
+least as wide as a bank and its halos (784.48 + 2 x 10 = 804.48 um). The lane
+stack is measured from the east edge of the core, and the compute spine takes
+what is left between the buffer pair and the lane stack.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
 
    * - Region
-     - Place (um)
+     - Plan (um)
      - Contents
    * - Bus corridor
      - full width, y 0 to 110
      - Bus pins at the south ends of the west and east edges, the two bus
        stages and their repeaters. No macro and no Metal5 strap.
    * - Capture strip
-     - x 0 to 270
+     - x 0 to 250
      - Stream, descriptor and correlator logic, ``u_pre`` at the north end
    * - Buffer pair
-     - x 290 to 975.5
+     - x 270 to 955
      - ``u_buf0`` under ``u_buf1`` with a 90 um channel for the write logic
        and the read registers
    * - Compute spine
-     - x 975.5 to 1,537
+     - x 975 to 1,175
      - Sample window, operand broadcast, buffer read path
+   * - Lane stack
+     - x 1,175 to 1,980
+     - The three banks, each over its lane's rows
    * - Compute area
-     - x 290 to 1,537, above the buffers
-     - Compute core's register files, sequencer, scalar unit, measurement
-       unit, report writer
+     - above the buffers
+     - Sequencer, scalar unit, measurement unit, report writer
    * - Host strip
      - north edge of the compute area
-     - AHB slave and bridges, ``u_rpt``, the clk_cmp controller at its pin
-   * - Lane stack
-     - x 1,537 to 2,637, above the corridor
-     - The three lanes in bands of 369 um, each with its bank at the edge
-       of its band
-
-Each lane's band runs across the whole lane stack, and its bank stands at
-the band's edge with its pins facing in, so no macro lies between a lane's
-cells and its bank's pins. From the north edge down, the stack holds
-``u_bank0`` (pins down), lane 0, lane 1, ``u_bank1`` (MX, pins up),
-``u_bank2`` (pins down) and lane 2 on the corridor. Lanes 0 and 1 meet
-halfway between ``u_bank0`` and ``u_bank1``. The band height is the core
-height less the corridor, three banks (118.78 um), four halos and the 20 um
-between the back-to-back pair, in three: ``(1,636.74 - 110 - 356.34 - 40 -
-20) / 3 = 370.1`` um, and 369 um once the banks are placed on whole rows.
-Each bank stands at the east edge of the stack, so the rows beside its west
-end are 295.5 um wide less a halo, and every net that passes the bank pair
-north-south uses that one gap next to the compute area.
-
-Tracks past the macros
-----------------------
-
-The SRAMs block Metal1 to Metal4, and their Metal5 supply grid (2.0 um
-straps at a 15 um pitch) leaves about 234 of the 282 east-west Metal5
-tracks over a bank free. No signal crosses a bank north-south, so a lane-1
-net to lane 2 or to the corridor passes the bank pair at its west end:
-295.5 um there gives about 615 tracks on each of Metal2 and Metal4. In run
-F3, with the banks centred and 328 tracks on each layer at each end, the
-repair on the guides buffered the nets that cross the pair, and the route
-after it sent them round detours of more than 2 mm (-14.7 ns). The
-compute spine is 561.5 um wide less a halo, about 1,150 north-south tracks
-on each of Metal2 and Metal4. The bus corridor keeps all of its 262 Metal5
-tracks for the 97 bits of the bus and its repeaters.
-
-The longest nets of the plan are the operand broadcast from the compute
-core's register files in the compute area to the far (east) end of each
-lane, about 1,700 um of Manhattan length for lane 0, which the repair
-buffers on Metal4 and Metal5. A bank-to-lane net is at most 369 um north
-and 550 um east-west, from the bank's pin edge to its band's far corner.
+     - AHB slave and bridges, ``u_rpt``, the clk_cmp controller
 
 Macros
 ------
@@ -212,23 +184,11 @@ computed place breaks that.
      - 685.49 x 219.77
      - R0
      - 90 um over ``u_buf0``, pins down
-   * - ``u_bank0``
+   * - ``u_bank0`` to ``u_bank2``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - R0
-     - At the east edge of the lane stack, 10 um under the north edge, pins
-       down
-   * - ``u_bank1``
-     - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - 784.48 x 118.78
-     - MX
-     - At the east edge of the lane stack, 20 um over ``u_bank2``, pins up
-   * - ``u_bank2``
-     - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - 784.48 x 118.78
-     - R0
-     - At the east edge of the lane stack, one band and a halo over the
-       corridor, pins down
+     - Centred in the lane stack, each at the top of its third, pins down
    * - ``u_pre``
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 236.80 x 118.78
@@ -240,10 +200,29 @@ computed place breaks that.
      - R0
      - West end of the host strip, 10 um under the north edge, pins down
 
-The pins of these macros lie on one edge, the bottom in R0 and the top in
-MX. The buffer pair therefore faces its channel from both sides. No pin edge
-faces a die edge: the check requires at least the corridor's 110 um of core
-in front of every pin edge.
+The pins of these macros lie on one edge, the bottom in R0. The buffer pair
+therefore faces its channel from both sides: the channel runs from
+110 + 10 + 219.77 = 339.77 um to 429.77 um over the core's south edge, and
+the pair ends at 649.54 um (each place is then rounded to whole rows). The lane stack above the corridor is split into three slots of
+``(H - 10 - 110) / 3``, where ``H`` is the core height. Each bank takes the top
+of its slot, so its lane's rows lie right under its pin edge. In run P6 a
+slot is 504.32 um and the band of rows under each bank 385.54 um. No pin edge faces a die edge: the check requires at least the
+corridor's 110 um of core in front of every pin edge.
+
+Lane stack
+----------
+
+The unit areas call for a lane stack about 1,100 um wide with each bank at
+the edge of its lane's band, pins facing in (``u_bank0`` under the north
+edge, ``u_bank1`` and ``u_bank2`` back to back). That layout was built and
+run (F1 to F4 in the runs). The placer kept no lane in its band, since
+every lane shares the compute core's register files and broadcast and the
+placer's regions are charged the block's whole fixed area. With the back to
+back pair in the middle of the stack, 12% to 19% of the lane cells lay on
+the far side of a macro from their bank's pins (8.1% in P11), and the route
+of the nets past the pair made the guides read -7.2 to -14.7 ns. The banks
+therefore stay in the arrangement above, and ``check_floorplan`` reports
+both lane figures against their aims of 5%.
 
 Pins
 ----

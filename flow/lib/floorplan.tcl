@@ -57,28 +57,23 @@ proc macro_size {inst} {
 }
 
 # Macro places in core coordinates, {wrapper {x y orientation}}, from the
-# region plan. The lane stack holds three bands of equal height, lane 0 under
-# u_bank0 at the north edge, lane 1 over u_bank1 and lane 2 under u_bank2,
-# the two lower banks back to back.
+# region plan. The capture strip and the buffer pair scale from the west
+# with the core width, and the lane stack keeps the width that its bank and
+# halo need at the east edge. The spine takes what is left.
 proc plan_macros {macros core_width core_height} {
-  global corridor_height capture_width buffer_west buffer_channel lane_stack_width
-  global macro_halo macro_spacing macro_orient row_height
+  global plan_width corridor_height capture_strip buffer_pair buffer_channel lane_stack
+  global macro_halo macro_spacing macro_orient
+  set scale [expr {$core_width / $plan_width}]
   lassign [macro_size [dict get $macros u_pre]] pre_width pre_height
   lassign [macro_size [dict get $macros u_buf0]] buf_width buf_height
   lassign [macro_size [dict get $macros u_bank0]] bank_width bank_height
   lassign [macro_size [dict get $macros u_rpt]] rpt_width rpt_height
 
   # region edges
-  if {$capture_width < $pre_width + 2.0 * $macro_halo} {
-    error "the capture strip is $capture_width um wide, too narrow for u_pre and its halos"
-  }
-  if {$buffer_west < $capture_width + $macro_spacing} {
-    error "the buffer pair starts at $buffer_west um, inside the capture strip's spacing"
-  }
-  if {$lane_stack_width < $bank_width + 2.0 * $macro_halo} {
-    error "the lane stack is $lane_stack_width um wide, too narrow for a bank and its halos"
-  }
-  set lane_west [expr {$core_width - $lane_stack_width}]
+  set capture_east [expr {max($scale * [lindex $capture_strip 1], $pre_width + 2.0 * $macro_halo)}]
+  set buffer_west [expr {max($scale * [lindex $buffer_pair 0], $capture_east + $macro_spacing)}]
+  set lane_width [expr {max($scale * ([lindex $lane_stack 1] - [lindex $lane_stack 0]), $bank_width + 2.0 * $macro_halo)}]
+  set lane_west [expr {$core_width - $lane_width}]
   set spine [expr {$lane_west - $buffer_west - $buf_width}]
   if {$spine < $macro_spacing} {
     error "the compute spine is $spine um wide, so the core is too narrow for the buffer pair and the lane stack"
@@ -86,24 +81,19 @@ proc plan_macros {macros core_width core_height} {
 
   # capture strip, preamble store at its north end
   set top [expr {$core_height - $macro_halo}]
-  dict set places u_pre [list [expr {($capture_width - $pre_width) / 2.0}] [expr {$top - $pre_height}]]
+  dict set places u_pre [list [expr {($capture_east - $pre_width) / 2.0}] [expr {$top - $pre_height}]]
 
   # buffer pair over the corridor, channel between
   set buf0_y [expr {$corridor_height + $macro_halo}]
   dict set places u_buf0 [list $buffer_west $buf0_y]
   dict set places u_buf1 [list $buffer_west [expr {$buf0_y + $buf_height + $buffer_channel}]]
 
-  # lane stack
-  set band [lane_band_height $core_height $bank_height]
-  # The banks stand at the east edge, so that the nets that pass the bank
-  # pair north-south share one wide gap at its west end, next to the
-  # compute area, instead of two narrow ones.
-  set bank_x [expr {$core_width - $macro_halo - $bank_width}]
-  set bank2_y [expr {$corridor_height + $band + $macro_halo}]
-  dict set places u_bank2 [list $bank_x $bank2_y]
-  set pitch [expr {ceil(($bank_height + $macro_spacing) / $row_height) * $row_height}]
-  dict set places u_bank1 [list $bank_x [expr {$bank2_y + $pitch}]]
-  dict set places u_bank0 [list $bank_x [expr {$top - $bank_height}]]
+  # lane stack, each bank at the top of its slot over its lane's rows
+  set slot [expr {($top - $corridor_height) / 3.0}]
+  set bank_x [expr {$lane_west + ($lane_width - $bank_width) / 2.0}]
+  foreach lane {0 1 2} {
+    dict set places u_bank$lane [list $bank_x [expr {$corridor_height + ($lane + 1) * $slot - $bank_height}]]
+  }
 
   # host strip, report buffer at its west end
   dict set places u_rpt [list $buffer_west [expr {$top - $rpt_height}]]
@@ -113,14 +103,6 @@ proc plan_macros {macros core_width core_height} {
     dict set plan $wrapper [list {*}$place [dict get $macro_orient $wrapper]]
   }
   return $plan
-}
-
-# Height of one lane's band: the stack over the corridor less the three
-# banks, their halos and the spacing of the back-to-back pair, in three
-proc lane_band_height {core_height bank_height} {
-  global corridor_height macro_halo macro_spacing
-  set banks [expr {3.0 * $bank_height + 4.0 * $macro_halo + $macro_spacing}]
-  return [expr {($core_height - $corridor_height - $banks) / 3.0}]
 }
 
 # Place every SRAM on the row and site grid and confirm the spacing
@@ -169,9 +151,9 @@ proc place_sram_macros {core_width core_height} {
 
 # x of the clk_cmp pin in um of die coordinates: the centroid of the
 # compute core's registers, each lane's at the middle of the lane stack and
-# the rest at the middle of the compute area west of it
-proc clk_cmp_pin_x {core_x0 lane_west core_x1} {
-  global buffer_west
+# the rest at the middle of the compute area between the buffer pair's west
+# end and the lane stack
+proc clk_cmp_pin_x {buffer_west lane_west core_x1} {
   set lanes 0
   set others 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -183,7 +165,7 @@ proc clk_cmp_pin_x {core_x0 lane_west core_x1} {
     }
   }
   set lane_x [expr {($lane_west + $core_x1) / 2.0}]
-  set other_x [expr {($core_x0 + $buffer_west + $lane_west) / 2.0}]
+  set other_x [expr {($buffer_west + $lane_west) / 2.0}]
   set x [expr {($lanes * $lane_x + $others * $other_x) / double($lanes + $others)}]
   puts [format "clk_cmp pin: %d lane and %d other registers, centroid at x %.1f um" $lanes $others $x]
   return $x
@@ -459,26 +441,28 @@ proc lane_members {} {
   return $member
 }
 
-# {lane {x0 y0 x1 y1}} in dbu: each lane's band across the lane stack,
-# from its bank's pin edge to the next bank or the corridor. Lanes 0 and 1
-# meet halfway between u_bank0 and u_bank1.
+# {lane {x0 y0 x1 y1}} in dbu: from the strip below (or the corridor) to
+# the lane's bank, across the lane stack
 proc lane_bands {} {
-  global corridor_height macro_halo lane_stack_width
+  global corridor_height macro_halo lane_banks
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set macros [find_sram_macros]
   set halo [expr {round($macro_halo * $dbu)}]
-  set x0 [expr {[$core xMax] - round($lane_stack_width * $dbu)}]
-  set x1 [$core xMax]
-  set bank0 [[dict get $macros u_bank0] getBBox]
-  set bank1 [[dict get $macros u_bank1] getBBox]
-  set bank2 [[dict get $macros u_bank2] getBBox]
-  set middle [expr {([$bank0 yMin] - $halo + [$bank1 yMax] + $halo) / 2}]
-  return [list \
-    0 [list $x0 $middle $x1 [expr {[$bank0 yMin] - $halo}]] \
-    1 [list $x0 [expr {[$bank1 yMax] + $halo}] $x1 $middle] \
-    2 [list $x0 [expr {[$core yMin] + round($corridor_height * $dbu)}] $x1 [expr {[$bank2 yMin] - $halo}]]]
+  set x_east [$core xMax]
+  set bands {}
+  for {set lane 0} {$lane < 3} {incr lane} {
+    set bank [[dict get $macros [lindex $lane_banks $lane]] getBBox]
+    set x_west [expr {[$bank xMin] - ($x_east - [$bank xMax])}]
+    if {$lane == 0} {
+      set y_south [expr {[$core yMin] + round($corridor_height * $dbu)}]
+    } else {
+      set y_south [expr {[[[dict get $macros [lindex $lane_banks [expr {$lane - 1}]]] getBBox] yMax] + $halo}]
+    }
+    dict set bands $lane [list $x_west $y_south $x_east [expr {[$bank yMin] - $halo}]]
+  }
+  return $bands
 }
 
 # Cells of each lane outside its band: {lane count}

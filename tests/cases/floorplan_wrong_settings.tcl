@@ -6,5 +6,5 @@ set pin_edges [linsert $pin_edges 0 bus_out* west]
 # the upper burst buffer mirrored like the lower one
 dict set macro_orient u_buf1 MX
 
-# a lane stack narrower than its banks
-set lane_stack_width 700.0
+# the lanes given each other's banks
+set lane_banks {u_bank2 u_bank1 u_bank0}
