@@ -158,6 +158,60 @@ the figure that the sign-off size check counts.
      - -30.4
      - 90,902
      - 2,657.28 x 1,659.42
+   * - P11b
+     - f5222e9
+     - P11's ECO again, shift repair inside an incremental window
+     - routing, lvs, parasitics only
+     - -1.679 (flow's extraction)
+     -
+     - -28.4
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - C2
+     - b67647b
+     - clk_cmp's designed trunk on P11's placement
+     - tree, repair
+     - -0.123 (after repair)
+     -
+     - -0.6
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - F1
+     - 00f3b8c
+     - lane stack from the unit areas, banks at their bands' edges
+     - global route
+     - -1.846 (guides)
+     - see record
+     - -301.0
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - F2
+     - 00f3b8c
+     - F1 with each lane's placement started in its band
+     - placed
+     - -1.741
+     -
+     - -125.5 (end)
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - F3
+     - 1a384d9
+     - F1 with the fitted layer values and 20% margins
+     - global route
+     - -1.986 (guides)
+     - see record
+     - -88.1
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - F4
+     - 43bf27e
+     - F3 with the banks at the east edge and clk_cmp's trunk
+     - global route
+     - -7.179 (guides)
+     - see record
+     - -597.1
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -167,6 +221,8 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
+``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
+was not kept) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
