@@ -31,14 +31,21 @@ report_check_types -max_slew -max_capacitance -max_fanout
 global_route -start_incremental
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+
+# route the repaired design again from scratch
+# In R2 the incremental route after the setup and hold repair (1,266
+# buffers and 702 resized cells in all) ended with congestion, which an
+# incremental route has no iterations to clear.
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt \
+  -guide_file $build/route.guide -verbose
 estimate_parasitics -global_routing
 puts "groute: after repair"
 report_worst_slack -max -digits 3
