@@ -212,6 +212,24 @@ the figure that the sign-off size check counts.
      - -597.1
      - 90,902
      - 2,657.28 x 1,659.42
+   * - R2
+     - 8fc41c6
+     - make signoff from an empty build folder: P11's banks, trunk, fitted layer values, ECO window
+     - global route (GRT-0116 congestion)
+     - -0.852 (guides, before the last window)
+     -
+     - -415.3
+     - 90,902
+     - 2,657.28 x 1,659.42
+   * - P12
+     - 9e71ba7
+     - R2 resumed with a full route after the repair on the guides
+     - sign-off (routing, antenna, parasitics, slack, clocks, electrical)
+     - -0.790
+     - met
+     - -22.2
+     - 90,902
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -222,7 +240,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
@@ -236,7 +254,7 @@ chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, ``routed_p10.png`` P10's and ``routed_p11.png`` P11's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's and ``routed_p12.png`` P12's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

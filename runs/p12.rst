@@ -58,3 +58,62 @@ Placement and tree
 The fitted values read long nets heavier, so the guide figures are
 compared on P11's own database read again with the fitted values (-1.582
 ns). On that footing the repair on the guides ends 0.63 ns better.
+
+Routed and ECO
+--------------
+
+The ECO read -0.780 ns and -20.7 ns of TNS on the flow's extraction (P11:
+-1.796 ns) and ended at -0.165 ns on its own estimate. The shift repair
+moved shift hold from -0.067 to +0.100 ns. The ECO rerouted 1,705 nets, and
+two antenna rounds left none.
+
+The sign-off of P12 was cut to ``--only
+routing,antenna,parasitics,slack,clocks,electrical`` (own ``--out``), so
+that it could be read in the time left. DRC, LVS, power, IR drop, the
+function and logic checks and the own scripts were not run on P12::
+
+    OPEN  slack        55 of 57 items passed
+          fail setup/func/slow_1p08V_125C: -0.79017 ns (at least 0), u_cmp.g_lane[0].u_lane.term_q[3]$_SDFF_PN0_/Q to u_cmp.g_lane[0].u_lane.base_q[37]$_DFF_PN0_/D; 65 of 25714 endpoints miss, by 22.2 ns in all
+    OPEN  electrical   13 of 28 items passed
+    FAIL  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 8 of 121957 loaded nets have no or partial parasitics (unrouted or open?): clk_cmp_branch0, clk_cmp_branch1, clk_cmp_branch7, clk_cmp_branch2, clk_cmp_branch6 and 3 more
+    FAIL  clocks       24 of 27 items passed
+          fail slew/func/typ_1p20V_25C: 235.75 ps (at most 150), bank_dout[30]$_DFF_P_/CLK; 55 of 12642 pins over
+    PASS  antenna      1 of 1 items passed
+    FAIL  routing      4 of 7 items passed
+          fail opens: 1 of 122003 signal nets open: clk_cmp_branch6 (clk_cmp_tap54/A on Metal1 at 1759.970 1249.495 um does not reach clk_cmp_tap52/A)
+          fail rules/Min_Area/Metal4: 2 in .../routing/violations.txt: clk_cmp_branch6 at 1345.920 912.660 um, clk_cmp_branch6 at 1486.080 1408.260 um
+    SIGNOFF FAIL parsley_uba (not signed off): 1 passed; failed: routing, parasitics, clocks; open: slack, electrical; not run: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - P11
+     - P12
+   * - Setup, func and capture, slow corner
+     - -2.137 ns, 131 endpoints, -54.2 ns
+     - -0.790 ns, 65 endpoints, -22.2 ns
+   * - Hold, every mode and corner
+     - -0.184 ns slow, -0.177 ns fast
+     - met
+   * - Slew / load pins over, slow corner
+     - 344 / 70
+     - 70 / 24
+   * - Open nets
+     - 184
+     - 1 (``clk_cmp_branch6``) and 3 minimum-area violations on it
+   * - Nets without parasitics
+     - 184
+     - 8 (clk_cmp's trunk nets)
+   * - Clock-path slew at the typical corner
+     - not checked
+     - 235.75 ps against 150 ps at 55 pins
+
+The open net, its minimum-area violations and the eight nets without
+parasitics are all branch nets of clk_cmp's trunk, the only nets with the
+wider routing rule ``clock_trunk``. The rule's wires are the likely cause,
+in the router or in the extraction, but that was not yet examined. The
+clock slew misses at the typical corner may follow from them. Both are the next work, together with the worst setup paths in lane 0
+and the slew of ``_142374_``.

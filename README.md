@@ -10,7 +10,7 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Routed design, run P11](runs/routed_p11.png)
+![Routed design, run P12](runs/routed_p12.png)
 
 The picture is run P11's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
@@ -42,13 +42,13 @@ in `signoff/pending` with its figure.
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
 | Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P10 signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P10 |
-| Setup, func and capture, slow corner | met | -2.137 ns, 131 endpoints (**open**) | P11 signoff `slack` |
-| Hold, every mode | met | -0.184 ns at u_buf1's SRAM inputs, -0.177 ns at the fast corner (**open**), read with 184 nets open | P11 signoff `slack` |
-| Slew and load | Liberty's limits | 344 and 70 pins over at the slow corner (**open**) | P11 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | 3.417 ns (**open**) and 2.366 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | 0.848 ns (**open**) and 0.579 ns, slow corner, extracted | P11, `scripts/check_clock_tree.sh` |
-| Port skew | signoff `clocks` | every port clock within its limit; scan_clk in shift 0.968 ns against 1.2 ns (P10: 1.36 ns) | P11 signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 nets open in P11b (P11: 184); 0 router violations, 0 DRC markers, 0 antenna violations | P11b signoff `routing`, `lvs`; P11 `drc`, `antenna` |
+| Setup, func and capture, slow corner | met | -0.790 ns, 65 endpoints, -22.2 ns (**open**; P11: -2.137 ns) | P12 signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner | P12 signoff `slack` |
+| Slew and load | Liberty's limits | 70 and 24 pins over at the slow corner (**open**; P11: 344 and 70) | P12 signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | P11 extracted: 3.417 ns (**open**) and 2.366 ns; P12 at the tree stage, estimated: 2.486 and 2.404 ns (not run extracted) | P11, `scripts/check_clock_tree.sh`; P12 `make cts` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | P11 extracted: 0.848 ns (**open**) and 0.579 ns; P12 at the tree stage, estimated: 0.202 and 0.541 ns (not run extracted) | P11, `scripts/check_clock_tree.sh`; P12 `make cts` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit; clock-path slew 235.75 ps against 150 ps at the typical corner at 55 pins (**open**) | P12 signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | P12: 1 net open and 3 minimum-area violations, all on clk_cmp's trunk net `clk_cmp_branch6` (**open**), 0 antenna violations; P11b: 0 open (P11: 184); P11: 0 DRC markers | P12 signoff `routing`, `antenna`; P11b `routing`, `lvs`; P11 `drc` |
 | Static IR drop | 3% a rail | 0.189% (2.27 mV) at 133.2 mW | P11 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
