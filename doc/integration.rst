@@ -613,11 +613,11 @@ What is not signed off
 ----------------------
 
 The block is not signed off. ``signoff/pending`` lists every miss with its
-figure. In run P11 these were setup at the slow corner (-2.137 ns in func
-and capture), hold in every mode (-0.184 ns slow, -0.177 ns fast), 344 slew
-and 70 load violations, 184 open signal nets (routing, LVS and parasitics),
-and the clk_cmp tree over its insertion and skew targets (3.417 ns and
-0.848 ns against 2.7 and 0.6 ns).
+figure. In run P12 these were setup at the slow corner (-0.790 ns in func
+and capture, 65 endpoints), 70 slew and 24 load violations, one open net
+and eight nets without parasitics on clk_cmp's trunk, and clock-path slew at
+the typical corner (235.75 ps against 150 ps). Hold was met in every mode.
+DRC, LVS, IR drop and the own checks were last run on P11.
 
 The committed views were built from run P11's database in the ``build/x1``
 folder, whose ECO was run again as P11a and has 172 open nets. Their figures
