@@ -43,7 +43,7 @@ groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
 eco_shift_inputs := flow/13_eco_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
-eco_inputs := flow/13_eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
+eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
 final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 

@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
+source flow/lib/eco.tcl
 open_stage eco_shift [list $slow_corner $fast_corner]
 set_thread_count $route_threads
 set ::clock_tree_built 1
@@ -11,6 +12,12 @@ set_propagated_clock [all_clocks]
 
 # read the routed wires' parasitics
 # The kit's extraction rules have one corner, so both corners take them.
+# The placement estimate goes in first, so that every net that the repair
+# below changes is estimated from its pins' places. Without it the timer
+# read a changed net with no wire at all (EST-0027): on P12 the repair
+# claimed -0.165 ns where sign-off then read -0.790 ns. On P12's database
+# the same repair read -0.382 ns with the estimate in place.
+estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build/route.spef
 }
@@ -51,7 +58,16 @@ dict for {prefix port} $controller_pins {
 }
 
 # repair slew and load, then setup and hold, and legalize
-repair_design
+# The routes that the ECO itself changes move loads again, and P12's
+# sign-off found 24 pins over the load limit after a repair without margin,
+# the worst setup path starting at a flop that drove 0.32 pF at a 1.0 ns
+# transition. The repair keeps the global route's margins.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+report_check_types -max_slew -max_capacitance -max_fanout
+# What repair_design leaves over a limit gets a buffer beside its driver.
+# In P12 it left _142373_ (o21ai_1, no larger size in the kit) driving one
+# load through 0.31 pF of routed wire at a 4.2 ns transition.
+puts "eco: [buffer_over_limit_drivers $eco_drive_buffer eco_drive] nets buffered at their drivers"
 report_check_types -max_slew -max_capacitance -max_fanout
 # Buffer removal crashed the setup repair on a routed design (signal 11 in
 # UnbufferMove), and its rebuffering strings chains of buffers, so it only

@@ -40,9 +40,13 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -branching_point_buffers_distance $clock_branch_distance \
-  -repair_clock_nets {*}$balance
+  -repair_clock_nets -apply_ndr none {*}$balance
 set_propagated_clock [all_clocks]
 global_connect
+
+# bring each leaf buffer to its sinks
+lassign [center_leaf_drivers $clock_leaf_distance] moved leaves
+puts "clock: $moved of $leaves leaf buffers moved to their sinks' centroid"
 
 # drive each tree from a root buffer beside its controller's mux
 # The mux alone drove the wire to the tree's first buffer in the middle of
@@ -67,26 +71,12 @@ dict for {mux clock} $clock_roots {
   puts "clock root [[[lindex $loads 0] getInst] getName] on $clock"
 }
 
-# widen the trunk wires
-# The rule doubles width and spacing on the trunk layers, which halves the
-# resistance of the long branches and keeps neighbours off them.
-create_ndr -name clock_trunk -width [concat {*}[lmap layer $clock_layers {list $layer $clock_trunk_width}]] \
-  -spacing [concat {*}[lmap layer $clock_layers {list $layer $clock_trunk_spacing}]]
-dict for {mux clock} $clock_roots {
-  if {![dict exists $clock_trunks $clock]} continue
-  lassign [dict get $clock_trunks $clock] regions groups
-  set trunk_nets [list ${clock}_trunk]
-  for {set index 0} {$index < $regions} {incr index} {
-    lappend trunk_nets ${clock}_branch$index
-  }
-  for {set index 0} {$index < $regions * $groups} {incr index} {
-    lappend trunk_nets [[[[$block findInst ${clock}_tap$index] findITerm X] getNet] getName]
-  }
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
-  }
-  puts "trunk $clock: rule clock_trunk on [llength $trunk_nets] nets"
-}
+# The trunk wires keep the default width and spacing.
+# In P12 they took a rule of twice the width and spacing on Metal4 and
+# Metal5: the router left one of the eight branch nets open with three
+# minimum-area violations on it, and sign-off's extraction gave all eight
+# branch nets no or partial parasitics. The tree builder adds no rule of
+# its own either (-apply_ndr none).
 
 # legalize the tree buffers
 detailed_placement

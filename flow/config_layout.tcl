@@ -15,6 +15,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 100
+# A leaf buffer further than this from its sinks' centroid is moved to it
+# (flow/lib/clock.tcl, center_leaf_drivers).
+set clock_leaf_distance 50
 # Repeaters 150 um apart put 20 buffer stages between the mux and a leaf.
 # At 400 um the first tree had 8, but a branch buffer drove 16 leaf
 # buffers through unbuffered branch points, twice the limit, so every
@@ -32,11 +35,10 @@ set clock_macros_early 0
 # clk_cmp spans the core from a pin on the north edge. Its trunk splits the
 # sinks into 8 regions of 8 groups, about 175 sinks a group, so that no
 # trunk buffer drives more than the fanout limit and each group's own tree
-# stays shallow. The trunk wires take twice the default width and spacing.
+# stays shallow. The trunk wires keep the default width and spacing (see
+# flow/8_cts.tcl).
 set clock_trunks {clk_cmp {8 8}}
 set clock_tap_buffer sg13g2_buf_16
-set clock_trunk_width 0.4
-set clock_trunk_spacing 0.42
 # A group whose latest register is more than half a buffer stage early gets
 # a buffer in front of its tap.
 set clock_delay_buffer sg13g2_buf_4
@@ -66,6 +68,13 @@ set shift_hold_margin 0.10
 # extraction" derives it.
 set groute_slew_margin 20
 set groute_cap_margin 20
+# The routed ECO repairs on the extraction, but its own reroute and the
+# hold buffers change routes again, so it keeps the same margins.
+set eco_slew_margin 20
+set eco_cap_margin 20
+# A net that is still over a limit after that repair is driven through
+# this buffer, placed beside its driver (flow/lib/eco.tcl).
+set eco_drive_buffer sg13g2_buf_8
 # Metal2 and Metal3 carry most pins and the grid's via stacks, so the
 # router keeps more of their tracks free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -317,3 +317,56 @@ proc balance_trunk {clock groups} {
   set latest [tap_latest $clock $groups]
   puts "trunk $clock: after $clock_balance_rounds rounds, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
 }
+
+# Move each leaf buffer of a built tree that lies more than limit_um from
+# the centroid of its sinks to that centroid, with the tree builder's dummy
+# loads on its net. In P12 the builder left leaf buffers about 160 um north
+# of the bank registers that they clock (clkbuf_5_10_0_clk_cmp_group43 at
+# 1936 638 for bank_dout[21] to [30] at y 472 to 483), and the long leaf
+# wires gave 55 clock pins a transition over the limit at the typical
+# corner. Returns {moved leaves}.
+proc center_leaf_drivers {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set moved 0
+  set leaves 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/X]]} continue
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lassign [$pin getAvgXY] found x y
+        if {!$found} {
+          lassign [$load getLocation] x y
+        }
+        lappend sinks [list $pin $x $y]
+      } elseif {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } else {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    incr leaves
+    lassign [sink_centroid $sinks] center_x center_y
+    lassign [$inst getLocation] x y
+    if {abs($center_x - $x) + abs($center_y - $y) <= $limit} continue
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation $center_x $center_y
+      $cell setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  return [list $moved $leaves]
+}
