@@ -263,6 +263,12 @@ that you time. When you use them, keep to these rules:
 
 - The models carry no on-chip variation. Apply your 5% derate to the block's
   cell as to your own cells.
+- The models are written from the standalone SDCs without their
+  ``set_driving_cell`` lines, so every input and clock arc starts from an
+  ideal transition at the block's pin. Time them with your own drivers on
+  the block's inputs and clocks: the drive then counts once. Models written
+  with the drivers in count them into every arc, and a top then reads the
+  block's hold better than flat timing does.
 - A clock-to-output arc holds the latest delay only. Do not check hold on
   the block's outputs against the model. The flat hold slacks of the outputs
   are in the port budget table below, and for a hold check of your own load
