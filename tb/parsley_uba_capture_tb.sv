@@ -21,7 +21,9 @@ module parsley_uba_capture_tb;
   logic hclk_free = 1'b0;
   logic hclk_run  = 1'b1;
   logic hclk;
-  logic scan_clk  = 1'b0;
+  logic scan_free = 1'b0;
+  logic scan_run  = 1'b1;
+  logic scan_clk;
   logic rst_cmp_n = 1'b1;
   logic rst_cap_n = 1'b1;
   logic hresetn   = 1'b1;
@@ -48,7 +50,8 @@ module parsley_uba_capture_tb;
   logic        test_mode   = 1'b0;
   logic [1:0]  test_occ_en = 2'b00;
 
-  assign hclk = hclk_free & hclk_run;
+  assign hclk     = hclk_free & hclk_run;
+  assign scan_clk = scan_free & scan_run;
 
   // tie off the idle interfaces
   parsley_uba dut (
@@ -77,7 +80,7 @@ module parsley_uba_capture_tb;
       #0.9 forever #(cmp_period_ns / 2.0) clk_cmp = ~clk_cmp;
       #1.7 forever #(CAP_PERIOD_NS / 2.0) clk_cap = ~clk_cap;
       #2.3 forever #(HCLK_PERIOD_NS / 2.0) hclk_free = ~hclk_free;
-      #3.1 forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+      #3.1 forever #(SCAN_PERIOD_NS / 2.0) scan_free = ~scan_free;
     join_none
   end
 
@@ -100,8 +103,8 @@ module parsley_uba_capture_tb;
 
   // stop a hung run
   initial begin
-    #20000;
-    fail("watchdog: the run did not finish within 20 us");
+    #60000;
+    fail("watchdog: the run did not finish within 60 us");
     $display("BENCH FAIL");
     $finish;
   end
@@ -306,6 +309,93 @@ module parsley_uba_capture_tb;
                    enables, offset_ns, pulses));
   endtask
 
+  // hold scan_clk low for a capture
+  // With scan_clk standing still the host half of the register bridge waits,
+  // and only the compute half can move, on clk_cmp's capture pulses.
+  task automatic stopped_capture();
+    @(negedge scan_free);
+    scan_run = 1'b0;
+    #5.0;
+    pulses  = 0;
+    scan_en = 1'b0;
+    #(WINDOW_NS);
+    scan_en = 1'b1;
+    @(negedge scan_free);
+    scan_run = 1'b1;
+    if (pulses != 0) fail($sformatf("capture with scan_clk stopped, test_occ_en %b: %0d clk_cap pulses, expected 0",
+                                    test_occ_en, pulses));
+  endtask
+
+  // read CMP_CONFIG with a capture after stop_edge cycles of the data phase
+  task automatic bridged_read(input int stop_edge, input logic [1:0] enables, output int waits);
+    bit          ready;
+    bit          error;
+    logic [31:0] data;
+    test_occ_en = enables;
+    repeat (4) @(posedge scan_clk);
+
+    // address phase
+    @(posedge scan_clk);
+    #1;
+    hsel   = 1'b1;
+    haddr  = CMP_CONFIG;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    do @(posedge scan_clk); while (!hreadyout);
+    #1;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+
+    // data phase
+    waits = 0;
+    do begin
+      @(posedge scan_clk);
+      waits++;
+      ready = hreadyout;
+      error = hresp;
+      data  = hrdata;
+      if (!ready && waits == stop_edge) stopped_capture();
+    end while (!ready && waits < 100);
+    if (!ready) fail("read of CMP_CONFIG over a capture: no response in 100 cycles");
+    else if (error) fail("read of CMP_CONFIG over a capture got ERROR");
+    else if (data !== LOAD_SHIFT_RESET) fail($sformatf("read of CMP_CONFIG over a capture gave 0x%h", data));
+  endtask
+
+  // count clk_cmp's capture pulses through a compute register read
+  // In shift both bridge halves run on scan_clk, so a capture with scan_clk
+  // stopped can shorten the read by at most one cycle for each clk_cmp pulse.
+  // The capture is swept over the read, and one position must save exactly
+  // two cycles, which shows that the sweep reaches the compute half.
+  task automatic bridge_sweep();
+    int plain;
+    int waits;
+    int saved;
+    int most;
+    string savings;
+    bridged_read(0, 2'b01, plain);
+    most    = 0;
+    savings = "";
+    for (int stop_edge = 1; stop_edge < plain; stop_edge++) begin
+      bridged_read(stop_edge, 2'b00, waits);
+      if (waits != plain) begin
+        fail($sformatf("read over a capture with test_occ_en 00 after cycle %0d: %0d wait cycles, %0d without capture",
+                       stop_edge, waits, plain));
+      end
+      bridged_read(stop_edge, 2'b01, waits);
+      saved = plain - waits;
+      if (saved < 0 || saved > 2) begin
+        fail($sformatf("read over a clk_cmp capture after cycle %0d: %0d wait cycles, %0d without capture",
+                       stop_edge, waits, plain));
+      end
+      most    = (saved > most) ? saved : most;
+      savings = {savings, $sformatf(" %0d", saved)};
+    end
+    note($sformatf("cycles saved by a clk_cmp capture after each cycle of the read:%s", savings));
+    if (most != 2) fail($sformatf("clk_cmp captures saved up to %0d cycles of a compute read, expected exactly 2", most));
+    note($sformatf("compute read of %0d wait cycles, clk_cmp captures over %0d positions save at most %0d",
+                   plain, plain - 1, most));
+  endtask
+
   initial begin
     void'($urandom(1));
     note($sformatf("clk_cmp %0.3f ns, clk_cap %0.3f ns, hclk %0.1f ns, scan_clk %0.1f ns, window %0.0f ns",
@@ -345,6 +435,9 @@ module parsley_uba_capture_tb;
     // capture on the other domain and with both disabled
     pattern(2'b01, 7.0);
     pattern(2'b00, 11.0);
+
+    // count clk_cmp's pulses in the compute domain
+    bridge_sweep();
     test_occ_en = 2'b10;
 
     // reset every domain in shift
