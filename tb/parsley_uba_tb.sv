@@ -1435,6 +1435,26 @@ module parsley_uba_tb;
     wait_reports(300.0, "descriptors");
     check_counters(23, 3, 1, 11, 8, 23, "descriptors");
     check_idle("descriptors");
+
+    // clear the time under a waiting entry
+    // The start lies 32,760 symbols ahead, so once desc_time_sync clears the
+    // counter it lies more than 8 symbols behind, and the entry must retire as
+    // a no-show before its pre-roll opens.
+    offer = period + 2;
+    add_retired(offer, offer + 32760, make_descriptor(118, 3, 1, 2, 160, 48, 0), NO_SHOW,
+                "waiting at a desc_time_sync");
+    waiting = find_descriptor(118);
+    wait (desc_taken[waiting] >= 0);
+    wait_period(period + 4);
+    read_reg(CAP_STATUS, status);
+    if (status[6:4] != 3'd1) fail($sformatf("CAP_STATUS gives %0d queue entries before the time sync, 1 expected",
+                                            status[6:4]));
+    sync_request = 1'b1;
+    while (sync_request) @(posedge clk_cap);
+    note($sformatf("descriptors: time cleared in symbol period %0d with one entry waiting", sync_period));
+    wait_reports(100.0, "descriptors after the time sync");
+    check_counters(24, 3, 1, 12, 8, 24, "descriptors after the time sync");
+    check_idle("descriptors after the time sync");
   endtask
 
   task automatic test_busy();
