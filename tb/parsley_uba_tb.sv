@@ -806,6 +806,7 @@ module parsley_uba_tb;
   // expected reports and the report reader
 
   int          tag_state [256];
+  int          tag_sequence [256];
   logic [31:0] tag_words [0:256*64-1];
   string       tag_label [256];
 
@@ -829,6 +830,7 @@ module parsley_uba_tb;
     for (int t = 0; t < 256; t++) begin
       tag_state[t] = UNEXPECTED;
       tag_label[t] = "";
+      tag_sequence[t] = -1;
     end
   end
 
@@ -898,6 +900,9 @@ module parsley_uba_tb;
       fail($sformatf("report tag %0d: sequence number %0d, expected %0d", tag, words[0][31:24], reader_sequence));
     reader_sequence = int'(words[0][31:24]) + 1;
     reader_sequence_known = 1'b1;
+    if (tag_sequence[tag] >= 0 && words[0][31:24] !== 8'(tag_sequence[tag]))
+      fail($sformatf("report tag %0d (%s): sequence number %0d, expected %0d from the order of its buffer", tag,
+                     tag_label[tag], words[0][31:24], tag_sequence[tag]));
 
     if (tag_state[tag] == UNEXPECTED || tag_state[tag] == RECEIVED) begin
       fail($sformatf("report in slot %0d with tag %0d (%s, word 0 0x%08h) was not expected%s", slot, tag,
@@ -1642,6 +1647,42 @@ module parsley_uba_tb;
     check_idle("reset alone");
     if (bus_checked_reset == 0) fail("bus_out not compared during a capture reset");
     if (cap_reset_checked == 0 || host_reset_checked == 0) fail("ready ports not checked during a reset");
+
+    // fill both buffers while compute is in reset
+    // After a compute reset the compute side takes buffer 0 first, so the
+    // burst in buffer 0 must get sequence number 0.
+    base = period + 2;
+    play_channel(1, 1, base, 40, 280);
+    play_channel(3, 1, base - 560, 640, 880);
+    name_burst(1, 0, base, 8'h80, -1, ANALYZED, -1, "full at the end of a compute reset");
+    name_burst(1, 2, base - 560, 8'h80, -1, ANALYZED, -1, "full at the end of a compute reset");
+    wait_period(base + 20);
+    at_hclk();
+    rst_cmp_n = 1'b0;
+    compute_reset_seen();
+    wait_period(base + 90);
+    read_reg(CAP_STATUS, status);
+    if (status[8] == status[12]) begin
+      fail($sformatf("compute held in reset: CAP_STATUS 0x%04h shows no single capture", status[15:0]));
+    end else begin
+      tag_sequence[3 ^ 8'h80] = status[8] ? 0 : 1;
+      tag_sequence[8'h25 ^ 8'h80] = status[8] ? 1 : 0;
+      note($sformatf("compute held in reset: burst 0 of case modulations captured into buffer %0d",
+                     status[8] ? 0 : 1));
+    end
+    do begin
+      repeat (100) at_hclk();
+      read_reg(CAP_STATUS, status);
+    end while (!(status[9] && status[13]) && period < base + 500);
+    if (!(status[9] && status[13]) || status[10] || status[14])
+      fail($sformatf("compute held in reset: CAP_STATUS 0x%04h shows no two full buffers", status[15:0]));
+    note("compute reset released with both buffers full");
+    at_hclk();
+    rst_cmp_n = 1'b1;
+    wait_alive(2'b01, "after the long compute reset");
+    wait_reports(300.0, "both buffers full at a compute reset");
+    check_counters(4, 3, 1, 0, 0, 2, "after both buffers");
+    check_idle("both buffers full at a compute reset");
   endtask
 
   task automatic random_host_traffic(input real duration_ns);
