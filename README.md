@@ -52,8 +52,8 @@ in `signoff/pending` with its figure.
 | Static IR drop | 3% a rail | 0.189% (2.27 mV) at 133.2 mW | P11 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
 | Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 or 16 of 20 with the capture testbench, as the draw varies by one control mutant; 27 and 14 or 15 with the top-level bench alone, which is what a release counts | signoff `mutants` (`--only bench,mutants,coverage`) |
-| Coverage | 90% lines and branches | 98.3% lines, 96.8% branches (96.6% by the top-level bench alone) | signoff `coverage` (`--only bench,mutants,coverage`) |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
+| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
 | Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
 | Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
 | Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P10, `scripts/scan_shift_sim.sh` |
