@@ -69,8 +69,11 @@ set shift_hold_margin 0.10
 set groute_slew_margin 20
 set groute_cap_margin 20
 # The routed ECO repairs on the extraction, but its own reroute and the
-# hold buffers change routes again, so it keeps the same margins.
-set eco_slew_margin 20
+# hold buffers change routes again, so it keeps the same load margin. Its
+# setup repair only sizes, and in P13 the worst path kept an xnor2_1 (one
+# size in the kit) driving 0.18 pF at a 2.3 ns transition, 1.8 ns of that
+# path, so every net over half the slew limit is buffered.
+set eco_slew_margin 50
 set eco_cap_margin 20
 # A net that is still over a limit after that repair is driven through
 # this buffer, placed beside its driver (flow/lib/eco.tcl).

@@ -209,7 +209,11 @@ proc build_trunk {mux clock fanouts} {
   set parts [bisect_sinks $sinks $regions]
   foreach part $parts point [branch_points $root_x $root_y $parts] {
     lassign $point x y wire
-    set branch [odb::dbNet_create $block ${clock}_branch$region]
+    # The net must not share its buffer's name: a SPEF node name.N of
+    # such a net reads as pin N of the instance, and the timer then drops
+    # the node and its wires (P12 and P13: the eight branch nets without
+    # or with partial parasitics).
+    set branch [odb::dbNet_create $block ${clock}_region$region]
     $branch setSigType CLOCK
     add_clock_buffer $clock_tap_buffer ${clock}_branch$region $x $y $trunk $branch
     puts [format "trunk %s: region %d, %d sinks, branch buffer at %.0f %.0f um, %.0f um to the centroid" \
