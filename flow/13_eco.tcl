@@ -57,6 +57,18 @@ dict for {prefix port} $controller_pins {
   puts "eco: [llength $loads] flops of $prefix on a clock buffer"
 }
 
+# buffer the slow routed nets at their drivers
+# Once the repair below changes a net, the timer reads it from the placement
+# alone, so a net that runs round a bank looks short again after its load is
+# sized. In P13 an xnor2_1 drove 0.18 pF round an SRAM bank at a 2.2 ns
+# transition, 1.7 ns of the worst path, and the repair left it. Every net
+# over half the slew limit on the extraction is therefore buffered beside
+# its driver first.
+set drive_slew 1.25
+set_max_transition $drive_slew [current_design]
+puts "eco: [buffer_over_limit_drivers $eco_drive_buffer eco_slow] nets over $drive_slew ns buffered at their drivers"
+set_max_transition 100 [current_design]
+
 # repair slew and load, then setup and hold, and legalize
 # The routes that the ECO itself changes move loads again, and P12's
 # sign-off found 24 pins over the load limit after a repair without margin,

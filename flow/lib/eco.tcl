@@ -24,6 +24,8 @@ proc buffer_over_limit_drivers {buffer_cell prefix} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets {}
   foreach name [limit_violators] {
+    # ports are the chip's to drive and load
+    if {[string first / $name] < 0} continue
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       error "eco: violating pin $name not found"
