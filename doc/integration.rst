@@ -167,10 +167,10 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run P11's database in the ``build/x1``
-folder, with the hand-off SPEF (record ``runs/handoff_views.rst``). The
-timing models hold the same trees as ``max_clock_tree_path`` and
-``min_clock_tree_path``, without derate.
+``scripts/check_clock_tree.sh`` on run P14's database with the sign-off
+tool's extraction (record ``runs/p13.rst``). The timing models hold the
+same trees as ``max_clock_tree_path`` and ``min_clock_tree_path``, without
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -183,34 +183,37 @@ timing models hold the same trees as ``max_clock_tree_path`` and
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 3.293 ns (target 2.7)
-     - 1.769 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.777 ns slow,
-       0.581 ns fast (target 0.6).
+     - 3.187 ns (target 2.7)
+     - 1.589 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.778 ns slow,
+       0.424 ns fast (target 0.6).
    * - ``clk_cap``
      - 12.207 ns
-     - 2.299 ns (target 2.7)
-     - 1.194 ns
+     - 2.500 ns (target 2.7)
+     - 1.222 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.543 ns slow, 0.370 ns fast.
+       clock controller at the pin. Skew 0.609 ns slow (target 0.6),
+       0.361 ns fast.
    * - ``hclk``
      - 20 ns
-     - 1.24 to 1.29 ns
-     - 0.56 to 0.59 ns
+     - 0.99 to 1.16 ns
+     - 0.45 to 0.54 ns
      - The AHB fabric's clock. Its tree root is a mux that selects
        ``scan_clk`` in test mode.
    * - ``scan_clk``
      - 40 ns
-     - 3.83 ns in shift
-     - 2.03 ns in shift
+     - 1.89 to 3.09 ns in shift
+     - 0.88 to 1.71 ns in shift
      - Tester clock, used only in test mode. It reaches every register in
        shift.
 
-The hclk and scan_clk figures are the models' ``max_clock_tree_path`` (rise
-and fall), which carry no derate. The clock controllers' own four flops sit at the pins and are
-clocked after about 0.15 ns at the slow corner, which is the models'
+The hclk and scan_clk figures run from the models' ``min_clock_tree_path``
+to their ``max_clock_tree_path`` (rise and fall), which carry no derate.
+The clock controllers' own four flops sit at the pins and are clocked after
+about 0.1 ns at the slow corner, which is the models'
 ``min_clock_tree_path`` for clk_cmp and clk_cap. Note that clk_cmp is over
-its insertion target (see the last section).
+its insertion and skew targets, and clk_cap over its skew target, at the
+slow corner (see the last section).
 
 Each reset is active low, asserts asynchronously and is released inside the
 block on its own clock. In test mode the reset pins drive the flops
@@ -346,8 +349,9 @@ and loaded with 10 fF.
      - held at 1 and 1
 
 The flat block's worst port slacks with these budgets counted from the clock
-pin, at the slow corner and with the 5% derate, from run P11's database
-(development figures, see the last section):
+pin, at the slow corner and with the 5% derate, from run P11's database.
+They were not taken again on P14's database, whose routes and clock trees
+differ, so read them as development figures:
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +407,7 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed below. The endpoint counts
-were taken with the timer on run P11's database at the slow corner by
+were taken with the timer on run P14's database at the slow corner by
 ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``): the
 endpoints of the setup (and recovery) paths that the exception's ``-from`` and ``-to`` select. Each
 ``set_false_path -hold`` beside a bound cuts the hold (and removal) checks
@@ -433,25 +437,25 @@ of the same paths. No exception lies inside one clock.
    * - func
      - ``set_max_delay 8.695 -from test_occ_en[0]`` and ``12.207 -from
        test_occ_en[1]``, hold cut
-     - 1 and 1
+     - 1 and 2
      - The chip holds the capture enables static outside test, and each
        meets only its own controller.
    * - func
      - ``set_max_delay`` of the receiving period between each pair of
        clk_cmp, clk_cap and hclk, hold cut
-     - 246 in all, see below
+     - 231 in all, see below
      - Every crossing is a four-phase handshake on synchronized levels with
        the data held from request to acknowledge, so the data settles a
        receiving cycle before the synchronizer passes the request.
    * - shift
      - ``set_max_delay 40 -from`` the three resets and ``test_occ_en``,
        hold cut
-     - 3,072, 197, 71, 1 and 1
+     - 3,080, 197, 71, 1 and 2
      - In test mode the reset pins drive the flops directly, and the tester
        changes the resets and the capture enables only between patterns.
    * - capture
      - as in shift
-     - 3,072, 197, 71, 1 and 1
+     - 3,080, 197, 71, 1 and 2
      - As in shift.
    * - capture
      - ``set_max_delay`` of the receiving period between each pair of
@@ -462,7 +466,7 @@ of the same paths. No exception lies inside one clock.
 The crossing endpoints in func (capture in parentheses, with scan_clk for
 hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 37 (37), clk_cap to
 clk_cmp 75 (75), clk_cap to hclk 17 (17), hclk to clk_cmp 51 (51), hclk to
-clk_cap 48 (48). Over the three modes these are 7,161 endpoints.
+clk_cap 48 (48). Over the three modes these are 7,180 endpoints.
 
 Test
 ----
@@ -619,16 +623,18 @@ What is not signed off
 ----------------------
 
 The block is not signed off. ``signoff/pending`` lists every miss with its
-figure. In run P12 these were setup at the slow corner (-0.790 ns in func
-and capture, 65 endpoints), 70 slew and 24 load violations, one open net
-and eight nets without parasitics on clk_cmp's trunk, and clock-path slew at
-the typical corner (235.75 ps against 150 ps). Hold was met in every mode.
-DRC, LVS, IR drop and the own checks were last run on P11.
+figure. In run P14 these were setup at the slow corner (-0.961 ns in func
+and capture, 56 endpoints), one output over the load limit
+(``bus_out[14]$_DFF_P_/Q``, 303.8 fF against 300 fF), one clock pin over
+the clock-path slew limit at the typical corner, and clk_cmp's insertion
+and skew (3.187 ns and 0.778 ns at the slow corner) and clk_cap's skew
+(0.609 ns). The worst setup paths of P14 are clock skew more than logic:
+the launching register sits behind trunk branch 7 and the capturing one
+behind branch 6, 0.65 ns apart. Hold is met in every mode.
 
-The committed views were built from run P11's database in the ``build/x1``
-folder, whose ECO was run again as P11a and has 172 open nets. Their figures
-are for development only. The views must be rebuilt with ``make handoff``
-from the signed-off run before the chip uses them.
+The committed views were built by ``make handoff`` from run P14's
+database. Rebuild them with ``make handoff`` from the signed-off run before
+the chip's sign-off uses them.
 
 These hand-off points are known weaknesses:
 

@@ -135,3 +135,86 @@ already been declared in this scope"). The clock tree check stopped on the
 SPEF warnings of the same nets, and the standalone constraints, four-state
 reset, RTL controller simulation and starting utilization passed. Its
 ``--record`` wrote ``runs/signoff.csv``, which is renewed again from P14.
+
+P14
+---
+
+Run P14 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with a
+new, empty build folder, started at commit 238dc38 (the branch nets named
+``clk_cmp_region0`` to ``7``, and a 50% slew margin in the ECO's
+repair_design). The clone was brought to f2b0a43 while the route stage ran,
+before the ECO stage began, so the ECO ran with the driver-side buffers of
+E1's second probe, and to bb3d870 (pending rows only) before the sign-off
+began. No stage before the ECO reads the files that these commits change,
+so every stage ran from bb3d870's inputs. Synthesis to the detailed route
+gave P13's figures. The ECO read -1.196 ns, buffered 389 nets over 1.25 ns
+at their drivers, and ended its own estimate at -0.794 ns; its route ended
+with 0 violations.
+
+With their parasitics in place, the trunk's branch nets carry 0.52 pF each
+and take about 0.4 ns, where the tree stage had estimated them lighter.
+The worst setup path is now clock skew more than logic::
+
+     8  520.4328    0.0933    0.3966    0.9425 ^ clk_cmp_branch7/X (sg13g2_buf_16)
+                    0.0321    0.0016    2.9573 ^ u_cmp.total_carry_q[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+     8  515.1057    0.1641    0.4368    9.9589 ^ clk_cmp_branch6/X (sg13g2_buf_16)
+                    0.0318    0.0011   11.0072 ^ u_cmp.gd_d_q[39]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                       -0.9610   slack (VIOLATED)
+
+The launching register is clocked 0.65 ns after the capturing one. The
+project's clock tree check on P14's database, with the sign-off tool's
+extraction, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock, slow corner
+     - Insertion
+     - Skew
+     - Target
+     - Tree stage estimate
+   * - clk_cmp
+     - 3.187 ns
+     - 0.778 ns
+     - 2.7 and 0.6 ns
+     - 2.285 to 2.486 ns
+   * - clk_cap
+     - 2.500 ns
+     - 0.609 ns
+     - 2.7 and 0.6 ns
+     - 1.863 to 2.404 ns
+
+At the fast corner both clocks pass (clk_cmp 1.589 and 0.424 ns, clk_cap
+1.222 and 0.361 ns). The trunk is balanced on the tree stage's estimate,
+which reads its long branches about 0.7 ns light, so the next fix is to
+balance the trunk's groups on the routed extraction in the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (slow corner, sign-off)
+     - P12
+     - P13
+     - P14
+   * - Setup WNS, endpoints, TNS
+     - -0.790 ns, 65, -22.2 ns
+     - -1.319 ns, 93, -50.7 ns
+     - -0.961 ns, 56, -15.5 ns
+   * - Pins over the slew / load limit
+     - 70 / 24
+     - 18 / 4
+     - 0 / 1
+   * - Open nets / nets without parasitics
+     - 1 / 8
+     - 0 / 8
+     - 0 / 0
+   * - Clock pins over the clock slew limit (typical)
+     - 55
+     - 1
+     - 1
+   * - clk_cmp insertion / skew, extracted
+     - not run
+     - not run (SPEF warnings)
+     - 3.187 / 0.778 ns
