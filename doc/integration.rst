@@ -155,8 +155,8 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.189% on VDD (2.27 mV)
-and 0.183% on VSS in run P11's sign-off. The block's own sign-off check
+supply pins to the feed points. The block measured 0.130% (1.56 mV) on its
+worst rail at 175.4 mW in run P14's sign-off. The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 

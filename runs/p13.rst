@@ -218,3 +218,41 @@ balance the trunk's groups on the routed extraction in the ECO.
      - not run
      - not run (SPEF warnings)
      - 3.187 / 0.778 ns
+
+P14's verdict
+-------------
+
+The whole sign-off ended::
+
+    SIGNOFF OPEN parsley_uba (not signed off): 26 passed; open: slack, clocks, electrical, rebuilt; not applicable: frozen, levels, faults, record
+
+drc passed (0 markers, 4,620 s), and so did lvs, routing, parasitics,
+antenna, gatesim (24 of 24), equiv, rtl, structure, crossings, power
+(175.4 mW, of which 100.8 mW in the clock network; P11 133.2 mW) and ir
+(0.130%, 1.56 mV). rebuilt was open because P14's clone still held older
+views; the views were committed from P14's ``make handoff`` afterwards
+(commit 3258063). The own checks gave::
+
+    signoff: own: scan_shift pass 109 s
+    signoff: own: fourstate pass 1 s
+    signoff: own: occ_pulses pass 1 s
+    signoff: own: occ_routed pass 84 s
+    signoff: own: occ_routed_cases pass 86 s
+    signoff: own: clock_tree open (pending) 148 s
+    signoff: own: bus_latency pass 94 s
+    signoff: own: standalone_sdc pass 271 s
+    signoff: own: utilization pass 95 s
+    signoff: command and own checks give no failure outside pending
+
+Still open after P14, in the order of the next work:
+
+- clk_cmp's trunk, balanced on the estimate, is 0.7 ns slower on the
+  extraction and leaves 0.78 ns of skew, which sets the worst setup paths.
+- Lane cells on both sides of an SRAM bank (46.0% outside their band)
+  send nets round the bank's end; the driver-side buffers now carry them.
+- ``bus_out[14]$_DFF_P_`` is 750 um from its clock driver (167 ps of
+  clock slew at the typical corner) and drives its output pin through
+  303.8 fF. The driver-side buffering skips nets that reach a port.
+- The clock network draws 100.8 of the 175.4 mW, against 133.2 mW in all
+  for P11, which had no designed trunk. This was read from the report and
+  not examined further.

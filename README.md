@@ -10,9 +10,9 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Routed design, run P12](runs/routed_p12.png)
+![Routed design, run P14](runs/routed_p14.png)
 
-The picture is run P11's final layout: SRAMs dark grey, flops coloured by
+The picture is run P14's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -22,48 +22,77 @@ explains the colours.
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
-signed off**. Run R1 ran `make signoff` at commit eb9ebf2 in a fresh clone
-with an empty build folder: every stage from synthesis to GDS, then the
-sign-off, ended in SIGNOFF OPEN with 27 checks passed and slack, clocks and
-electrical open on their `signoff/pending` rows (`runs/first_full_run.rst`).
-The last whole run, P11 (commit 40c04ee: repair on the global route's
-guides, scan_clk delayed into the hclk tree, shift hold repaired on the
-routes), ended in SIGNOFF FAIL with 23 checks passed: the shift-mode port
-skew now passes, but 184 nets were open (routing, lvs, parasitics), and a
-first try at mending them (run P11a) left 172; see
-`runs/repair_on_guides.rst`. Run P11b (commit f5222e9) repaired shift hold
-inside an incremental global route and then had no open net in the routing,
-LVS and parasitics checks, the only ones it ran (`runs/eco_window.rst`).
-Every miss stands
-in `signoff/pending` with its figure.
+signed off**.
+
+Run P14 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone with a
+new, empty build folder, started at commit 238dc38. Before its ECO stage
+began, the clone was moved to commit f2b0a43 (a driver-side buffering step
+in the ECO's scripts) and, before its sign-off began, to bb3d870 (the
+pending rows). Every stage therefore ran from bb3d870's inputs. It ended in
+**SIGNOFF OPEN** with 26 checks passed and slack, clocks, electrical and
+rebuilt open on their `signoff/pending` rows (rebuilt because the clone
+still held the views of an older run; they were committed from P14 after
+it), and every own check passed but the clock tree check, which is open on
+its row. Its `--record` renewed `runs/signoff.csv`. Run P13, the same from
+an empty folder at 9992e5e, ended in SIGNOFF FAIL because clk_cmp's branch
+nets shared their buffers' names (see `runs/p13.rst`).
+Every miss stands in `signoff/pending` with its figure, and
+`runs/p13.rst` records P13 and P14.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P10 signoff `size` |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P10 |
-| Setup, func and capture, slow corner | met | -0.790 ns, 65 endpoints, -22.2 ns (**open**; P11: -2.137 ns) | P12 signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner | P12 signoff `slack` |
-| Slew and load | Liberty's limits | 70 and 24 pins over at the slow corner (**open**; P11: 344 and 70) | P12 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | P11 extracted: 3.417 ns (**open**) and 2.366 ns; P12 at the tree stage, estimated: 2.486 and 2.404 ns (not run extracted) | P11, `scripts/check_clock_tree.sh`; P12 `make cts` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | P11 extracted: 0.848 ns (**open**) and 0.579 ns; P12 at the tree stage, estimated: 0.202 and 0.541 ns (not run extracted) | P11, `scripts/check_clock_tree.sh`; P12 `make cts` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit; clock-path slew 235.75 ps against 150 ps at the typical corner at 55 pins (**open**) | P12 signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | P12: 1 net open and 3 minimum-area violations, all on clk_cmp's trunk net `clk_cmp_branch6` (**open**), 0 antenna violations; P11b: 0 open (P11: 184); P11: 0 DRC markers | P12 signoff `routing`, `antenna`; P11b `routing`, `lvs`; P11 `drc` |
-| Static IR drop | 3% a rail | 0.189% (2.27 mV) at 133.2 mW | P11 signoff `ir`, `power` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P14 signoff `size` |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
+| Setup, func and capture, slow corner | met | -0.961 ns, 56 endpoints, -15.45 ns (**open**; P13: -1.319 ns, P12: -0.790 ns) | P14 signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.006 ns (shift, fast corner) | P14 signoff `slack` |
+| Slew and load | Liberty's limits | 0 pins over the slew limit; 1 over the load limit at the slow corner, `bus_out[14]$_DFF_P_/Q` 303.8 fF against 300 fF (**open**; P12: 70 and 24) | P14 signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.187 ns (**open**), clk_cap 2.500 ns; fast corner 1.589 and 1.222 ns | P14, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.778 ns and clk_cap 0.609 ns (**open**); fast corner 0.424 and 0.361 ns | P14, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit; clock-path slew 167.37 ps against 150 ps at the typical corner at one pin, `bus_out[14]$_DFF_P_/CLK` (**open**; P12: 55 pins) | P14 signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS 13 of 13 with the SRAMs as black boxes; 0 antenna violations | P14 signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.130% (1.56 mV) on the worst rail at 175.4 mW (P11: 0.189% at 133.2 mW) | P14 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | P10 signoff `gatesim` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | P14 signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
 | Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7 | P10 signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | P10 signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P10, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on P11's routed cut at both corners, one of its nets without parasitics (open) | `scripts/occ_sim.sh`, P11 `--routed` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | P14 signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | P14 signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P14, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on P14's routed cut at both corners, and the bad inputs fail | `scripts/occ_sim.sh`, P14 `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P10, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P14, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.8 times
 the planned 32,000 and 6% under the size check's ceiling. The bench's
 survivors and what it does not check are listed in `tb/README.rst`.
+
+## Release 1.0
+
+Release 1.0 is **not signed off**. Its own check, `signoff run
+signoff/parsley_uba.toml --release` on P14's build at commit 3258063, had
+not ended when this section was written, and under the release bars the
+open rows of `signoff/pending` fail.
+
+The release is made from run P14's database (commit bb3d870), and its
+views are committed at commit 3258063. `make handoff` builds every view from
+`build/flow/final.odb` into `build/flow/handoff/`, and `make views` copies
+the small ones into `views/`. The sign-off's `rebuilt` check compares the
+committed views with the rebuilt ones.
+
+| View | File | Size (P14) | Committed |
+|---|---|---|---|
+| Layout | `parsley_uba.gds` | 132.9 MB | no |
+| Abstract | `parsley_uba.lef` | 831 kB | yes |
+| Timing models, func at slow, typical and fast; shift and capture at slow and fast | `parsley_uba_MODE_CORNER.lib` | 299 to 315 kB each | yes |
+| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 182 to 186 kB each | yes |
+| Scan netlist | `parsley_uba.v` | 21.0 MB | no |
+| Chain table | `parsley_uba_chains.txt` | 595 kB | yes |
+| Pin order | `parsley_uba_pins.txt` | 30 kB | yes |
+| Parasitics, one extraction linked under each corner's name | `parsley_uba.spef` | 123.3 MB | no |
+
+`doc/integration.rst` tells the chip team how to use them and what is not
+signed off.
 
 ## Documents
 
@@ -75,8 +104,8 @@ survivors and what it does not check are listed in `tb/README.rst`.
 - `doc/integration.rst`: the hand-off views, pin order, supply feed points,
   clocks, port budgets, timing exceptions and the test protocol
 - `views/`: the hand-off abstract, timing models, standalone constraints,
-  pin order and chain table, generated by `make handoff` from run P11's
-  database (development figures: that database has open nets)
+  pin order and chain table, generated by `make handoff` from run P14's
+  database (see Release 1.0)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the runs table and the records of the runs that decided something
 
@@ -115,8 +144,9 @@ the final netlist, four-state reset, clock controllers on the RTL and on the
 routed netlist with its bad input, clock tree on the extracted routes,
 standalone constraints against the mode files, starting utilization). An own check that fails counts as open when `signoff/pending`
 has a row under its name. `BUILD=build/NAME` builds and judges another
-folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run takes
-about three hours of flow and an hour of sign-off here, most of it in drc.
+folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run took
+96 minutes of flow (P13, 8 cores) and about 75 minutes of sign-off, most of
+it in drc.
 
 `make handoff` builds the hand-off views (GDS, abstract LEF, Liberty
 models, standalone SDCs, scan netlist, chain table, pin order and SPEF) from
