@@ -256,3 +256,16 @@ Still open after P14, in the order of the next work:
 - The clock network draws 100.8 of the 175.4 mW, against 133.2 mW in all
   for P11, which had no designed trunk. This was read from the report and
   not examined further.
+
+Release run
+-----------
+
+``signoff run signoff/parsley_uba.toml --release`` on P14's build, with
+the views committed from it, ended at commit d5b7a2d in::
+
+    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+
+rebuilt passed (13 of 13) and record passed. A first release run at commit
+3258063 failed record as well, because ``runs/signoff.csv`` there still held
+P11's figures, and an earlier start of it was stopped by the kernel's
+out-of-memory killer while two sign-offs and CI ran side by side.

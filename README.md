@@ -35,9 +35,8 @@ still held the views of an older run; they were committed from P14 after
 it), and every own check passed but the clock tree check, which is open on
 its row. Its `--record` renewed `runs/signoff.csv`. Run P13, the same from
 an empty folder at 9992e5e, ended in SIGNOFF FAIL because clk_cmp's branch
-nets shared their buffers' names (see `runs/p13.rst`).
-Every miss stands in `signoff/pending` with its figure, and
-`runs/p13.rst` records P13 and P14.
+nets shared their buffers' names. `runs/p13.rst` records P13 and P14, and
+every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,10 +68,15 @@ survivors and what it does not check are listed in `tb/README.rst`.
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its own check, `signoff run
-signoff/parsley_uba.toml --release` on P14's build at commit 3258063, had
-not ended when this section was written, and under the release bars the
-open rows of `signoff/pending` fail.
+Release 1.0 is **not signed off**. `signoff run signoff/parsley_uba.toml
+--release` on P14's build at commit d5b7a2d ended in
+
+    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+
+because the release bars allow no open row: setup at -0.961 ns, one clock
+pin over the clock-path slew limit and one pin over the load limit. The
+same run at commit 3258063 also failed `record`, since `runs/signoff.csv`
+still held P11's figures there.
 
 The release is made from run P14's database (commit bb3d870), and its
 views are committed at commit 3258063. `make handoff` builds every view from
