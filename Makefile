@@ -43,11 +43,13 @@ groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
 eco_shift_inputs := flow/13_eco_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
-eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
-final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
+eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
+extract_eco_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
+eco2_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco.odb $(BUILD)/eco.spef
+final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco2.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -112,6 +114,12 @@ $(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(PIN) $(OPENROAD) flow/13_eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 
+$(BUILD)/eco.spef: $(BUILD)/stamps/extract_eco
+	EXTRACT_STAGE=eco $(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract_eco.log 2>&1 || { tail -20 $(BUILD)/logs/extract_eco.log; exit 1; }
+
+$(BUILD)/eco2.odb: $(BUILD)/stamps/eco2
+	$(PIN) $(OPENROAD) flow/13_eco2.tcl > $(BUILD)/logs/eco2.log 2>&1 || { tail -20 $(BUILD)/logs/eco2.log; exit 1; }
+
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(PIN) $(OPENROAD) flow/14_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
 
@@ -122,7 +130,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco final gds place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco eco2 final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -137,6 +145,7 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco-shift: $(BUILD)/eco_shift.odb
 eco: $(BUILD)/eco.odb
+eco2: $(BUILD)/eco2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan

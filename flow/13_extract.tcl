@@ -1,9 +1,14 @@
-# Extraction of the routed design
+# Extraction of a routed stage, the route stage unless EXTRACT_STAGE names
+# another (eco, for the second ECO round)
 
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
-open_stage route
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
+if {$stage ni {route eco}} {
+  error "EXTRACT_STAGE is '$stage', not route or eco"
+}
+open_stage $stage
 
 # extract the routed wires
 # Extraction alters the router's patches in the database, which detailed
@@ -11,4 +16,4 @@ open_stage route
 # never the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
+write_spef $build/$stage.spef

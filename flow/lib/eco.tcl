@@ -56,3 +56,431 @@ proc buffer_over_limit_drivers {buffer_cell prefix} {
   }
   return $count
 }
+
+# Open a stage for an ECO round with both corners in func mode on the
+# built tree, and read the routed wires' parasitics
+# The kit's extraction rules have one corner, so both corners take them.
+# The placement estimate goes in first, so that every net that the round
+# changes is estimated from its pins' places. Without it the timer read a
+# changed net with no wire at all (EST-0027): on P12 the repair claimed
+# -0.165 ns where sign-off then read -0.790 ns. On P12's database the same
+# repair read -0.382 ns with the estimate in place.
+proc eco_open {stage spef} {
+  global slow_corner fast_corner route_threads
+  open_stage $stage [list $slow_corner $fast_corner]
+  set_thread_count $route_threads
+  set ::clock_tree_built 1
+  read_mode func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: before repair"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+# Every cell's master and place, by cell name
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# The pins of every signal and clock net, by net name
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap pin [$net getITerms] {
+      string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
+    }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Late arrival in ns of a pin, over the loaded corners
+proc late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "eco: no late arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Clock pins of the registers that a clock cell reaches through buffers,
+# inverters and clock gates, as timer pins (tree_sinks, flow/lib/clock.tcl)
+proc clock_sinks_below {inst} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach name [dict keys [tree_sinks [$inst getName]]] {
+    foreach pin [[$block findInst $name] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set timer_pin [sta::find_pin $name/[[$pin getMTerm] getName]]
+      if {[sta::is_clock $timer_pin]} {
+        lappend sinks $timer_pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean late arrival in ns of the registers below a clock cell
+proc mean_below {inst} {
+  set sinks [clock_sinks_below $inst]
+  if {![llength $sinks]} {
+    error "eco: no register below [$inst getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}[lmap pin $sinks {late_arrival $pin}]] / [llength $sinks]}]
+}
+
+# The delay buffers between a trunk tap and its branch net, from the branch
+# side, as put in by balance_trunk at the tree stage
+proc tap_chain {tap} {
+  global clock_delay_buffer
+  set chain {}
+  set inst $tap
+  while 1 {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: [$inst getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne $clock_delay_buffer || ![string match *_delay* [$inst getName]]} break
+    set chain [linsert $chain 0 $inst]
+  }
+  return $chain
+}
+
+proc pin_of {inst name} {
+  return [sta::find_pin [$inst getName]/$name]
+}
+
+# Take buffers out of a clock chain on the database itself
+# remove_buffers stopped inside the incremental route window (GRT-0703).
+# Each buffer's output net is joined to its input net: its loads move to
+# the input net, and the cell and its output net go.
+proc remove_clock_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $name not found"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      error "eco: $name is not connected"
+    }
+    set loads [lmap pin [$output getITerms] {
+      if {[$pin getInst] eq $inst} continue
+      set pin
+    }]
+    if {[llength [$output getBTerms]]} {
+      error "eco: $name drives a port"
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        $pin disconnect
+      }
+    }
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Balance a trunk's groups on the routed extraction
+# The tree stage balances the groups on the placement's estimate, which read
+# the long branch nets light: in P14 the groups' latest registers came out
+# from 2.445 to 3.187 ns at the slow corner on the extraction, against
+# 2.285 to 2.486 ns on the estimate, and the worst setup path was mostly
+# that skew. Each group's delay buffers lie beside its tap on short nets,
+# and its first buffer is the branch net's load, so delay is taken out or
+# put in on those short nets alone and the branch nets keep their
+# extracted wires. Groups are balanced on their registers' mean arrival:
+# on the latest, one late leaf (a group's sinks on both sides of a bank)
+# set the whole group early, and on P14's database the setup path from
+# a raised group into it then lost 0.37 ns. The target is the mean that
+# every group can reach: for each group, its mean less all that it can
+# shed. A group sheds the buffers after the first one, and with them its
+# tap, the first buffer then driving the group's tree. Early groups then
+# get delay buffers after their taps. Returns the number of buffers taken
+# out and put in.
+proc balance_trunk_routed {clock groups} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # The first buffer then drives the group's tree root in place of the
+  # tap's input, a few tens of fF more: about 0.06 ns at the slow corner.
+  set heavier 0.06
+
+  # measure the groups and what each can shed
+  set means {}
+  set options {}
+  set least {}
+  for {set index 0} {$index < $groups} {incr index} {
+    set tap [$block findInst ${clock}_tap$index]
+    if {$tap eq "NULL"} {
+      error "eco: ${clock}_tap$index not found"
+    }
+    set chain [tap_chain $tap]
+    set late [mean_below $tap]
+    dict set means $index $late
+    set tap_in [late_arrival [pin_of $tap A]]
+    # {shed cells-to-remove}: keep the first kept buffers and the tap
+    set choice [list [list 0 {}]]
+    for {set kept 1} {$kept < [llength $chain]} {incr kept} {
+      set removed [lrange $chain $kept end]
+      set shed [expr {$tap_in - [late_arrival [pin_of [lindex $removed 0] A]]}]
+      lappend choice [list $shed [lmap inst $removed {$inst getName}]]
+    }
+    if {[llength $chain]} {
+      set first [lindex $chain 0]
+      set shed [expr {[late_arrival [pin_of $tap X]] - [late_arrival [pin_of $first X]] - $heavier}]
+      if {$shed > 0} {
+        lappend choice [list $shed [lmap inst [concat [lrange $chain 1 end] [list $tap]] {$inst getName}]]
+      }
+    }
+    dict set options $index $choice
+    lappend least [expr {$late - [tcl::mathfunc::max {*}[lmap option $choice {lindex $option 0}]]}]
+  }
+  set target [tcl::mathfunc::max {*}$least]
+  puts "eco: $clock mean arrival by group [join [lmap time [dict values $means] {format %.3f $time}] { }] ns"
+  puts "eco: $clock least reachable by group [join [lmap time $least {format %.3f $time}] { }] ns"
+  puts [format "eco: %s groups' mean arrivals %.3f to %.3f ns, target %.3f ns" $clock \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+
+  # shed what lands each group nearest the target without passing it
+  set removed {}
+  dict for {index choice} $options {
+    set late [dict get $means $index]
+    set best {}
+    foreach option $choice {
+      lassign $option shed cells
+      set after [expr {$late - $shed}]
+      if {$after > $target + 0.005} continue
+      if {![llength $best] || abs($after - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $after $cells]
+      }
+    }
+    lappend removed {*}[lindex $best 1]
+  }
+  if {[llength $removed]} {
+    foreach name $removed {
+      if {[$block findInst $name] eq "NULL"} {
+        error "eco: $name not found"
+      }
+    }
+    remove_clock_buffers $removed
+  }
+  puts "eco: $clock [llength $removed] trunk buffers taken out"
+
+  # delay the early groups after their taps
+  # The step is a delay buffer's own delay on a short net, from the chains
+  # that the tree stage built.
+  set step 0.13
+  set added 0
+  for {set index 0} {$index < $groups} {incr index} {
+    set tap [$block findInst ${clock}_tap$index]
+    if {$tap eq "NULL"} {
+      # the tap went, and the first delay buffer drives the group's tree
+      set chain {}
+      set root_pins {}
+      foreach inst [$block getInsts] {
+        if {[string match ${clock}_delay${index}_* [$inst getName]]} { lappend chain $inst }
+      }
+      if {[llength $chain] != 1} {
+        error "eco: group $index of $clock lost its tap and has [llength $chain] delay buffers"
+      }
+      set driver [lindex $chain 0]
+    } else {
+      set driver $tap
+    }
+    set late [mean_below $driver]
+    set count [expr {int(floor(($target - $late + $step / 2) / $step))}]
+    lassign [$driver getLocation] x y
+    for {set round 0} {$round < $count} {incr round} {
+      set net [[$driver findITerm X] getNet]
+      set loads [lmap pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
+        -buffer_name ${clock}_late${index}_$round -net_name ${clock}_late${index}_${round}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+  }
+  puts "eco: $clock $added delay buffers put in after early taps"
+
+  # measure again
+  set after {}
+  for {set index 0} {$index < $groups} {incr index} {
+    set tap [$block findInst ${clock}_tap$index]
+    if {$tap eq "NULL"} {
+      foreach inst [$block getInsts] {
+        if {[string match ${clock}_delay${index}_* [$inst getName]]} { set tap $inst }
+      }
+    }
+    lappend after [mean_below $tap]
+  }
+  puts [format "eco: %s groups' mean arrivals after balancing %.3f to %.3f ns" $clock \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  puts "eco: $clock by group [join [lmap time $after {format %.3f $time}] { }] ns"
+  return [list [llength $removed] $added]
+}
+
+# Hang each register that sits far from its clock driver, on a net of the
+# tree that also drives buffers, on the nearest of those buffers' nets.
+# In P14 bus_out[14]'s flop hung 750 um from its driver on such a net of
+# clk_cap's tree, 30 um from five leaf buffers of the same net, and broke
+# the clock-path slew limit. Returns the number of registers moved.
+proc move_far_clock_sinks {far_um near_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far [expr {$far_um * $dbu}]
+  set near [expr {$near_um * $dbu}]
+  set moved 0
+  foreach driver [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]]} continue
+    set output [$driver findITerm X]
+    if {$output eq "NULL"} {
+      set output [$driver findITerm Y]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$driver getName]/[[$output getMTerm] getName]]]} continue
+    set buffers {}
+    set registers {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      if {[regexp {^sg13g2_(buf|inv)} [[$load getMaster] getName]]} {
+        lappend buffers $load
+      } elseif {[[$load getMaster] isSequential]} {
+        lappend registers $pin
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach pin $registers {
+      lassign [[$pin getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
+      set best {}
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $buffer]
+        }
+      }
+      lassign $best distance buffer
+      if {$distance > $near} continue
+      set target [[$buffer findITerm X] getNet]
+      if {$target eq "NULL"} continue
+      $pin disconnect
+      $pin connect $target
+      puts [format "eco: %s moved from %s (%.0f um) to %s (%.0f um)" [[$pin getInst] getName] [$driver getName] \
+        [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] [$buffer getName] [expr {double($distance) / $dbu}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Repair slew, load, setup and hold on the routed design, and legalize.
+# The new buffers' names start with the prefix.
+proc eco_repair {prefix} {
+  global eco_drive_buffer eco_slew_margin eco_cap_margin setup_margin hold_margin
+
+  # buffer the slow routed nets at their drivers
+  # Once the repair below changes a net, the timer reads it from the
+  # placement alone, so a net that runs round a bank looks short again
+  # after its load is sized. In P13 an xnor2_1 drove 0.18 pF round an SRAM
+  # bank at a 2.2 ns transition, 1.7 ns of the worst path, and the repair
+  # left it. Every net over half the slew limit on the extraction is
+  # therefore buffered beside its driver first.
+  set drive_slew 1.25
+  set_max_transition $drive_slew [current_design]
+  puts "eco: [buffer_over_limit_drivers $eco_drive_buffer ${prefix}_slow] nets over $drive_slew ns buffered at their drivers"
+  set_max_transition 100 [current_design]
+
+  # repair slew and load, then setup and hold, and legalize
+  # The routes that the ECO itself changes move loads again, and P12's
+  # sign-off found 24 pins over the load limit after a repair without
+  # margin, the worst setup path starting at a flop that drove 0.32 pF at a
+  # 1.0 ns transition. The repair keeps the global route's margins.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  report_check_types -max_slew -max_capacitance -max_fanout
+  # What repair_design leaves over a limit gets a buffer beside its driver.
+  # In P12 it left _142373_ (o21ai_1, no larger size in the kit) driving
+  # one load through 0.31 pF of routed wire at a 4.2 ns transition.
+  puts "eco: [buffer_over_limit_drivers $eco_drive_buffer ${prefix}_drive] nets buffered at their drivers"
+  report_check_types -max_slew -max_capacitance -max_fanout
+  # Buffer removal crashed the setup repair on a routed design (signal 11
+  # in UnbufferMove), and its rebuffering strings chains of buffers, so it
+  # only sizes, swaps, clones and splits.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  detailed_placement
+  check_placement -verbose
+  puts "eco: after repair"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+# Unroute every net of a new, resized or moved cell, or of a cell named in
+# the changed dictionary, and every net whose pins changed, against the
+# cells and pins noted before the ECO; then route them again inside the
+# incremental route window and repair antennas. Reports go under the name.
+proc eco_reroute {before net_pins_before changed name} {
+  global reports
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![dict exists $changed $cell] && [dict exists $before $cell] \
+        && [dict get $before $cell] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # a net whose pins changed, as where a trunk buffer went or a register
+  # moved to another clock net
+  dict for {net_name pins} [net_pins] {
+    if {![dict exists $net_pins_before $net_name] || [dict get $net_pins_before $net_name] ne $pins} {
+      dict set touched $net_name [$block findNet $net_name]
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+
+  # route them again
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+  # protect the gates that the routed wires left open to antennas
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  }
+  global_connect
+  check_antennas -report_file $reports/${name}_antennas.rpt
+}
