@@ -42,14 +42,16 @@ repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.o
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
-eco_shift_inputs := flow/13_eco_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
+eco_shift_inputs := flow/13_eco_shift.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
 eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
 extract_eco_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 eco2_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco.odb $(BUILD)/eco.spef
-final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco2.odb
+extract_eco2_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco2.odb
+eco_hold_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco2.odb $(BUILD)/eco2.spef
+final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 extract_eco2 eco_hold final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -120,6 +122,12 @@ $(BUILD)/eco.spef: $(BUILD)/stamps/extract_eco
 $(BUILD)/eco2.odb: $(BUILD)/stamps/eco2
 	$(PIN) $(OPENROAD) flow/13_eco2.tcl > $(BUILD)/logs/eco2.log 2>&1 || { tail -20 $(BUILD)/logs/eco2.log; exit 1; }
 
+$(BUILD)/eco2.spef: $(BUILD)/stamps/extract_eco2
+	EXTRACT_STAGE=eco2 $(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract_eco2.log 2>&1 || { tail -20 $(BUILD)/logs/extract_eco2.log; exit 1; }
+
+$(BUILD)/eco_hold.odb: $(BUILD)/stamps/eco_hold
+	$(PIN) $(OPENROAD) flow/13_eco_hold.tcl > $(BUILD)/logs/eco_hold.log 2>&1 || { tail -20 $(BUILD)/logs/eco_hold.log; exit 1; }
+
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(PIN) $(OPENROAD) flow/14_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
 
@@ -130,7 +138,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco eco2 final gds place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco eco2 eco-hold final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -146,6 +154,7 @@ route: $(BUILD)/route.odb
 eco-shift: $(BUILD)/eco_shift.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
+eco-hold: $(BUILD)/eco_hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan

@@ -18,7 +18,16 @@ set net_pins_before [net_pins]
 
 # repair inside an incremental route window, and route the changes
 global_route -start_incremental
-eco_repair eco2
+# split leaf clock nets over 150 fF or the fanout limit (flow/13_eco.tcl)
+puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8] leaf clock nets split"
+# A leaf clock buffer's delay buffer on a short net takes about 0.13 ns at
+# the slow corner; the margin keeps 0.05 ns on both sides of the registers.
+# A delayed leaf may come 0.25 ns after the tree's latest register: after
+# the first round's balance clk_cmp's registers spread over 0.30 ns on the
+# extraction (P15), so the spread stays under the 0.6 ns skew target.
+lassign [skew_late_leaves u_occ_cmp.u_root 0.13 0.05 0.25] leaves added
+puts "eco: $leaves leaf clock nets delayed with $added buffers"
+eco_repair eco2 $before
 eco_reroute $before $net_pins_before {} eco2
 
 save_stage eco2

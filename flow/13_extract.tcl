@@ -1,12 +1,13 @@
 # Extraction of a routed stage, the route stage unless EXTRACT_STAGE names
-# another (eco, for the second ECO round)
+# another (eco for the second ECO round, eco2 for the shift-mode hold round
+# after it)
 
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
 set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
-if {$stage ni {route eco}} {
-  error "EXTRACT_STAGE is '$stage', not route or eco"
+if {$stage ni {route eco eco2}} {
+  error "EXTRACT_STAGE is '$stage', not route, eco or eco2"
 }
 open_stage $stage
 

@@ -91,6 +91,34 @@ proc cell_places {} {
   return $places
 }
 
+# Legalize with the cells noted before held in place, so that only new and
+# resized cells move. A legalization that moved unchanged cells rerouted
+# their nets too: in P15's first round 8,635 nets, among them clk_cmp's
+# branch nets, which then took antenna diodes past the fanout limit. If the
+# held placement leaves no room, every cell may move.
+proc legalize_changed {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalization with [llength $held] cells held failed ($message), so every cell may move"
+    detailed_placement
+  } else {
+    puts "eco: legalized with [llength $held] cells held"
+  }
+  check_placement -verbose
+}
+
 # The pins of every signal and clock net, by net name
 proc net_pins {} {
   set pins {}
@@ -376,12 +404,17 @@ proc move_far_clock_sinks {far_um near_um} {
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
       set best {}
       foreach buffer $buffers {
+        # a buffer's net keeps to the kit's fanout limit of 8 (P15 hung
+        # bus_out[14] on a leaf with eight loads already)
+        set out [[$buffer findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] > 8} continue
         lassign [$buffer getLocation] buffer_x buffer_y
         set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
           set best [list $distance $buffer]
         }
       }
+      if {![llength $best]} continue
       lassign $best distance buffer
       if {$distance > $near} continue
       set target [[$buffer findITerm X] getNet]
@@ -396,9 +429,10 @@ proc move_far_clock_sinks {far_um near_um} {
   return $moved
 }
 
-# Repair slew, load, setup and hold on the routed design, and legalize.
-# The new buffers' names start with the prefix.
-proc eco_repair {prefix} {
+# Repair slew, load, setup and hold on the routed design, and legalize
+# against the cells noted before. The new buffers' names start with the
+# prefix.
+proc eco_repair {prefix before} {
   global eco_drive_buffer eco_slew_margin eco_cap_margin setup_margin hold_margin
 
   # buffer the slow routed nets at their drivers
@@ -430,8 +464,7 @@ proc eco_repair {prefix} {
   # only sizes, swaps, clones and splits.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-  detailed_placement
-  check_placement -verbose
+  legalize_changed $before
   puts "eco: after repair"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -483,4 +516,203 @@ proc eco_reroute {before net_pins_before changed name} {
   }
   global_connect
   check_antennas -report_file $reports/${name}_antennas.rpt
+}
+
+# Open a stage in shift mode with both corners on the routed wires'
+# parasitics, and repair hold inside an incremental route window, which is
+# left open for the caller to end. The ECO rounds repair in func mode, and
+# P10 then missed hold in shift mode alone (-0.160 ns at scan_out, -0.109
+# ns at u_pre's SRAM inputs). Returns the cells and net pins noted before
+# the repair.
+proc shift_hold_repair {stage spef} {
+  global slow_corner fast_corner min_routing_layer max_routing_layer clock_layers layer_adjustments \
+    shift_hold_margin
+  open_stage $stage [list $slow_corner $fast_corner]
+  set ::clock_tree_built 1
+  read_mode shift
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $spef
+  }
+  set before [cell_places]
+  set net_pins_before [net_pins]
+  puts "shift hold: before repair"
+  report_worst_slack -min -digits 3
+
+  # A change made outside a window takes the wires and guides of some of
+  # its nets, and no later window routes them again: P11 left 184 nets
+  # open that way. The window's end routes them afresh and stores their
+  # guides.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_layers -]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 2
+  legalize_changed $before
+  puts "shift hold: after repair"
+  report_worst_slack -min -digits 3
+  return [list $before $net_pins_before]
+}
+
+# A pin's slack in ns on the loaded corners, or a large number where no
+# path is timed through it
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value] || $value > 1e6} {
+    return 1e6
+  }
+  return $value
+}
+
+# Delay the clock of each leaf net whose registers miss setup where the
+# paths from those registers have slack to give (useful skew)
+# In P15 the worst setup paths ended at the top bits of 40-bit additions
+# (gd_n_i, acc0_q, base_q), whose carry chains the kit's cells cannot
+# make faster, while the paths that start at those registers had slack.
+# A leaf that drives registers alone gets delay buffers after its driver:
+# no more than its registers' worst setup miss and a margin, no more than
+# the least slack of the paths from its registers less the margin, and no
+# more than extra ns later than the latest register of the tree before, so
+# that insertion and skew grow by extra at most. The hold repairs that
+# follow see the later clocks.
+# Decisions are taken on the timing before any change, and a change only
+# gives paths into the delayed registers more time, so that they hold
+# together. Returns the leaves and the buffers put in.
+proc skew_late_leaves {root step margin extra} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root_inst [$block findInst $root]
+  if {$root_inst eq "NULL"} {
+    error "eco: clock root $root not found"
+  }
+  set latest 0
+  set inside {}
+  set drivers {}
+  foreach pin [clock_sinks_below $root_inst] {
+    set latest [expr {max($latest, [late_arrival $pin])}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    dict set inside [$inst getName] 1
+    if {[$inst findITerm D] eq "NULL" || [pin_slack [pin_of $inst D] max] >= 0} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set leaves 0
+  set added 0
+  foreach name [dict keys $drivers] {
+    set driver [$block findInst $name]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set net [[$driver findITerm X] getNet]
+    set need 0
+    set allow 1e6
+    set room 1e6
+    set plain 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      # the tree builder's dummy loads stay where they are
+      if {[string match clkload* [$load getName]]} continue
+      if {![dict exists $inside [$load getName]] || [$load findITerm CLK] eq "NULL" || [$load findITerm D] eq "NULL" || [$load findITerm Q] eq "NULL"} {
+        set plain 0
+        break
+      }
+      set need [expr {max($need, -[pin_slack [pin_of $load D] max])}]
+      set allow [expr {min($allow, [pin_slack [pin_of $load Q] max] - $margin)}]
+      set room [expr {min($room, $latest + $extra - [late_arrival [pin_of $load CLK]])}]
+    }
+    if {!$plain || $need <= 0} continue
+    set delay [expr {min($need + $margin, $allow, $room)}]
+    set count [expr {int(floor($delay / $step))}]
+    if {$count < 1} continue
+    lassign [$driver getLocation] x y
+    for {set round 0} {$round < $count} {incr round} {
+      set out [[$driver findITerm X] getNet]
+      set loads [lmap pin [$out getITerms] {
+        if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+        sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$out getName]] -load_pins $loads \
+        -buffer_name ${name}_skew$round -net_name ${name}_skew${round}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    incr leaves
+    puts [format "eco: %s delayed by %d buffers, setup miss %.3f ns, output slack %.3f ns, room %.3f ns" \
+      $name $count $need [expr {$allow + $margin}] $room]
+  }
+  return [list $leaves $added]
+}
+
+# Split each leaf clock net over the load or fanout limit: the half of its
+# registers further from the driver gets a buffer at its own centroid.
+# In P15 a leaf of clk_cmp's group 57 drove 207 fF to registers 160 um off
+# beside a bank, and three of them broke the clock-path slew limit at the
+# typical corner (154.65 ps against 150 ps); a leaf of clk_cap's tree drove
+# nine loads against the limit of 8. The registers behind the new buffer
+# come one stage later. Returns the number of leaves split.
+proc split_clock_leaves {cap_limit fanout_limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  foreach driver [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set output [$driver findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [pin_of $driver X]]} continue
+    set sinks {}
+    set plain 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+      if {![[[$pin getInst] getMaster] isSequential]} {
+        set plain 0
+        break
+      }
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $pin $x $y]
+    }
+    if {!$plain || [llength $sinks] < 2} continue
+    set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
+    if {$load <= $cap_limit && [llength $sinks] <= $fanout_limit} continue
+    # cut the sinks across their longer side, as the trunk does
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach part $parts {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set center_x [expr {$sum_x / [llength $part]}]
+      set center_y [expr {$sum_y / [llength $part]}]
+      set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      if {![llength $far] || $distance > [lindex $far 0]} {
+        set far [list $distance $part $center_x $center_y]
+      }
+    }
+    lassign $far distance part center_x center_y
+    set loads [lmap sink $part {
+      set pin [lindex $sink 0]
+      sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }]
+    set name [$driver getName]
+    insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $loads \
+      -buffer_name ${name}_split -net_name ${name}_split_net \
+      -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
+    puts [format "eco: %s split, %.1f fF and %d loads, %d registers on a buffer %.0f um off" \
+      $name $load [llength $sinks] [llength $part] [expr {double($distance) / $dbu}]]
+    incr split
+  }
+  return $split
 }
