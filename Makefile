@@ -48,10 +48,14 @@ extract_eco_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
 eco2_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco.odb $(BUILD)/eco.spef
 extract_eco2_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco2.odb
 eco_hold_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco2.odb $(BUILD)/eco2.spef
-final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold.odb
+extract_eco_hold_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold.odb
+eco3_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_hold.odb $(BUILD)/eco_hold.spef
+extract_eco3_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco3.odb
+eco_hold3_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco3.odb $(BUILD)/eco3.spef
+final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold3.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 extract_eco2 eco_hold final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 extract_eco2 eco_hold extract_eco_hold eco3 extract_eco3 eco_hold3 final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -127,6 +131,18 @@ $(BUILD)/eco2.spef: $(BUILD)/stamps/extract_eco2
 
 $(BUILD)/eco_hold.odb: $(BUILD)/stamps/eco_hold
 	$(PIN) $(OPENROAD) flow/13_eco_hold.tcl > $(BUILD)/logs/eco_hold.log 2>&1 || { tail -20 $(BUILD)/logs/eco_hold.log; exit 1; }
+
+$(BUILD)/eco_hold.spef: $(BUILD)/stamps/extract_eco_hold
+	EXTRACT_STAGE=eco_hold $(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract_eco_hold.log 2>&1 || { tail -20 $(BUILD)/logs/extract_eco_hold.log; exit 1; }
+
+$(BUILD)/eco3.odb: $(BUILD)/stamps/eco3
+	ECO_FROM=eco_hold ECO_TO=eco3 $(PIN) $(OPENROAD) flow/13_eco2.tcl > $(BUILD)/logs/eco3.log 2>&1 || { tail -20 $(BUILD)/logs/eco3.log; exit 1; }
+
+$(BUILD)/eco3.spef: $(BUILD)/stamps/extract_eco3
+	EXTRACT_STAGE=eco3 $(PIN) $(OPENROAD) flow/13_extract.tcl > $(BUILD)/logs/extract_eco3.log 2>&1 || { tail -20 $(BUILD)/logs/extract_eco3.log; exit 1; }
+
+$(BUILD)/eco_hold3.odb: $(BUILD)/stamps/eco_hold3
+	HOLD_FROM=eco3 HOLD_TO=eco_hold3 $(PIN) $(OPENROAD) flow/13_eco_hold.tcl > $(BUILD)/logs/eco_hold3.log 2>&1 || { tail -20 $(BUILD)/logs/eco_hold3.log; exit 1; }
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(PIN) $(OPENROAD) flow/14_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }

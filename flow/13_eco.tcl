@@ -49,7 +49,7 @@ set clock_near_buffer 60
 puts "eco: [move_far_clock_sinks $clock_far_sink $clock_near_buffer] registers moved to a nearer clock buffer"
 
 # split leaf clock nets over 150 fF or the fanout limit
-puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8] leaf clock nets split"
+puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8 eco] leaf clock nets split"
 
 # repair slew, load, setup and hold, and legalize
 eco_repair eco $before

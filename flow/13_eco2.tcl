@@ -1,16 +1,23 @@
-# Second timing ECO round, on the first round's own extraction
+# A further timing ECO round, on the extraction of the round before
+# ECO_FROM names the stage that it starts from (default eco, the first
+# round) and ECO_TO the stage that it writes (default eco2).
 
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
 source flow/lib/clock.tcl
 source flow/lib/eco.tcl
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "eco"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco2"}]
+if {[list $from $to] ni {{eco eco2} {eco_hold eco3}}} {
+  error "ECO_FROM and ECO_TO are '$from' and '$to', not eco and eco2 or eco_hold and eco3"
+}
 
-# The first round read the nets that it changed from their placement, and
+# The round before read the nets that it changed from their placement, and
 # P14's sign-off then found setup 0.17 ns worse than that round's estimate
 # and one pin over the load limit. This round reads every net from the
-# extraction of the first round's routes.
-eco_open eco $build/eco.spef
+# extraction of the round before's routes.
+eco_open $from $build/$from.spef
 report_check_types -max_slew -max_capacitance -max_fanout
 set block [ord::get_db_block]
 set before [cell_places]
@@ -19,15 +26,18 @@ set net_pins_before [net_pins]
 # repair inside an incremental route window, and route the changes
 global_route -start_incremental
 # split leaf clock nets over 150 fF or the fanout limit (flow/13_eco.tcl)
-puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8] leaf clock nets split"
+puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8 $to] leaf clock nets split"
 # A leaf clock buffer's delay buffer on a short net takes about 0.13 ns at
 # the slow corner; the margin keeps 0.05 ns on both sides of the registers.
-# A delayed leaf may come 0.25 ns after the tree's latest register: after
-# the first round's balance clk_cmp's registers spread over 0.30 ns on the
-# extraction (P15), so the spread stays under the 0.6 ns skew target.
-lassign [skew_late_leaves u_occ_cmp.u_root 0.13 0.05 0.25] leaves added
+# A delayed leaf may come 0.45 ns after the tree's mean arrival. In run E2
+# the bound was 0.25 ns after the latest register, which on P15's first
+# round lay 0.19 ns after the mean; the mean does not grow from round to
+# round as the latest does. Sign-off read clk_cmp's spread 0.42 ns in P15,
+# so a delayed leaf may take it past the 0.6 ns skew target: setup slack,
+# which sign-off holds, is taken first.
+lassign [skew_late_leaves u_occ_cmp.u_root 0.13 0.05 0.45 $to] leaves added
 puts "eco: $leaves leaf clock nets delayed with $added buffers"
-eco_repair eco2 $before
-eco_reroute $before $net_pins_before {} eco2
+eco_repair $to $before
+eco_reroute $before $net_pins_before {} $to
 
-save_stage eco2
+save_stage $to

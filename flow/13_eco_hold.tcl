@@ -1,16 +1,23 @@
-# Shift-mode hold repair after the second ECO round, on its extraction
+# Shift-mode hold repair after a further ECO round, on its extraction
+# HOLD_FROM names the stage that it starts from (default eco2) and HOLD_TO
+# the stage that it writes (default eco_hold).
 
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
 source flow/lib/eco.tcl
+set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "eco2"}]
+set to [expr {[info exists ::env(HOLD_TO)] ? $::env(HOLD_TO) : "eco_hold"}]
+if {[list $from $to] ni {{eco2 eco_hold} {eco3 eco_hold3}}} {
+  error "HOLD_FROM and HOLD_TO are '$from' and '$to', not eco2 and eco_hold or eco3 and eco_hold3"
+}
 
-# The second round delays some registers' clocks (useful skew), which
-# takes hold time from the shift paths into them, and repairs hold in func
-# mode alone. This round repairs shift-mode hold on the second round's
+# The further rounds delay some registers' clocks (useful skew), which
+# takes hold time from the shift paths into them, and repair hold in func
+# mode alone. This round repairs shift-mode hold on the round before's
 # routes, and routes its own changes.
-lassign [shift_hold_repair eco2 $build/eco2.spef] before net_pins_before
+lassign [shift_hold_repair $from $build/$from.spef] before net_pins_before
 set_thread_count $route_threads
-eco_reroute $before $net_pins_before {} eco_hold
+eco_reroute $before $net_pins_before {} $to
 
-save_stage eco_hold
+save_stage $to

@@ -1,13 +1,12 @@
 # Extraction of a routed stage, the route stage unless EXTRACT_STAGE names
-# another (eco for the second ECO round, eco2 for the shift-mode hold round
-# after it)
+# another, for the ECO round that follows it
 
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
 set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
-if {$stage ni {route eco eco2}} {
-  error "EXTRACT_STAGE is '$stage', not route, eco or eco2"
+if {$stage ni {route eco eco2 eco_hold eco3}} {
+  error "EXTRACT_STAGE is '$stage', not route, eco, eco2, eco_hold or eco3"
 }
 open_stage $stage
 

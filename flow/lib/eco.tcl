@@ -574,13 +574,14 @@ proc pin_slack {pin side} {
 # A leaf that drives registers alone gets delay buffers after its driver:
 # no more than its registers' worst setup miss and a margin, no more than
 # the least slack of the paths from its registers less the margin, and no
-# more than extra ns later than the latest register of the tree before, so
-# that insertion and skew grow by extra at most. The hold repairs that
-# follow see the later clocks.
+# more than later ns after the tree's mean arrival, which the few delayed
+# leaves hardly move, so that the bound holds over any number of rounds.
+# The hold repairs that follow see the later clocks.
 # Decisions are taken on the timing before any change, and a change only
 # gives paths into the delayed registers more time, so that they hold
-# together. Returns the leaves and the buffers put in.
-proc skew_late_leaves {root step margin extra} {
+# together. The new buffers' names carry the prefix. Returns the leaves and
+# the buffers put in.
+proc skew_late_leaves {root step margin later prefix} {
   global clock_delay_buffer
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -588,11 +589,12 @@ proc skew_late_leaves {root step margin extra} {
   if {$root_inst eq "NULL"} {
     error "eco: clock root $root not found"
   }
-  set latest 0
+  set sum 0.0
   set inside {}
   set drivers {}
-  foreach pin [clock_sinks_below $root_inst] {
-    set latest [expr {max($latest, [late_arrival $pin])}]
+  set sinks [clock_sinks_below $root_inst]
+  foreach pin $sinks {
+    set sum [expr {$sum + [late_arrival $pin]}]
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     dict set inside [$inst getName] 1
@@ -602,6 +604,7 @@ proc skew_late_leaves {root step margin extra} {
       dict set drivers [[$driver getInst] getName] 1
     }
   }
+  set mean [expr {$sum / [llength $sinks]}]
   set leaves 0
   set added 0
   foreach name [dict keys $drivers] {
@@ -623,7 +626,7 @@ proc skew_late_leaves {root step margin extra} {
       }
       set need [expr {max($need, -[pin_slack [pin_of $load D] max])}]
       set allow [expr {min($allow, [pin_slack [pin_of $load Q] max] - $margin)}]
-      set room [expr {min($room, $latest + $extra - [late_arrival [pin_of $load CLK]])}]
+      set room [expr {min($room, $mean + $later - [late_arrival [pin_of $load CLK]])}]
     }
     if {!$plain || $need <= 0} continue
     set delay [expr {min($need + $margin, $allow, $room)}]
@@ -637,7 +640,7 @@ proc skew_late_leaves {root step margin extra} {
         sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
       }]
       insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$out getName]] -load_pins $loads \
-        -buffer_name ${name}_skew$round -net_name ${name}_skew${round}_net \
+        -buffer_name ${name}_${prefix}_skew$round -net_name ${name}_${prefix}_skew${round}_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr added
     }
@@ -654,8 +657,9 @@ proc skew_late_leaves {root step margin extra} {
 # beside a bank, and three of them broke the clock-path slew limit at the
 # typical corner (154.65 ps against 150 ps); a leaf of clk_cap's tree drove
 # nine loads against the limit of 8. The registers behind the new buffer
-# come one stage later. Returns the number of leaves split.
-proc split_clock_leaves {cap_limit fanout_limit buffer_cell} {
+# come one stage later. The new buffers' names carry the prefix. Returns
+# the number of leaves split.
+proc split_clock_leaves {cap_limit fanout_limit buffer_cell prefix} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set split 0
@@ -708,7 +712,7 @@ proc split_clock_leaves {cap_limit fanout_limit buffer_cell} {
     }]
     set name [$driver getName]
     insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $loads \
-      -buffer_name ${name}_split -net_name ${name}_split_net \
+      -buffer_name ${name}_${prefix}_split -net_name ${name}_${prefix}_split_net \
       -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
     puts [format "eco: %s split, %.1f fF and %d loads, %d registers on a buffer %.0f um off" \
       $name $load [llength $sinks] [llength $part] [expr {double($distance) / $dbu}]]
