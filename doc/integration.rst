@@ -155,8 +155,8 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.130% (1.56 mV) on its
-worst rail at 175.4 mW in run P14's sign-off. The block's own sign-off check
+supply pins to the feed points. The block measured 0.129% (1.55 mV) on its
+worst rail at 176.3 mW in run E2's sign-off. The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 
@@ -167,8 +167,8 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run P14's database with the sign-off
-tool's extraction (record ``runs/p13.rst``). The timing models hold the
+``scripts/check_clock_tree.sh`` on run E2's database with the sign-off
+tool's extraction (record ``runs/p15.rst``). The timing models hold the
 same trees as ``max_clock_tree_path`` and ``min_clock_tree_path``, without
 derate.
 
@@ -183,17 +183,18 @@ derate.
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 3.187 ns (target 2.7)
-     - 1.589 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.778 ns slow,
-       0.424 ns fast (target 0.6).
+     - 3.315 ns (target 2.7)
+     - 1.632 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.721 ns slow,
+       0.341 ns fast (target 0.6). Some leaves are delayed on purpose for
+       setup (useful skew), so the latest registers are those leaves'.
    * - ``clk_cap``
      - 12.207 ns
-     - 2.500 ns (target 2.7)
-     - 1.222 ns
+     - 2.571 ns (target 2.7)
+     - 1.241 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.609 ns slow (target 0.6),
-       0.361 ns fast.
+       clock controller at the pin. Skew 0.675 ns slow (target 0.6),
+       0.378 ns fast.
    * - ``hclk``
      - 20 ns
      - 0.99 to 1.16 ns
@@ -350,7 +351,7 @@ and loaded with 10 fF.
 
 The flat block's worst port slacks with these budgets counted from the clock
 pin, at the slow corner and with the 5% derate, from run P11's database.
-They were not taken again on P14's database, whose routes and clock trees
+They were not taken again on the later databases (P14, P15 and E2), whose routes and clock trees
 differ, so read them as development figures:
 
 .. list-table::
@@ -623,18 +624,19 @@ What is not signed off
 ----------------------
 
 The block is not signed off. ``signoff/pending`` lists every miss with its
-figure. In run P14 these were setup at the slow corner (-0.961 ns in func
-and capture, 56 endpoints), one output over the load limit
-(``bus_out[14]$_DFF_P_/Q``, 303.8 fF against 300 fF), one clock pin over
-the clock-path slew limit at the typical corner, and clk_cmp's insertion
-and skew (3.187 ns and 0.778 ns at the slow corner) and clk_cap's skew
-(0.609 ns). The worst setup paths of P14 are clock skew more than logic:
-the launching register sits behind trunk branch 7 and the capturing one
-behind branch 6, 0.65 ns apart. Hold is met in every mode.
+figure. In run E2 these were setup at the slow corner (-0.140 ns in func
+and capture, 34 endpoints), clk_cmp's insertion and skew (3.315 ns and
+0.721 ns at the slow corner) and clk_cap's skew (0.675 ns). Hold is met in
+every mode at every corner, and no pin is over a slew, load, fanout or
+clock-path slew limit. The worst setup paths end at lane 1's ``sum_a[14]``
+and at the top bits of 40-bit additions (``gd_n_i[39]``, lane 0's
+``base_q[39]``), whose carry chains synthesis maps as ripple chains.
 
-The committed views were built by ``make handoff`` from run P14's
-database. Rebuild them with ``make handoff`` from the signed-off run before
-the chip's sign-off uses them.
+The committed views were built by ``make handoff`` from run E2's
+database. E2 ran its later stages by the stage scripts on run P15's first
+ECO round, so ``make`` from an empty build folder gives another database.
+Rebuild the views with ``make handoff`` from the signed-off run before the
+chip's sign-off uses them.
 
 These hand-off points are known weaknesses:
 

@@ -10,9 +10,9 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Routed design, run P14](runs/routed_p14.png)
+![Routed design, run E2](runs/routed_e2.png)
 
-The picture is run P14's final layout: SRAMs dark grey, flops coloured by
+The picture is run E2's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -24,43 +24,47 @@ GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
 signed off**.
 
-Run P14 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone with a
-new, empty build folder, started at commit 238dc38. Before its ECO stage
-began, the clone was moved to commit f2b0a43 (a driver-side buffering step
-in the ECO's scripts) and, before its sign-off began, to bb3d870 (the
-pending rows). Every stage therefore ran from bb3d870's inputs. It ended in
-**SIGNOFF OPEN** with 26 checks passed and slack, clocks, electrical and
-rebuilt open on their `signoff/pending` rows (rebuilt because the clone
-still held the views of an older run; they were committed from P14 after
-it), and every own check passed but the clock tree check, which is open on
-its row. Its `--record` renewed `runs/signoff.csv`. Run P13, the same from
-an empty folder at 9992e5e, ended in SIGNOFF FAIL because clk_cmp's branch
-nets shared their buffers' names. `runs/p13.rst` records P13 and P14, and
-every miss stands in `signoff/pending` with its figure.
+Run P15 is `make signoff SIGNOFF_ARGS=--record` at commit 3579cbb on a copy
+of run P14's build folder, so make reran the stages from the extraction on:
+the first ECO round now balances clk_cmp's trunk groups on the extraction,
+and a second round repairs on the first round's own extraction. It ended in
+SIGNOFF FAIL with 26 checks passed, slack, clocks and electrical open and
+rebuilt failed (the committed views were P14's); its `--record` renewed
+`runs/signoff.csv`. Run E2 takes P15's first-round database through the
+second round of commit a2d8c82 (leaf splits and useful skew), a shift-mode
+hold round, fill, GDS, the hand-off views and the whole sign-off, by the
+stage scripts in order. It ended with setup at -0.140 ns as the only miss
+of the signoff command's own checks: clocks and electrical failed only
+because their pending rows had nothing left under them, and record because
+the figures on file are P15's. The committed views are E2's, and the
+rebuilt check passes on them. The whole flow at the current commit, with
+its third ECO round, has not been run from an empty build folder.
+`runs/p15.rst` records P15 and E2, and every miss stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | P14 signoff `size` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | E2 signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
-| Setup, func and capture, slow corner | met | -0.961 ns, 56 endpoints, -15.45 ns (**open**; P13: -1.319 ns, P12: -0.790 ns) | P14 signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.006 ns (shift, fast corner) | P14 signoff `slack` |
-| Slew and load | Liberty's limits | 0 pins over the slew limit; 1 over the load limit at the slow corner, `bus_out[14]$_DFF_P_/Q` 303.8 fF against 300 fF (**open**; P12: 70 and 24) | P14 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.187 ns (**open**), clk_cap 2.500 ns; fast corner 1.589 and 1.222 ns | P14, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.778 ns and clk_cap 0.609 ns (**open**); fast corner 0.424 and 0.361 ns | P14, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit; clock-path slew 167.37 ps against 150 ps at the typical corner at one pin, `bus_out[14]$_DFF_P_/CLK` (**open**; P12: 55 pins) | P14 signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS 13 of 13 with the SRAMs as black boxes; 0 antenna violations | P14 signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.130% (1.56 mV) on the worst rail at 175.4 mW (P11: 0.189% at 133.2 mW) | P14 signoff `ir`, `power` |
+| Setup, func and capture, slow corner | met | -0.140 ns, 34 endpoints, -2.10 ns (**open**; P15: -0.553 ns, P14: -0.961 ns) | E2 signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner (P15 missed output hold at `hrdata[8]` in shift mode by 0.070 ns) | E2 signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit (P15: one leaf clock buffer with nine loads; P14: one pin over the load limit) | E2 signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.315 ns (**open**; P15 2.998 ns), clk_cap 2.571 ns; fast corner 1.632 and 1.241 ns | E2, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.721 ns and clk_cap 0.675 ns (**open**; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.341 and 0.378 ns | E2, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit; every clock pin within the clock-path slew limit (P15: 3 pins at 154.65 ps behind one leaf) | E2 signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | E2 signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.129% (1.55 mV) on the worst rail at 176.3 mW (P14: 0.130% at 175.4 mW) | E2 signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | P14 signoff `gatesim` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | E2 signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
 | Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | P14 signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | P14 signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | P14, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on P14's routed cut at both corners, and the bad inputs fail | `scripts/occ_sim.sh`, P14 `--routed` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | E2 signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | E2 signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | E2, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on E2's routed cut at both corners, and the bad inputs fail | `scripts/occ_sim.sh`, E2 `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | P14, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | E2, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.8 times
 the planned 32,000 and 6% under the size check's ceiling. The bench's
@@ -79,7 +83,8 @@ same run at commit 3258063 also failed `record`, since `runs/signoff.csv`
 still held P11's figures there.
 
 The release is made from run P14's database (commit bb3d870), and its
-views are committed at commit 3258063. `make handoff` builds every view from
+views are committed at commit 3258063. The views now in `views/` are run
+E2's, which is not a release. `make handoff` builds every view from
 `build/flow/final.odb` into `build/flow/handoff/`, and `make views` copies
 the small ones into `views/`. The sign-off's `rebuilt` check compares the
 committed views with the rebuilt ones.
@@ -141,7 +146,9 @@ placed database. It ends with a line `N passed, N failed`.
 
 `make signoff` builds every stage to GDS (`make gds`: synthesis, floorplan,
 scan, grid, placement, stitching, clock tree, hold and setup repair, global
-and detailed route, extraction, ECO, fill, GDS), builds the hand-off views
+and detailed route, extraction, shift-mode hold repair, the first ECO round,
+and two more rounds each of an ECO round and a shift-mode hold repair on
+the round before's extraction, fill, GDS), builds the hand-off views
 (`make handoff`) and then runs `scripts/signoff.sh`: the signoff command
 with every check, followed by the own checks (scan shift and bus latency on
 the final netlist, four-state reset, clock controllers on the RTL and on the
@@ -149,8 +156,10 @@ routed netlist with its bad input, clock tree on the extracted routes,
 standalone constraints against the mode files, starting utilization). An own check that fails counts as open when `signoff/pending`
 has a row under its name. `BUILD=build/NAME` builds and judges another
 folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run took
-96 minutes of flow (P13, 8 cores) and about 75 minutes of sign-off, most of
-it in drc.
+96 minutes of flow (P13, 8 cores, before the later ECO rounds) and about 75
+minutes of sign-off, most of it in drc. The later ECO rounds took 20 to 35
+minutes each in P15 and E2; the flow with all of them has not been timed
+from an empty build folder.
 
 `make handoff` builds the hand-off views (GDS, abstract LEF, Liberty
 models, standalone SDCs, scan netlist, chain table, pin order and SPEF) from
