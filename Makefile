@@ -208,9 +208,10 @@ $(HANDOFF)/parsley_uba.spef: $(HANDOFF)/stamps/final flow/handoff/extract.tcl fl
 	$(HANDOFF_ENV) $(PIN) $(HANDOFF_OPENROAD) flow/handoff/extract.tcl > $(HANDOFF)/logs/extract.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/extract.log; exit 1; }
 
-# The kit's extraction rules have one corner, so each corner's name links to the one SPEF.
+# flow/handoff/extract.tcl writes each corner's copy beside the SPEF, with
+# sign-off's capacitance scale.
 $(CORNERS:%=$(HANDOFF)/parsley_uba_%.spef): $(HANDOFF)/parsley_uba.spef
-	ln -sf parsley_uba.spef $@
+	test -f $@ && ! test -L $@
 
 $(HANDOFF)/parsley_uba.lef $(HANDOFF)/parsley_uba_pins.txt &: $(HANDOFF)/stamps/final flow/handoff/abstract.tcl \
     flow/lib/handoff.tcl scripts/check_abstract.tcl

@@ -41,7 +41,7 @@ shows that they equal the rebuilt ones.
      - ``flow/handoff/chains.tcl``, traced in the database and compared
        with the stitch stage's list
    * - Parasitics
-     - ``parsley_uba.spef`` and a link for each corner
+     - ``parsley_uba.spef`` and a copy for each corner
      - ``flow/handoff/extract.tcl``, with the flow's extraction rules
 
 The views are built by one command per view and run no flow stage again, so
@@ -49,7 +49,11 @@ you can build them in any finished build folder. A view names its generator
 in its first lines and holds no date or path, so two builds of one database
 give equal files. The kit's extraction rules have one corner, so
 ``parsley_uba_slow_1p08V_125C.spef``, ``parsley_uba_typ_1p20V_25C.spef`` and
-``parsley_uba_fast_1p32V_m40C.spef`` all link to the one extraction.
+``parsley_uba_fast_1p32V_m40C.spef`` are copies of the one extraction whose
+capacitance unit is scaled as sign-off scales it: 1.12 pF at the slow
+corner, 1 pF at the typical and 0.88 pF at the fast one. The models and the
+port tables are timed on each corner's copy, with the standard cells'
+Liberty of the flow platform, which sign-off times against.
 
 Building the views
 ------------------

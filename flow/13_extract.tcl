@@ -17,3 +17,5 @@ open_stage $stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage.spef
+# each corner's copy, with sign-off's capacitance scale (flow/lib/setup.tcl)
+write_corner_spefs $build/$stage.spef

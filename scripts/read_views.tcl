@@ -16,11 +16,11 @@ proc say {message} {
 if {$side eq "flat"} {
   read_db $build/final.odb
   read_views [list $corner]
-  read_spef $build/handoff/parsley_uba.spef
+  read_spef [corner_spef $build/handoff/parsley_uba.spef $corner]
 } else {
   read_lef $tech_lef
   read_lef $views/parsley_uba.lef
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  read_liberty [cell_lib $corner]
   read_liberty $views/parsley_uba_${mode}_$corner.lib
   read_verilog tests/cases/handoff_top.v
   link_design parsley_uba_top

@@ -12,3 +12,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/parsley_uba.spef
 puts "handoff: wrote $handoff/parsley_uba.spef"
+# each corner's copy, with sign-off's capacitance scale (flow/lib/setup.tcl)
+write_corner_spefs $handoff/parsley_uba.spef
+puts "handoff: wrote each corner's copy"

@@ -59,7 +59,8 @@ proc buffer_over_limit_drivers {buffer_cell prefix} {
 
 # Open a stage for an ECO round with both corners in func mode on the
 # built tree, and read the routed wires' parasitics
-# The kit's extraction rules have one corner, so both corners take them.
+# The kit's extraction rules have one corner; each corner reads its copy
+# with sign-off's capacitance scale (flow/lib/setup.tcl).
 # The placement estimate goes in first, so that every net that the round
 # changes is estimated from its pins' places. Without it the timer read a
 # changed net with no wire at all (EST-0027): on P12 the repair claimed
@@ -74,7 +75,7 @@ proc eco_open {stage spef} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
   puts "eco: before repair"
   report_worst_slack -max -digits 3
@@ -533,7 +534,7 @@ proc shift_hold_repair {stage spef} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
   set before [cell_places]
   set net_pins_before [net_pins]

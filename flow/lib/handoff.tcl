@@ -11,13 +11,14 @@ proc read_final {} {
   return [ord::get_db_block]
 }
 
-# The kit's extraction rules have one corner, so every corner reads the one
-# SPEF that flow/handoff/extract.tcl writes from the final database.
+# The kit's extraction rules have one corner: flow/handoff/extract.tcl
+# writes the final database's SPEF and each corner's copy with sign-off's
+# capacitance scale, and each corner reads its own.
 proc open_final {corner} {
   global handoff
   read_final
   read_views [list $corner]
-  read_spef $handoff/parsley_uba.spef
+  read_spef [corner_spef $handoff/parsley_uba.spef $corner]
   set ::clock_tree_built 1
 }
 

@@ -33,9 +33,48 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layers {Metal1 Metal5 TopMetal1}
 set chip_layers {TopMetal2}
 
+# The standard cells' Liberty is the flow platform's copy, which sign-off
+# times against. The kit's own copy is a later revision (0.1.4 against
+# 0.1.3) whose cells read about 4% slower: on run E3's final layout, with
+# sign-off's parasitics, the flow's timer read lane 1's sum_a[14] path at
+# -0.378 ns with the kit's copy and -0.133 ns with the platform's, as
+# sign-off did. The SRAMs' views are the kit's.
+proc cell_lib {corner} {
+  global platform
+  return $platform/lib/sg13g2_stdcell_$corner.lib
+}
+
+# Sign-off extracts one set of parasitics with the kit's rules and scales
+# the capacitance by corner: its SPEF files give C_UNIT 1.12 pF at the slow
+# corner, 1 pF at the typical and 0.88 pF at the fast one (run E3). The
+# flow writes its extraction at each corner the same way, so that an ECO
+# round reads the slack that sign-off reads: unscaled, E3's third round
+# read the sum_a[14] path 0.46 ns better than sign-off's parasitics gave.
+set cap_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
+
+# the file of one corner's parasitics, beside the extraction as written
+proc corner_spef {spef corner} {
+  return [file rootname $spef]_$corner.spef
+}
+
+# Write each corner's copy of an extraction, with its capacitance unit
+# scaled, and stop if the unit line is not the one written.
+proc write_corner_spefs {spef} {
+  global cap_scale
+  dict for {corner scale} $cap_scale {
+    set out [corner_spef $spef $corner]
+    file delete $out
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $out
+    set units [regexp -all -inline -line {^\*C_UNIT .*$} [exec head -40 $out]]
+    if {$units ne [list "*C_UNIT $scale PF"]} {
+      error "$out: capacitance unit reads '$units', not '*C_UNIT $scale PF'"
+    }
+  }
+}
+
 proc corner_libs {corner} {
   global kit corner_views macro_masters
-  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+  set libs [list [cell_lib $corner]]
   set sram_view [dict get $corner_views $corner]
   foreach master $macro_masters {
     lappend libs $kit/sg13g2_sram/lib/${master}_$sram_view.lib
