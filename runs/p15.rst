@@ -1,5 +1,5 @@
-Trunk balance on the extraction, a second ECO round and useful skew (P15, T1, S1, E2)
-=====================================================================================
+Trunk balance on the extraction, a second ECO round and useful skew (P15, T1, S1, E2, E3, X1)
+=============================================================================================
 
 What P14 left
 -------------
@@ -253,8 +253,62 @@ estimate of -0.058 ns; its shift-mode hold round read 0.046 ns before
 repair. The third round's database was written as ``hclk.odb``, with its
 buffers named after hclk, because the constraints' loop variables set
 ``to`` at the top level; commit 208c615 renames the stage variables, and
-E3's later stages ran at that commit. E3's sign-off had not ended when
-these records were written, so no figure of it stands here.
+E3's later stages ran at that commit. E3's sign-off was cut off by the end
+of its session before it wrote a verdict, after its timing reports were
+written. They read:
+
+- setup: -0.1403 ns in func and capture at the slow corner, from
+  ``u_cmp.a_src_pipe[22]`` to ``u_cmp.g_lane[1].u_lane.sum_a[14]``, the
+  same path and figure as E2;
+- hold: met in every mode, worst 0.0964 ns at the fast corner;
+- shift mode: setup and hold met.
+
+So the third round, whose own estimate was -0.058 ns at ``gd_n_i[39]``
+and lane 0's ``base_q[37]``, gained nothing that sign-off saw. The probe
+X1 below found why.
+
+X1: why the flow's timer read better than sign-off
+--------------------------------------------------
+
+X1 timed E3's final database in OpenROAD three ways, at the slow corner in
+func mode, and read the path from ``u_cmp.a_src_pipe[21]`` to lane 1's
+``sum_a[14]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty of the standard cells, parasitics
+     - Path slack
+     - WNS
+   * - the kit's (0.1.4), the flow's extraction (the ECO rounds' reading)
+     - +0.0785 ns
+     - -0.061 ns
+   * - the kit's, sign-off's SPEF
+     - -0.3776 ns
+     - -0.378 ns (TNS -20.47 ns)
+   * - the flow platform's (0.1.3), sign-off's SPEF
+     - -0.1328 ns
+     - -0.1403 ns, as sign-off
+
+Two differences account for it. Sign-off extracts with the same rules as
+the flow but writes each corner's SPEF with its capacitance unit scaled:
+``*C_UNIT 1.12 PF`` at the slow corner, 1 at the typical and 0.88 at the
+fast one. And it times the standard cells with the flow platform's
+Liberty, revision 0.1.3, where the flow read the kit's 0.1.4, whose stages
+read 2 to 7% slower on this path. With both, the flow's timer gives
+sign-off's figure. The probe's script was not committed; its tables
+above are its whole output that this record uses.
+
+The path carries weak drivers on long nets, which the ECO rounds never
+repaired since they read the path as passing: a buf_1 (``place34745``)
+driving 166 fF with a 1.05 ns slew, which costs 0.574 ns of setup time at
+``sum_a[14]``, a nand2_1 on 124 fF, an and3_1 on 103 fF and a nand4_1 on
+51 fF, at slews near 0.9 ns.
+
+Commit 5d46d8b times every flow stage and the hand-off views with the
+platform's Liberty and writes each corner's copy of every extraction with
+sign-off's scale, which the ECO rounds read. Run A takes it from an empty
+build folder.
 
 Figures
 -------
