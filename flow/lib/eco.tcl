@@ -392,7 +392,9 @@ proc move_far_clock_sinks {far_um near_um} {
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
       set load [$pin getInst]
-      if {[regexp {^sg13g2_(buf|inv)} [[$load getMaster] getName]]} {
+      # only a buffer's net can take a register: an inverter's carries the
+      # inverted clock (run A stopped here reading an inverter's pin X)
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
         lappend buffers $load
       } elseif {[[$load getMaster] isSequential]} {
         lappend registers $pin
