@@ -68,12 +68,16 @@ background "signoff lock, design, bench, mutants, coverage" make signoff-functio
 step "flow through placement with its checks" make ci-flow
 collect
 
+# The good and the broken chain share one simulation folder, so they run in turn.
+scan_shift_both() {
+  make scan-shift && bash scripts/scan_shift_sim.sh --expect-fail
+}
+
 # The checks on the placed design read it and write logs of their own.
 background "own checks fail on bad inputs" make check-fails
-background "scan shift simulation" make scan-shift
+background "scan shift simulation, then its broken chain" scan_shift_both
 background "signoff early on the placed design" make signoff-early
 collect
-step "scan shift simulation fails on a broken chain" bash scripts/scan_shift_sim.sh --expect-fail
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
