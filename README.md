@@ -144,6 +144,22 @@ each own check fails on its bad input, runs the scan shift simulation on the
 placed netlist with its bad input, and runs `signoff run --early` on the
 placed database. It ends with a line `N passed, N failed`.
 
+CI aims at 20 minutes and takes about 22. The function sign-off runs beside
+the flow, and the checks on the placed design run side by side. `.ci/run`
+in a fresh clone with an empty `HOME`, pinned to four cores while a flow
+run used others, gave:
+
+| Commit | Result | Wall time | Flow through placement | Function sign-off | Own checks' bad inputs | Scan shift, good and broken chain | `signoff --early` |
+|---|---|---|---|---|---|---|---|
+| 839f8f6 | 13 passed | 22 min 7 s | 830 s | 537 s | 399 s | 108 s, then 93 s after the rest | 198 s |
+| 7e9107d | 12 passed | 22 min 20 s | 926 s | 555 s | 407 s | 193 s in turn, beside the rest | 204 s |
+
+At 7e9107d the broken chain no longer waits for the own checks, which
+saves its 93 s; the flow step took 96 s longer there because the flow run
+beside it was in detailed routing. Synthesis (about 5 minutes) and global
+placement (about 7) are most of the flow step, and the clock tree that the
+clock tree check's bad inputs need (about 3.5) most of the own checks.
+
 `make signoff` builds every stage to GDS (`make gds`: synthesis, floorplan,
 scan, grid, placement, stitching, clock tree, hold and setup repair, global
 and detailed route, extraction, shift-mode hold repair, the first ECO round,
