@@ -78,6 +78,8 @@ design -load coarse
 # flatten and map
 # A parallel-prefix carry network replaces the ripple carry that the
 # generic mapping gives every adder, whose 40-bit chains alone took 8 ns.
+# The generic ABC pass of the fine step turns much of it back into chains,
+# so the accumulations are mapped apart below.
 flatten
 if {$adder_map ne ""} {
   techmap -map +/techmap.v -map +/choices/$adder_map.v
@@ -96,6 +98,16 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
+
+# map the accumulations apart
+foreach name $adder_registers {
+  select -assert-min 1 c:$name
+}
+select -set adder_flops {*}[lmap name $adder_registers {string cat c: $name}]
+select -set adder_logic @adder_flops %ci1:+\[D\] %cie* t:\$_* %i
+abc -script $adder_abc_script -liberty $cell_lib {*}$dont_use_args -constr $build/abc.constr -D $adder_period_ps @adder_logic
+
+# map the rest
 set script_args [expr {$abc_script ne "" ? [list -script $abc_script] : {}}]
 abc {*}$script_args -liberty $cell_lib {*}$dont_use_args -constr $build/abc.constr -D $synth_period_ps
 setundef -zero

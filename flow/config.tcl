@@ -14,6 +14,18 @@ set synth_period_ps 5500
 set synth_booth 1
 set adder_map han-carlson
 set abc_load_ff 10.0
+# The additions that end at these registers are mapped first, after SOP
+# balancing, for a target of their own. The generic mapping has already made
+# ripple chains of their prefix networks, and ABC misses the target on the
+# whole design and recovers area up to its slowest path, which left them at
+# 5.4 to 5.9 ns without wires. The target is what a 40-bit addition alone
+# maps to (run P15, probe S1).
+set adder_registers {
+  u_cmp.gd_n_* u_cmp.gd_d_* u_cmp.acc0_* u_cmp.acc1_*
+  u_cmp.g_lane*.u_lane.base_* u_cmp.g_lane*.u_lane.sum_* u_cmp.g_lane*.u_lane.diff_*
+}
+set adder_abc_script "+strash;&get,-n;&st;&if,-g,-K,6;&st;&put;ifraig;dch,-f;map,{D};cleanup;buffer,-p;upsize,{D};dnsize,{D}"
+set adder_period_ps 3500
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
