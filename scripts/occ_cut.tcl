@@ -322,6 +322,11 @@ foreach corner $corners {
       set checks [expr {$line ne "  )"}]
       continue
     }
+    # The platform's Liberty joins a condition's terms with a single &, which
+    # Icarus's SDF reader rejects; on one-bit terms && means the same.
+    if {[regexp {^\s*\(COND } $line]} {
+      regsub -all { & } $line { \&\& } line
+    }
     if {$keep || $line eq ")"} {
       puts $file $line
     }
