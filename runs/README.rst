@@ -302,6 +302,24 @@ the figure that the sign-off size check counts.
      -
      - about 93,200
      - 2,657.28 x 1,659.42
+   * - A
+     - 839f8f6
+     - make signoff from an empty build folder: the platform's Liberty and sign-off's capacitance scale in the flow, three ECO rounds
+     - sign-off
+     - -0.431
+     - met
+     - -1.8
+     - 90,927
+     - 2,657.28 x 1,659.42
+   * - X2
+     - probe on A
+     - A's third ECO round with the changed nets estimated from global routes
+     - third ECO round (stopped, RSZ-0074)
+     -
+     -
+     -
+     - 90,927
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -312,7 +330,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3) and ``run_a.rst`` (A and the probe X2) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
@@ -326,7 +344,7 @@ chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's and ``routed_e2.png`` E2's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's and ``routed_a.png`` run A's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

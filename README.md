@@ -10,9 +10,9 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 90,000 logic cells.
 
-![Routed design, run E2](runs/routed_e2.png)
+![Routed design, run A](runs/routed_a.png)
 
-The picture is run E2's final layout: SRAMs dark grey, flops coloured by
+The picture is run A's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -24,47 +24,47 @@ GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
 signed off**.
 
-Run P15 is `make signoff SIGNOFF_ARGS=--record` at commit 3579cbb on a copy
-of run P14's build folder, so make reran the stages from the extraction on:
-the first ECO round now balances clk_cmp's trunk groups on the extraction,
-and a second round repairs on the first round's own extraction. It ended in
-SIGNOFF FAIL with 26 checks passed, slack, clocks and electrical open and
-rebuilt failed (the committed views were P14's); its `--record` renewed
-`runs/signoff.csv`. Run E2 takes P15's first-round database through the
-second round of commit a2d8c82 (leaf splits and useful skew), a shift-mode
-hold round, fill, GDS, the hand-off views and the whole sign-off, by the
-stage scripts in order. It ended with setup at -0.140 ns as the only miss
-of the signoff command's own checks: clocks and electrical failed only
-because their pending rows had nothing left under them, and record because
-the figures on file are P15's. The committed views are E2's, and the
-rebuilt check passes on them. The whole flow at the current commit, with
-its third ECO round, has not been run from an empty build folder.
-`runs/p15.rst` records P15 and E2, and every miss stands in
-`signoff/pending` with its figure.
+Run A is `make signoff SIGNOFF_ARGS=--record` at commit 839f8f6 in a fresh
+clone with an empty build folder: the flow with its three ECO rounds took
+2 h 35 min and the sign-off 70 minutes. It ended in SIGNOFF FAIL with 27
+checks passed, slack open, and clocks, rebuilt and record failed. Setup
+misses by 0.431 ns at the top bits of a 40-bit addition, four clock pins
+are over the clock-path slew limit at the typical corner, rebuilt compared
+the run with run E2's committed views, and record failed only because its
+pending row had nothing left under it. Its `--record` renewed
+`runs/signoff.csv`. Of the own checks, the routed controller simulation
+failed on an SDF that Icarus could not read, which commit b565ce6 mends
+(it passes on run A's database), and the clock tree check is open.
+
+The best setup figure is still run E2's (-0.140 ns), which took P15's
+database through the later ECO rounds by the stage scripts; the committed
+views are E2's. Commit 5d52444 maps the compute core's additions apart in
+synthesis (record S3), and has not been through sign-off. `runs/run_a.rst`
+records run A, and every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,902 logic cells (106,093 with buffers and ties) | E2 signoff `size` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,927 logic cells (106,118 with buffers and ties) | A signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
-| Setup, func and capture, slow corner | met | -0.140 ns, 34 endpoints, -2.10 ns (**open**; P15: -0.553 ns, P14: -0.961 ns) | E2 signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner (P15 missed output hold at `hrdata[8]` in shift mode by 0.070 ns) | E2 signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit (P15: one leaf clock buffer with nine loads; P14: one pin over the load limit) | E2 signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.315 ns (**open**; P15 2.998 ns), clk_cap 2.571 ns; fast corner 1.632 and 1.241 ns | E2, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.721 ns and clk_cap 0.675 ns (**open**; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.341 and 0.378 ns | E2, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit; every clock pin within the clock-path slew limit (P15: 3 pins at 154.65 ps behind one leaf) | E2 signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | E2 signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.129% (1.55 mV) on the worst rail at 176.3 mW (P14: 0.130% at 175.4 mW) | E2 signoff `ir`, `power` |
+| Setup, func and capture, slow corner | met | -0.431 ns, 28 endpoints, -1.82 ns (**open**; best -0.140 ns in E2; P15: -0.553 ns, P14: -0.961 ns) | A signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.025 ns (shift, fast corner) | A signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | A signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.684 ns at `u_bank0`'s clock pin (**open**; registers alone 3.474 ns; P15 2.998 ns), clk_cap 2.540 ns; fast corner 1.867 and 1.239 ns | A, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 1.106 ns and clk_cap 0.719 ns (**open**; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.642 and 0.417 ns | A, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit; 4 clock pins over the clock-path slew limit at the typical corner, worst 263 ps against 150 ps (**open**; E2: none) | A signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | A signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.24% (2.88 mV) on VDD at 176.9 mW (E2: 0.129% at 176.3 mW) | A signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | E2 signoff `gatesim` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | A signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
 | Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | E2 signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | E2 signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | E2, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; 0 misses on E2's routed cut at both corners, and the bad inputs fail | `scripts/occ_sim.sh`, E2 `--routed` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | A signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | A signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | A, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; on A's routed cut the check failed in the run on an SDF that Icarus could not read, and at commit b565ce6 gives 0 misses at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, A `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | E2, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | A, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.8 times
 the planned 32,000 and 6% under the size check's ceiling. The bench's
@@ -171,11 +171,12 @@ the final netlist, four-state reset, clock controllers on the RTL and on the
 routed netlist with its bad input, clock tree on the extracted routes,
 standalone constraints against the mode files, starting utilization). An own check that fails counts as open when `signoff/pending`
 has a row under its name. `BUILD=build/NAME` builds and judges another
-folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A whole run took
-96 minutes of flow (P13, 8 cores, before the later ECO rounds) and about 75
-minutes of sign-off, most of it in drc. The later ECO rounds took 20 to 35
-minutes each in P15 and E2; the flow with all of them has not been timed
-from an empty build folder.
+folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Run A, from an
+empty build folder with the flow's sessions at four threads, took 2 h 35
+min of flow (27 minutes to global route, 22 for the detailed route, about
+an hour and three quarters for the ECO and shift-mode hold rounds), about 13
+minutes for the hand-off views and 70 for the sign-off, 58 of them in the
+signoff command, most of it in drc.
 
 `make handoff` builds the hand-off views (GDS, abstract LEF, Liberty
 models, standalone SDCs, scan netlist, chain table, pin order and SPEF) from
