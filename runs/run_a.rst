@@ -188,6 +188,9 @@ stopped::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_109873_/Y' and net '_032270_' at grid (687600, 1227600): found route to 2 pins, expected 3
 
 The routed database keeps the guides of the first global route, and the
-ECO rounds changed the net since. An estimate from global routes thus
-needs a new global route of the whole routed design at the start of each
-round, which X2 did not try.
+ECO rounds changed the net since. A third try called ``global_route`` on
+the routed design before the estimate: it printed no GRT line, the same
+EST-0026 warnings about pins without a route came up, and the repair
+stopped with the same RSZ-0074 on the same net. An estimate from global
+routes thus needs guides that follow the ECO rounds' changes, which none
+of the three tries gave.

@@ -67,7 +67,7 @@ records run A, and every miss stands in `signoff/pending` with its figure.
 | Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | A, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.8 times
-the planned 32,000 and 6% under the size check's ceiling. The bench's
+the planned 32,000 and 5% under the size check's ceiling (run A). The bench's
 survivors and what it does not check are listed in `tb/README.rst`.
 
 ## Release 1.0
