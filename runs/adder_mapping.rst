@@ -102,3 +102,55 @@ placement is measured by run B. A second mapping of a saved design moved
 unchanged endpoints by up to 0.15 ns, so smaller differences between rows
 mean nothing. The register list is kept by hand: a new accumulation
 elsewhere in the RTL would not be covered.
+
+Run B
+-----
+
+Run B is ``make signoff SIGNOFF_ARGS=--record`` at commit 5d52444 from an
+empty build folder, with the flow on four cores. It had not reached its
+sign-off when this record was written, so it has no sign-off figure. In
+run A, a probe session on the third ECO round's extraction read the same
+setup slack as sign-off to 1 ps, and the last row below is that probe's
+reading for run B. Its readings at the slow corner in func mode, against
+run A at 839f8f6 (``run_a.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run A
+     - Run B
+   * - repair on placement, WNS before and after
+     - -0.705 to -0.130 ns
+     - -0.412 to -0.169 ns
+   * - global route, after the repair on the guides (WNS, TNS)
+     - -0.414 ns, -8.70 ns
+     - -0.952 ns, -5.84 ns
+   * - detailed route's extraction
+     - -0.558 ns
+     - -1.859 ns
+   * - second ECO round, before (extraction) and after (estimate)
+     - -0.960 to -0.209 ns
+     - -0.445 to +0.007 ns
+   * - third ECO round, before (extraction) and after (estimate)
+     - -0.830 to -0.220 ns
+     - -0.304 to +0.034 ns
+   * - third round's extraction (WNS, TNS)
+     - -0.431 ns, -1.82 ns
+     - -0.330 ns, -1.69 ns
+
+Run B's worst path on the detailed route's extraction ends at lane 1's
+``sum_a[9]`` through an xor2_1 that drives 0.322 pF of routed wire at a
+4.1 ns transition, which the first ECO round buffers at its driver; the
+addition on that path takes about 2.3 ns from its operand to its sum. After
+the first round the worst miss on the extraction, 0.445 ns, is half of run
+A's at the same stage.
+
+On the third round's extraction no addition is among run B's worst
+endpoints. The worst path, from the sequencer's ``step[2]`` to
+``recip_now[11]``, spends its time in wires that the ECO rounds buffered
+with buf_1: ``fanout49217`` drives 0.211 pF at a 1.33 ns transition and
+``place34227`` 0.136 pF at 0.86 ns, about 1.9 ns of the path between them.
+These are the nets that the rounds read from the cells' places
+(``run_a.rst``), so the mapping of the additions removed the logic limit
+and left the ECO's estimate as the one that binds.

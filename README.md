@@ -39,7 +39,9 @@ failed on an SDF that Icarus could not read, which commit b565ce6 mends
 The best setup figure is still run E2's (-0.140 ns), which took P15's
 database through the later ECO rounds by the stage scripts; the committed
 views are E2's. Commit 5d52444 maps the compute core's additions apart in
-synthesis (record S3), and has not been through sign-off. `runs/run_a.rst`
+synthesis (record S3). Its run B from an empty build folder read -0.330 ns
+on its third ECO round's extraction, where run A read -0.431 ns, and has
+not been through sign-off. `runs/run_a.rst`
 records run A, and every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
