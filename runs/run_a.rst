@@ -120,7 +120,7 @@ record failed only because its pending row had nothing left under it: the
 figures on file were P15's, and this run's ``--record`` renewed them.
 
 occ_routed failed because Icarus rejected the cut's SDF: the platform's
-Liberty joins COND terms with a single ``&``. Commit b565ce6 writes them
+Liberty joins COND terms with a single ``&``. Commit 3ddeaca writes them
 as ``&&``, and on run A's final database the routed pulse simulation then
 passed at both corners and its bad inputs failed as they should.
 

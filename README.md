@@ -33,7 +33,7 @@ are over the clock-path slew limit at the typical corner, rebuilt compared
 the run with run E2's committed views, and record failed only because its
 pending row had nothing left under it. Its `--record` renewed
 `runs/signoff.csv`. Of the own checks, the routed controller simulation
-failed on an SDF that Icarus could not read, which commit b565ce6 mends
+failed on an SDF that Icarus could not read, which commit 3ddeaca mends
 (it passes on run A's database), and the clock tree check is open.
 
 The best setup figure is still run E2's (-0.140 ns), which took P15's
@@ -64,7 +64,7 @@ records run A, and every miss stands in `signoff/pending` with its figure.
 | Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | A signoff `equiv`, `rtl` |
 | Crossings | every crossing listed with its scheme | 14 of 14 | A signoff `crossings` |
 | Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | A, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; on A's routed cut the check failed in the run on an SDF that Icarus could not read, and at commit b565ce6 gives 0 misses at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, A `--routed` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; on A's routed cut the check failed in the run on an SDF that Icarus could not read, and at commit 3ddeaca gives 0 misses at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, A `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
 | Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | A, `scripts/bus_latency_sim.sh` |
 
