@@ -154,3 +154,10 @@ with buf_1: ``fanout49217`` drives 0.211 pF at a 1.33 ns transition and
 These are the nets that the rounds read from the cells' places
 (``run_a.rst``), so the mapping of the additions removed the logic limit
 and left the ECO's estimate as the one that binds.
+
+X4, a probe on run B's ``eco_hold`` database, ran the third ECO round
+again with buf_1 and buf_2 barred from its slew, load and setup repair.
+Its extraction read -0.353 ns (TNS -1.80 ns) against run B's -0.330 ns,
+at the same ``recip_now`` endpoints, and it was not kept: the weak buffers
+on the worst path came from the rounds before, and a net whose driver the
+round resizes is read from the cells' places again.
