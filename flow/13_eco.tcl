@@ -49,7 +49,12 @@ set clock_near_buffer 60
 puts "eco: [move_far_clock_sinks $clock_far_sink $clock_near_buffer] registers moved to a nearer clock buffer"
 
 # split leaf clock nets over 150 fF or the fanout limit
-puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8 eco] leaf clock nets split"
+# A split's loads can lie on both sides of a macro, and its route then runs
+# round it: in run A a buf_8 split drove 0.234 pF, 0.219 pF of it wire for
+# three loads 584 um apart, and sign-off read 263 ps at its registers' clock
+# pins at the typical corner, against 150 ps. The splits take the tree's
+# largest buffer.
+puts "eco: [split_clock_leaves 150 8 $clock_split_buffer eco] leaf clock nets split"
 
 # repair slew, load, setup and hold, and legalize
 eco_repair eco $before

@@ -29,7 +29,7 @@ set net_pins_before [net_pins]
 # repair inside an incremental route window, and route the changes
 global_route -start_incremental
 # split leaf clock nets over 150 fF or the fanout limit (flow/13_eco.tcl)
-puts "eco: [split_clock_leaves 150 8 sg13g2_buf_8 $eco_to] leaf clock nets split"
+puts "eco: [split_clock_leaves 150 8 $clock_split_buffer $eco_to] leaf clock nets split"
 # A leaf clock buffer's delay buffer on a short net takes about 0.13 ns at
 # the slow corner; the margin keeps 0.05 ns on both sides of the registers.
 # A delayed leaf may come 0.45 ns after the tree's mean arrival. In run E2

@@ -39,6 +39,8 @@ set clock_macros_early 0
 # flow/8_cts.tcl).
 set clock_trunks {clk_cmp {8 8}}
 set clock_tap_buffer sg13g2_buf_16
+# the buffer that splits a leaf clock net in the routed ECO (flow/13_eco.tcl)
+set clock_split_buffer sg13g2_buf_16
 # A group whose latest register is more than half a buffer stage early gets
 # a buffer in front of its tap.
 set clock_delay_buffer sg13g2_buf_4
@@ -75,9 +77,20 @@ set groute_cap_margin 20
 # path, so every net over half the slew limit is buffered.
 set eco_slew_margin 50
 set eco_cap_margin 20
+# The placement wire values read a round's changed nets low against the
+# extraction of their routes, since the routes go round the macros: on run
+# B's second and third rounds the extracted wire capacitance of the changed
+# nets over 30 fF was 1.50 and 1.57 times the estimate in sum (median 1.27
+# and 1.58, a tenth of them over 3.4 times). The setup repair reads them at
+# the sum's ratio, rounded up; on run B's third round that took the
+# extraction from -0.156 to -0.028 ns (record "ECO estimate of changed
+# nets").
+set eco_wire_scale 1.6
 # A net that is still over a limit after that repair is driven through
 # this buffer, placed beside its driver (flow/lib/eco.tcl).
 set eco_drive_buffer sg13g2_buf_8
+# the most loads that one such buffer takes, the Liberty's default fanout limit
+set eco_buffer_fanout 8
 # Metal2 and Metal3 carry most pins and the grid's via stacks, so the
 # router keeps more of their tracks free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -39,20 +39,38 @@ proc buffer_over_limit_drivers {buffer_cell prefix} {
     if {$driver eq "NULL"} continue
     dict set nets [$net getName] [list $net $driver]
   }
+  # A buffer takes at most the fanout limit's number of loads. With more,
+  # repair_design split the buffer's net with the kit's smallest buffer,
+  # read on the placement: in run B, eco2's buf_1 fanout48721 drove its
+  # routed net at a 1.73 ns transition, eco3 put a buf_8 at its driver, and
+  # eco3's repair_design split that with a buf_1 (fanout49217) that then
+  # drove 0.211 pF at 1.33 ns on the worst path. The loads are cut into
+  # runs along the longer side of their box, each on a buffer of its own.
+  global eco_buffer_fanout
   set count 0
   dict for {name pair} $nets {
     lassign $pair net driver
     set loads {}
     foreach pin [$net getITerms] {
       if {$pin eq $driver || [$pin isOutputSignal]} continue
-      lappend loads [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      lassign [[$pin getInst] getLocation] lx ly
+      lappend loads [list [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] $lx $ly]
     }
     if {![llength $loads] || [llength [$net getBTerms]]} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set runs [expr {([llength $loads] + $eco_buffer_fanout - 1) / $eco_buffer_fanout}]
+    set size [expr {([llength $loads] + $runs - 1) / $runs}]
     lassign [[$driver getInst] getLocation] x y
-    insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $name] -load_pins $loads \
-      -buffer_name $prefix$count -net_name ${prefix}net$count \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr count
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set run [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 0}]
+      insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $name] -load_pins $run \
+        -buffer_name $prefix$count -net_name ${prefix}net$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
   }
   return $count
 }
@@ -73,6 +91,7 @@ proc eco_open {stage spef} {
   set ::clock_tree_built 1
   read_mode func
   set_propagated_clock [all_clocks]
+  scale_changed_net_rc
   estimate_parasitics -placement
   foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner [corner_spef $spef $corner]
@@ -81,6 +100,24 @@ proc eco_open {stage spef} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+}
+
+# The nets that a round changes are read from their placement, the rest
+# from the extraction. The platform's placement wire values, scaled by
+# eco_wire_scale, stand for the routes that the round's changes will get
+# (flow/config_layout.tcl gives the reason for the scale). The shift-mode
+# hold repair keeps the platform's values: a longer wire there would read
+# hold slack high.
+proc scale_changed_net_rc {} {
+  global platform eco_wire_scale
+  set in [open $platform/setRC.tcl]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> res cap]} {
+    error "eco: no signal wire values in $platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$res * $eco_wire_scale}] -capacitance [expr {$cap * $eco_wire_scale}]
+  puts "eco: changed nets read at $eco_wire_scale times the placement wire values"
 }
 
 # Every cell's master and place, by cell name
