@@ -107,12 +107,13 @@ Run B
 -----
 
 Run B is ``make signoff SIGNOFF_ARGS=--record`` at commit 5d52444 from an
-empty build folder, with the flow on four cores. It had not reached its
-sign-off when this record was written, so it has no sign-off figure. In
-run A, a probe session on the third ECO round's extraction read the same
-setup slack as sign-off to 1 ps, and the last row below is that probe's
-reading for run B. Its readings at the slow corner in func mode, against
-run A at 839f8f6 (``run_a.rst``):
+empty build folder, with the flow on four cores. Its session was stopped
+during the hand-off views, and ``make signoff SIGNOFF_ARGS=--record`` in
+the same build folder went on from there; no stage before the views ran
+again. In run A, a probe session on the third ECO round's extraction read
+the same setup slack as sign-off to 1 ps, and the row before the last below
+is that probe's reading for run B. Its readings at the slow corner in func
+mode, against run A at 839f8f6 (``run_a.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +139,9 @@ run A at 839f8f6 (``run_a.rst``):
    * - third round's extraction (WNS, TNS)
      - -0.431 ns, -1.82 ns
      - -0.330 ns, -1.69 ns
+   * - sign-off (WNS, TNS, endpoints)
+     - -0.4309 ns, -1.817 ns, 28
+     - -0.3290 ns, -1.678 ns, 15
 
 Run B's worst path on the detailed route's extraction ends at lane 1's
 ``sum_a[9]`` through an xor2_1 that drives 0.322 pF of routed wire at a
@@ -154,6 +158,23 @@ with buf_1: ``fanout49217`` drives 0.211 pF at a 1.33 ns transition and
 These are the nets that the rounds read from the cells' places
 (``run_a.rst``), so the mapping of the additions removed the logic limit
 and left the ECO's estimate as the one that binds.
+
+Run B's sign-off: SIGNOFF FAIL, 27 passed; open: slack (-0.329 ns in
+func and capture at the slow corner, on the ``recip_now[11]`` path above);
+failed: clocks (clock-path slew 165.79 ps against 150 ps at the typical
+corner at ``bus_out[14]``'s clock pin, one of 12,642 pins), rebuilt (the
+committed views are E2's) and record (its checkout's pending file still
+held a row with nothing under it). Hold was met in every mode and corner,
+worst 0.046 ns (capture, fast corner); 93,198 logic cells; IR drop 0.17%;
+no DRC violation. ``bus_out[14]`` hangs on the clock tree's level-5 net,
+760 um from its driver: every leaf buffer near it already has eight loads,
+so the first ECO round does not move it. Own checks: scan shift, four-state
+reset, controller pulses, bus latency, stand-alone constraints and
+utilization pass; the clock tree misses its targets (slow corner: clk_cmp
+3.810 ns insertion and 1.122 ns skew, clk_cap 2.515 and 0.705 ns; fast
+corner: clk_cmp skew 0.683 ns); the routed controller simulation fails on
+the SDF, since 5d52444 predates 3ddeaca. Lane cells outside their band:
+42.1%, behind a macro 5.3%.
 
 X4, a probe on run B's ``eco_hold`` database, ran the third ECO round
 again with buf_1 and buf_2 barred from its slew, load and setup repair.

@@ -39,9 +39,15 @@ failed on an SDF that Icarus could not read, which commit 3ddeaca mends
 The best setup figure is still run E2's (-0.140 ns), which took P15's
 database through the later ECO rounds by the stage scripts; the committed
 views are E2's. Commit 5d52444 maps the compute core's additions apart in
-synthesis (record S3). Its run B from an empty build folder read -0.330 ns
-on its third ECO round's extraction, where run A read -0.431 ns, and has
-not been through sign-off. `runs/run_a.rst`
+synthesis (record S3). Its run B from an empty build folder reached
+sign-off with setup at -0.329 ns (15 endpoints), where run A read -0.431
+ns, hold met, and one clock pin over the clock-path slew limit (165.79 ps
+at `bus_out[14]`). On B's databases, the nets that an ECO round changes
+read 1.5 times low in sum from their placement against the extraction of
+their routes (record "ECO estimate of changed nets"); commit ec87014 reads
+them at 1.6 times the placement wire values and keeps the buffers that the
+rounds put beside slow nets to eight loads, which took B's third round from
+-0.330 to -0.028 ns on its extraction (probe X6b). `runs/run_a.rst`
 records run A, and every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
