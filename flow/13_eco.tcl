@@ -46,7 +46,9 @@ puts "eco: clk_cmp trunk balanced with $taken buffers taken out and $put put in"
 # if one lies within the second.
 set clock_far_sink 200
 set clock_near_buffer 60
-puts "eco: [move_far_clock_sinks $clock_far_sink $clock_near_buffer] registers moved to a nearer clock buffer"
+# A far register with no such buffer near it gets this buffer beside it.
+set clock_far_buffer sg13g2_buf_4
+puts "eco: [move_far_clock_sinks $clock_far_sink $clock_near_buffer] registers moved to a nearer clock buffer or given one of their own"
 
 # split leaf clock nets over 150 fF or the fanout limit
 # A split's loads can lie on both sides of a macro, and its route then runs

@@ -119,6 +119,15 @@ round's estimate is now pessimistic (-0.616 ns against -0.028 ns), so the
 scale is the changed nets' summed ratio, rounded up, and not the upper
 quartile.
 
+X6b's database then went through the shift-mode hold round, fill and GDS
+by the flow's scripts (ec87014), and ``signoff run --only
+slack,clocks,electrical`` read it: setup -0.0284 ns in func and capture at
+the slow corner (2 of 25,715 endpoints, -0.047 ns in all, lane 2's
+``sum_b[15]`` as above), hold met, worst 0.046 ns; no pin over a slew,
+load or fanout limit; one clock pin over the clock-path slew limit at the
+typical corner, ``bus_out[14]`` at 165.79 ps as in run B, since X6b kept
+B's clock tree.
+
 Probes X5a and X5b (scales 1.6 and 2.2 without the cut) were stopped
 before they saved their databases: the ECO script was edited in the
 checkout that they ran from, and the session read the changed file. Their
@@ -132,3 +141,53 @@ in the buffers put beside slow nets' drivers; and ``clock_split_buffer``
 (buf_16) for leaf clock splits, since run A's four clock pins over the
 150 ps clock-path slew limit at the typical corner hung on a buf_8 split
 that drove 0.234 pF, 0.219 pF of it wire, for three loads 584 um apart.
+
+Clock pins far from their driver (X7)
+-------------------------------------
+
+Run B's and X6b's one clock-path slew miss is ``bus_out[14]``'s clock pin
+(165.79 ps at the typical corner against 150 ps). The flop hangs on
+clk_cap's level-5 net, 754 um from its driver ``clkbuf_5_10_0``, whose
+other loads are five leaf buffers about 50 um from it. The first ECO round
+moves such a register to a leaf buffer's net within 60 um, but each of
+those leaves already has eight loads, the fanout limit, so it stays.
+
+Probes X7 and X7b took X6b's third-round database, gave every register
+more than 200 um from its clock driver with no leaf buffer with room
+within 60 um a buf_4 of its own beside it (``move_far_clock_sinks``),
+routed the change, and ran the shift-mode hold round, fill, GDS and
+``signoff run --only slack,clocks,electrical``. X7 also gave ``u_buf1``'s
+SRAM such a buffer; X7b is the committed code, which leaves SRAMs in
+place, and gave six flops one: ``bus_out[14]`` (754 um),
+``bufa_din[20]`` (436), ``bufa_din[17]`` (335), ``u_bus_pipe.stage1[0]``
+(289), ``bufb_addr[10]`` (264) and ``u_cap.sample_iq[19]`` (217).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Setup, slow corner
+     - Hold, worst
+     - Clock-path slew, typical corner
+     - clk_cap port skew
+   * - X6b
+     - -0.0284 ns, 2 endpoints
+     - 0.046 ns
+     - 165.79 ps, 1 pin over
+     - 0.474 ns (at most 0.5), ``bus_out[15]``
+   * - X7
+     - -0.0283 ns, 2 endpoints
+     - 0.028 ns
+     - 128.08 ps, none over
+     - 0.475 ns (at most 0.5), ``bus_out[15]``
+   * - X7b
+     - -0.0283 ns, 2 endpoints
+     - 0.028 ns
+     - 128.07 ps, none over (``bank_dout[21]``)
+     - 0.475 ns (at most 0.5), ``bus_out[15]``
+
+The clocks check's only failure in X7 and X7b is the pending row that has
+nothing left under it. The six buffers took the shift-mode hold round's
+starting slack from 0.039 to -0.051 ns, which it repaired to 0.100 ns.
+Run C (ec87014) had started its first ECO round before X7b finished, so it
+runs without this change.

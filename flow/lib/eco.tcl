@@ -409,8 +409,10 @@ proc balance_trunk_routed {clock groups} {
 # tree that also drives buffers, on the nearest of those buffers' nets.
 # In P14 bus_out[14]'s flop hung 750 um from its driver on such a net of
 # clk_cap's tree, 30 um from five leaf buffers of the same net, and broke
-# the clock-path slew limit. Returns the number of registers moved.
+# the clock-path slew limit. Returns the number of registers moved, or
+# given a clock buffer of their own.
 proc move_far_clock_sinks {far_um near_um} {
+  global clock_far_buffer
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set far [expr {$far_um * $dbu}]
@@ -454,9 +456,24 @@ proc move_far_clock_sinks {far_um near_um} {
           set best [list $distance $buffer]
         }
       }
-      if {![llength $best]} continue
+      # With no buffer with room near it, the register gets a buffer of its
+      # own beside it: run B's bus_out[14] hung on clk_cap's level-5 net 760
+      # um from its driver, every leaf near it had eight loads, and sign-off
+      # read 165.79 ps at its clock pin at the typical corner, against 150.
+      # An SRAM keeps its place in the tree.
+      if {![llength $best] || [lindex $best 0] > $near} {
+        if {[[[$pin getInst] getMaster] isBlock]} continue
+        set name [[$pin getInst] getName]
+        insert_buffer -buffer_cell $clock_far_buffer \
+          -net [sta::find_net [$net getName]] -load_pins [list [sta::find_pin $name/[[$pin getMTerm] getName]]] \
+          -buffer_name eco_clock_far$moved -net_name eco_clock_far_net$moved \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "eco: %s on %s (%.0f um) given a clock buffer of its own" $name [$driver getName] \
+          [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+        incr moved
+        continue
+      }
       lassign $best distance buffer
-      if {$distance > $near} continue
       set target [[$buffer findITerm X] getNet]
       if {$target eq "NULL"} continue
       $pin disconnect
