@@ -8,11 +8,11 @@ burst that a MAP descriptor names into one of two burst buffers, fits a
 three complex MAC lanes, and reports the taps, the MER of the equalized
 burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
-design holds seven SRAMs and about 90,000 logic cells.
+design holds seven SRAMs and about 93,000 logic cells.
 
-![Routed design, run A](runs/routed_a.png)
+![Routed design, run C](runs/routed_c.png)
 
-The picture is run A's final layout: SRAMs dark grey, flops coloured by
+The picture is run C's final layout: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -24,58 +24,55 @@ GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result. The design is **not
 signed off**.
 
-Run A is `make signoff SIGNOFF_ARGS=--record` at commit 839f8f6 in a fresh
-clone with an empty build folder: the flow with its three ECO rounds took
-2 h 35 min and the sign-off 70 minutes. It ended in SIGNOFF FAIL with 27
-checks passed, slack open, and clocks, rebuilt and record failed. Setup
-misses by 0.431 ns at the top bits of a 40-bit addition, four clock pins
-are over the clock-path slew limit at the typical corner, rebuilt compared
-the run with run E2's committed views, and record failed only because its
-pending row had nothing left under it. Its `--record` renewed
-`runs/signoff.csv`. Of the own checks, the routed controller simulation
-failed on an SDF that Icarus could not read, which commit 3ddeaca mends
-(it passes on run A's database), and the clock tree check is open.
+Run C is `make signoff SIGNOFF_ARGS=--record` at commit ec87014 in a
+fresh clone with an empty build folder (flow pinned to eight cores, its
+sessions at four threads). It ended in SIGNOFF FAIL with 27 checks passed,
+slack and clocks open, and rebuilt failed. Setup misses by 0.105 ns at 18
+endpoints (TNS -0.816 ns), on the measurement unit's logic into `gd_tau`
+with a 0.29 ns clock skew against it; hold is met everywhere (worst 0.046
+ns); one clock pin, `bus_out[14]`'s, is over the clock-path slew limit at
+the typical corner (166.93 ps against 150). Rebuilt compared the run with
+run E2's committed views, which stay until a run passes. Every own check
+passes except the clock tree check, which is open. Its `--record` renewed
+`runs/signoff.csv`. `runs/run_c.rst` records it.
 
-The best setup figure is still run E2's (-0.140 ns), which took P15's
-database through the later ECO rounds by the stage scripts; the committed
-views are E2's. Commit 5d52444 maps the compute core's additions apart in
-synthesis (record S3). Its run B from an empty build folder reached
-sign-off with setup at -0.329 ns (15 endpoints), where run A read -0.431
-ns, hold met, and one clock pin over the clock-path slew limit (165.79 ps
-at `bus_out[14]`). On B's databases, the nets that an ECO round changes
-read 1.5 times low in sum from their placement against the extraction of
-their routes (record "ECO estimate of changed nets"); commit ec87014 reads
-them at 1.6 times the placement wire values and keeps the buffers that the
-rounds put beside slow nets to eight loads, which took B's third round from
--0.330 to -0.028 ns on its extraction (probe X6b). `runs/run_a.rst`
-records run A, and every miss stands in `signoff/pending` with its figure.
+Run C's ECO rounds read the nets that they change at 1.6 times the
+placement wire values, since on run B's databases those nets' extraction
+read 1.5 times their placement estimate in sum (record "ECO estimate of
+changed nets"), and keep each buffer that they put beside a slow net to
+eight loads. That took setup from run B's -0.329 ns (5d52444) and run A's
+-0.431 ns (839f8f6) to -0.105 ns. Commit f7a1249, after run C, gives a
+clock register that hangs far from its driver, with no leaf buffer with
+room near it, a buffer of its own; on a database of run B's lineage that
+cleared `bus_out[14]`'s clock pin (128.07 ps, probe X7b), and no clean run
+has it yet. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 90,927 logic cells (106,118 with buffers and ties) | A signoff `size` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside) | C signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
-| Setup, func and capture, slow corner | met | -0.431 ns, 28 endpoints, -1.82 ns (**open**; best -0.140 ns in E2; P15: -0.553 ns, P14: -0.961 ns) | A signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.025 ns (shift, fast corner) | A signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | A signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.684 ns at `u_bank0`'s clock pin (**open**; registers alone 3.474 ns; P15 2.998 ns), clk_cap 2.540 ns; fast corner 1.867 and 1.239 ns | A, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 1.106 ns and clk_cap 0.719 ns (**open**; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.642 and 0.417 ns | A, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit; 4 clock pins over the clock-path slew limit at the typical corner, worst 263 ps against 150 ps (**open**; E2: none) | A signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | A signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.24% (2.88 mV) on VDD at 176.9 mW (E2: 0.129% at 176.3 mW) | A signoff `ir`, `power` |
+| Setup, func and capture, slow corner | met | -0.105 ns, 18 endpoints, -0.816 ns (**open**; B: -0.329 ns, A: -0.431 ns, E2: -0.140 ns) | C signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.046 ns (capture, fast corner) | C signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | C signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 4.160 ns at `u_bank0`'s clock pin (**open**; A 3.684 ns; P15 2.998 ns), clk_cap 2.505 ns; fast corner 2.227 and 1.207 ns | C, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 1.392 ns and clk_cap 0.697 ns (**open**; A 1.106 and 0.719 ns; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.966 and 0.392 ns | C, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cap 0.466 ns against 0.5); 1 clock pin over the clock-path slew limit at the typical corner, `bus_out[14]` at 166.93 ps against 150 ps (**open**; A: 4 pins, 263 ps; probe X7b with f7a1249: none over) | C signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | C signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.18% (2.15 mV) on VDD at 176.9 mW (A: 0.24%) | C signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | A signoff `gatesim` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | C signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
 | Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | A signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | A signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | A, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL; on A's routed cut the check failed in the run on an SDF that Icarus could not read, and at commit 3ddeaca gives 0 misses at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, A `--routed` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | C signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | C signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | C, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on C's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, C `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | A, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | C, `scripts/bus_latency_sim.sh` |
 
-Open items are the rows of `signoff/pending`. The cell count is 2.8 times
-the planned 32,000 and 5% under the size check's ceiling (run A). The bench's
+Open items are the rows of `signoff/pending`. The cell count is 2.9 times
+the planned 32,000 and 3% under the size check's ceiling (run C). The bench's
 survivors and what it does not check are listed in `tb/README.rst`.
 
 ## Release 1.0
