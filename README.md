@@ -149,7 +149,7 @@ each own check fails on its bad input, runs the scan shift simulation on the
 placed netlist with its bad input, and runs `signoff run --early` on the
 placed database. It ends with a line `N passed, N failed`.
 
-CI aims at 20 minutes and takes about 22. The function sign-off runs beside
+CI aims at 20 minutes and takes 21 to 22. The function sign-off runs beside
 the flow, and the checks on the placed design run side by side. `.ci/run`
 in a fresh clone with an empty `HOME`, pinned to four cores while a flow
 run used others, gave:
@@ -158,6 +158,7 @@ run used others, gave:
 |---|---|---|---|---|---|---|---|
 | 839f8f6 | 13 passed | 22 min 7 s | 830 s | 537 s | 399 s | 108 s, then 93 s after the rest | 198 s |
 | 7e9107d | 12 passed | 22 min 20 s | 926 s | 555 s | 407 s | 193 s in turn, beside the rest | 204 s |
+| f7a1249 | 12 passed | 21 min 12 s | 859 s | 546 s | 406 s | 178 s in turn, beside the rest | 186 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
