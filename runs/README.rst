@@ -383,6 +383,42 @@ the figure that the sign-off size check counts.
      - -0.05
      - about 93,200
      - 2,657.28 x 1,659.42
+   * - D
+     - f7a1249
+     - make gds and make handoff from an empty build folder (no sign-off); stages before the ECO equal C's
+     - third round's extraction
+     - -0.098
+     - met
+     - -0.45
+     - about 93,200
+     - 2,657.28 x 1,659.42
+   * - X8a
+     - probe on D
+     - useful skew rounded up and per register, slow nets on failing paths buffered in every round, clock splits at the pins' centroid
+     - sign-off up to slack
+     - +0.032
+     - met
+     - 0
+     - about 93,200
+     - 2,657.28 x 1,659.42
+   * - X8b
+     - probe on X8a
+     - X8a without setup repair in the third round
+     - third round's extraction
+     - +0.018
+     - met
+     - 0
+     - about 93,200
+     - 2,657.28 x 1,659.42
+   * - X8c
+     - probe on D
+     - X8a with slow path nets buffered from the second round on
+     - sign-off
+     - +0.029
+     - met
+     - 0
+     - about 93,200
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -393,7 +429,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B and the probe X4) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B and the probe X4) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``eco_skew.rst`` (D and the probes X8a to X8c: useful skew and slow path nets in the ECO) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
@@ -407,7 +443,7 @@ chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's and ``routed_c.png`` run C's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's, ``routed_c.png`` run C's and ``routed_x8c.png`` probe X8c's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

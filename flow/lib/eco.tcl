@@ -39,6 +39,49 @@ proc buffer_over_limit_drivers {buffer_cell prefix} {
     if {$driver eq "NULL"} continue
     dict set nets [$net getName] [list $net $driver]
   }
+  return [buffer_at_drivers $nets $buffer_cell $prefix]
+}
+
+# Buffer each net that a failing setup path leaves from a pin that the
+# timer reads slower than the transition in ns, beside its driver.
+# The nets over half the slew limit are buffered above; in run D's third
+# round the last endpoint, lane 2's sum_b[15] at -0.058 ns, came through an
+# o21ai_1 that drove 0.064 pF at a 0.99 ns transition and an a221oi_1 that
+# drove 0.057 pF of wire to one buffer at 1.16 ns, 1.9 ns of its 8.3 ns.
+# Returns the number of buffers put in.
+proc buffer_slow_path_nets {slew buffer_cell prefix} {
+  # names first: the path objects do not outlive a timing query
+  set names {}
+  foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: path pin $name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
+    if {[sta::is_clock $pin]} continue
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value]} {
+      error "eco: no transition read at $name ('$value')"
+    }
+    if {$value <= $slew} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] [list $net $iterm]
+  }
+  return [buffer_at_drivers $nets $buffer_cell $prefix]
+}
+
+# Put buffers beside the drivers of the nets, a dictionary from each net's
+# name to the net and its driving pin, and return their number.
+proc buffer_at_drivers {nets buffer_cell prefix} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   # A buffer takes at most the fanout limit's number of loads. With more,
   # repair_design split the buffer's net with the kit's smallest buffer,
   # read on the placement: in run B, eco2's buf_1 fanout48721 drove its
@@ -503,6 +546,18 @@ proc eco_repair {prefix before} {
   set_max_transition $drive_slew [current_design]
   puts "eco: [buffer_over_limit_drivers $eco_drive_buffer ${prefix}_slow] nets over $drive_slew ns buffered at their drivers"
   set_max_transition 100 [current_design]
+  # From the second round on, a driver on a failing setup path that the
+  # timer reads slower than this gets such a buffer too. Run D's last
+  # endpoint before its third round took 1.9 ns in two gates that drove
+  # 0.06 pF at 0.99 and 1.16 ns. The first round, with its 639 slow-net
+  # buffers, is left as it was: probe X8a, which buffered such nets in
+  # every round (17 in the first), read the same sign-off slack as X8c,
+  # which does not (+0.032 and +0.029 ns), and X8c is the probe whose whole
+  # sign-off ran (record "Useful skew and slow path nets in the ECO").
+  set path_slew 0.8
+  if {$prefix ne "eco"} {
+    puts "eco: [buffer_slow_path_nets $path_slew $eco_drive_buffer ${prefix}_path] nets on failing paths over $path_slew ns buffered at their drivers"
+  }
 
   # repair slew and load, then setup and hold, and legalize
   # The routes that the ECO itself changes move loads again, and P12's
@@ -629,7 +684,7 @@ proc pin_slack {pin side} {
 # (gd_n_i, acc0_q, base_q), whose carry chains the kit's cells cannot
 # make faster, while the paths that start at those registers had slack.
 # A leaf that drives registers alone gets delay buffers after its driver:
-# no more than its registers' worst setup miss and a margin, no more than
+# the fewest that cover its registers' worst setup miss and a margin, no more than
 # the least slack of the paths from its registers less the margin, and no
 # more than later ns after the tree's mean arrival, which the few delayed
 # leaves hardly move, so that the bound holds over any number of rounds.
@@ -672,6 +727,7 @@ proc skew_late_leaves {root step margin later prefix} {
     set allow 1e6
     set room 1e6
     set plain 1
+    set late {}
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
       set load [$pin getInst]
@@ -679,37 +735,91 @@ proc skew_late_leaves {root step margin later prefix} {
       if {[string match clkload* [$load getName]]} continue
       if {![dict exists $inside [$load getName]] || [$load findITerm CLK] eq "NULL" || [$load findITerm D] eq "NULL" || [$load findITerm Q] eq "NULL"} {
         set plain 0
-        break
+        continue
       }
-      set need [expr {max($need, -[pin_slack [pin_of $load D] max])}]
-      set allow [expr {min($allow, [pin_slack [pin_of $load Q] max] - $margin)}]
-      set room [expr {min($room, $mean + $later - [late_arrival [pin_of $load CLK]])}]
+      set own_need [expr {-[pin_slack [pin_of $load D] max]}]
+      set own_allow [expr {[pin_slack [pin_of $load Q] max] - $margin}]
+      set own_room [expr {$mean + $later - [late_arrival [pin_of $load CLK]]}]
+      set need [expr {max($need, $own_need)}]
+      set allow [expr {min($allow, $own_allow)}]
+      set room [expr {min($room, $own_room)}]
+      if {$own_need > 0} {
+        lappend late [list [pin_of $load CLK] $own_need [expr {min($own_allow, $own_room)}]]
+      }
     }
-    if {!$plain || $need <= 0} continue
-    set delay [expr {min($need + $margin, $allow, $room)}]
-    set count [expr {int(floor($delay / $step))}]
-    if {$count < 1} continue
+    if {$need <= 0} continue
+    # Enough steps to cover the miss and the margin, as far as the paths
+    # from the registers and the bound allow. Rounding the miss down, as a
+    # first version did, gave no buffer to a miss under one step: run D's
+    # third round started with 15 endpoints between -0.069 and -0.007 ns,
+    # delayed none of them, while the paths from their registers had 0.36
+    # to 6.9 ns to give, and ended at -0.098 ns.
+    set count 0
+    if {$plain} {
+      set count [expr {min(int(ceil(($need + $margin) / $step)), int(floor(min($allow, $room) / $step)))}]
+    }
     lassign [$driver getLocation] x y
+    if {$count >= 1} {
+      # the whole leaf, after its driver
+      for {set round 0} {$round < $count} {incr round} {
+        set out [[$driver findITerm X] getNet]
+        set loads [lmap pin [$out getITerms] {
+          if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+          sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$out getName]] -load_pins $loads \
+          -buffer_name ${name}_${prefix}_skew$round -net_name ${name}_${prefix}_skew${round}_net \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
+      }
+      incr leaves
+      puts [format "eco: %s delayed by %d buffers, setup miss %.3f ns, output slack %.3f ns, room %.3f ns" \
+        $name $count $need [expr {$allow + $margin}] $room]
+      continue
+    }
+    # Where the whole leaf cannot be delayed (a register on it whose own
+    # paths have no slack to give, or a load that is no plain register),
+    # its missing registers that can take one step get delay buffers of
+    # their own. In run D's third round u_meas.num[33] missed by 0.069 ns
+    # with 0.36 ns on the paths from it, and num[0] on the same leaf had
+    # 0.044 ns.
+    set subset {}
+    set sub_need 0
+    set sub_limit 1e6
+    foreach item $late {
+      lassign $item pin own_need own_limit
+      if {$own_limit < $step} continue
+      lappend subset $pin
+      set sub_need [expr {max($sub_need, $own_need)}]
+      set sub_limit [expr {min($sub_limit, $own_limit)}]
+    }
+    if {![llength $subset]} continue
+    set count [expr {min(int(ceil(($sub_need + $margin) / $step)), int(floor($sub_limit / $step)))}]
+    if {$count < 1} continue
+    set target [sta::find_net [$net getName]]
+    set loads $subset
     for {set round 0} {$round < $count} {incr round} {
-      set out [[$driver findITerm X] getNet]
-      set loads [lmap pin [$out getITerms] {
-        if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
-        sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
-      }]
-      insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$out getName]] -load_pins $loads \
-        -buffer_name ${name}_${prefix}_skew$round -net_name ${name}_${prefix}_skew${round}_net \
+      insert_buffer -buffer_cell $clock_delay_buffer -net $target -load_pins $loads \
+        -buffer_name ${name}_${prefix}_own$round -net_name ${name}_${prefix}_own${round}_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      # the tool appends a number to the names given: the registers' new
+      # net is found from their pins
+      set target [sta::find_net [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]]
+      if {$target eq "NULL" || $target eq ""} {
+        error "eco: no net on [get_full_name [lindex $loads 0]] after its delay buffer"
+      }
       incr added
     }
     incr leaves
-    puts [format "eco: %s delayed by %d buffers, setup miss %.3f ns, output slack %.3f ns, room %.3f ns" \
-      $name $count $need [expr {$allow + $margin}] $room]
+    puts [format "eco: %d registers of %s delayed by %d buffers, setup miss %.3f ns, room %.3f ns" \
+      [llength $subset] $name $count $sub_need $sub_limit]
   }
   return [list $leaves $added]
 }
 
 # Split each leaf clock net over the load or fanout limit: the half of its
-# registers further from the driver gets a buffer at its own centroid.
+# registers further from the driver gets a buffer at the centroid of their
+# clock pins.
 # In P15 a leaf of clk_cmp's group 57 drove 207 fF to registers 160 um off
 # beside a bank, and three of them broke the clock-path slew limit at the
 # typical corner (154.65 ps against 150 ps); a leaf of clk_cap's tree drove
@@ -733,7 +843,14 @@ proc split_clock_leaves {cap_limit fanout_limit buffer_cell prefix} {
         set plain 0
         break
       }
-      lassign [[$pin getInst] getLocation] x y
+      # a sink's clock pin, not its cell's corner: an SRAM's corner lies
+      # 400 um from its clock pin, and run C's second round put a split for
+      # u_bank0 at (1702, 512) that drove 0.094 pF of wire to its A_CLK at
+      # (2105, 507), clk_cmp's latest pin at 4.160 ns
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        lassign [[$pin getInst] getLocation] x y
+      }
       lappend sinks [list $pin $x $y]
     }
     if {!$plain || [llength $sinks] < 2} continue
