@@ -159,8 +159,8 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.129% (1.55 mV) on its
-worst rail at 176.3 mW in run E2's sign-off. The block's own sign-off check
+supply pins to the feed points. The block measured 0.172% (2.07 mV) on its
+worst rail at 176.9 mW in probe X8c's sign-off. The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 
@@ -171,8 +171,10 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run E2's database with the sign-off
-tool's extraction (record ``runs/p15.rst``). The timing models hold the
+``scripts/check_clock_tree.sh`` on probe X8c's database with the sign-off
+tool's extraction (record "Useful skew and slow path nets in the ECO");
+the hclk and scan_clk rows are still those of run E2's models (record
+``runs/p15.rst``). The timing models hold the
 same trees as ``max_clock_tree_path`` and ``min_clock_tree_path``, without
 derate.
 
@@ -187,18 +189,19 @@ derate.
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 3.315 ns (target 2.7)
-     - 1.632 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.721 ns slow,
-       0.341 ns fast (target 0.6). Some leaves are delayed on purpose for
-       setup (useful skew), so the latest registers are those leaves'.
+     - 3.629 ns (target 2.7)
+     - 1.933 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.870 ns slow,
+       0.671 ns fast (target 0.6). Some leaves and single registers are
+       delayed on purpose for setup (useful skew), so the latest registers
+       are among those.
    * - ``clk_cap``
      - 12.207 ns
-     - 2.571 ns (target 2.7)
-     - 1.241 ns
+     - 2.516 ns (target 2.7)
+     - 1.214 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.675 ns slow (target 0.6),
-       0.378 ns fast.
+       clock controller at the pin. Skew 0.709 ns slow (target 0.6),
+       0.399 ns fast.
    * - ``hclk``
      - 20 ns
      - 0.99 to 1.16 ns
@@ -628,19 +631,22 @@ What is not signed off
 ----------------------
 
 The block is not signed off. ``signoff/pending`` lists every miss with its
-figure. In run E2 these were setup at the slow corner (-0.140 ns in func
-and capture, 34 endpoints), clk_cmp's insertion and skew (3.315 ns and
-0.721 ns at the slow corner) and clk_cap's skew (0.675 ns). Hold is met in
-every mode at every corner, and no pin is over a slew, load, fanout or
-clock-path slew limit. The worst setup paths end at lane 1's ``sum_a[14]``
-and at the top bits of 40-bit additions (``gd_n_i[39]``, lane 0's
-``base_q[39]``), whose carry chains synthesis maps as ripple chains.
+figure. In probe X8c these were clk_cmp's insertion and skew (3.629 ns and
+0.870 ns at the slow corner) and clk_cap's skew (0.709 ns), which the
+project's clock tree check measures; the signoff command passed every
+check but ``record``. Setup is met by 0.029 ns at the slow corner (19
+endpoints under 0.1 ns, the first ``u_scalar.root_rest``), hold in every
+mode at every corner (worst 0.047 ns), and no pin is over a slew, load,
+fanout or clock-path slew limit (the closest clock pin 147.96 ps against
+150 ps).
 
-The committed views were built by ``make handoff`` from run E2's
-database. E2 ran its later stages by the stage scripts on run P15's first
-ECO round, so ``make`` from an empty build folder gives another database.
-Rebuild the views with ``make handoff`` from the signed-off run before the
-chip's sign-off uses them.
+The committed views were built by ``make handoff`` from probe X8c's
+database. X8c ran ``make gds`` on a copy of run D's build folder, whose
+databases before the ECO are those of a run from an empty build folder, so
+``make`` from an empty build folder at the commit that carries the views
+is expected to give the same views; no such run has been made yet. Rebuild
+the views with ``make handoff`` from the signed-off run before the chip's
+sign-off uses them.
 
 These hand-off points are known weaknesses:
 
