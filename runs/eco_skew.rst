@@ -178,6 +178,15 @@ target in both probes. The two probes differ by 0.25 ns in clk_cmp's
 insertion and skew from the same changes, as the routes of the ECO rounds
 do.
 
+X8c's latest clk_cmp register, ``bank_din[84]`` (3.629 ns at the slow
+corner on the sign-off's extraction), shows where the time goes: branch 7
+reaches 1.33 ns, a trunk delay buffer of the first round's balancing
+takes 0.56 ns with the long wire in front of it, group 57's level-4 buffer
+drives 0.312 pF and its level-5 buffer takes 0.39 ns, and two leaf splits
+(first and second round) add 0.38 ns. A register of group 17 on a short
+branch reaches 2.83 ns through five delay buffers of the balancing. These
+are the causes to take up for the 2.7 ns target; none is changed yet.
+
 The layout picture ``routed_x8c.png`` is X8c's final layout.
 
 The probes are not a clean run: the design is signed off only by
