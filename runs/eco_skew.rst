@@ -189,6 +189,14 @@ are the causes to take up for the 2.7 ns target; none is changed yet.
 
 The layout picture ``routed_x8c.png`` is X8c's final layout.
 
+Probe X8r repeated X8c at commit 25dd5d7 from another copy of D's build
+folder on cores 7 to 13 (08:33 to 10:23 on the machine's clock, beside the
+CI run): the databases of every ECO round (``eco.odb`` to
+``eco_hold3.odb``), ``final.odb``, ``final.def`` and ``final.v`` are byte
+for byte X8c's, the extractions differ only in their date line and the GDS
+in its header's date. The ECO rounds, detailed routing included, repeat
+exactly at their thread counts, as the stages before them do.
+
 The probes are not a clean run: the design is signed off only by
 ``make signoff`` from an empty build folder at a commit whose ``views/``
 hold that commit's views.

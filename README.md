@@ -48,7 +48,10 @@ with setup +0.029 ns, hold 0.047 ns and no clock pin over its limit;
 against run C's 14,384), and `rebuilt` compared X8c's views with copies
 of themselves. The views in `views/` are X8c's, so that `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder at this commit can pass
-`rebuilt` if the flow repeats exactly; that run has not been made. The own
+`rebuilt`; that run has not been made. Probe X8r repeated X8c from another
+copy of D's build folder at commit 25dd5d7: every database of the ECO
+rounds and the final database, DEF and netlist came out byte for byte
+X8c's (the GDS differs in its header's date). The own
 checks pass except the clock tree check (open). Every miss stands in
 `signoff/pending` with its figure.
 
