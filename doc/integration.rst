@@ -160,7 +160,7 @@ The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
 supply pins to the feed points. The block measured 0.172% (2.07 mV) on its
-worst rail at 176.9 mW in probe X8c's sign-off. The block's own sign-off check
+worst rail at 176.9 mW in run E's sign-off. The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 
@@ -171,8 +171,9 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on probe X8c's database with the sign-off
-tool's extraction (record "Useful skew and slow path nets in the ECO");
+``scripts/check_clock_tree.sh`` on run E's database with the sign-off
+tool's extraction (record "Run E: make signoff at 5cd11db"; the layout is
+byte for byte probe X8c's);
 the hclk and scan_clk rows are still those of run E2's models (record
 ``runs/p15.rst``). The timing models hold the
 same trees as ``max_clock_tree_path`` and ``min_clock_tree_path``, without
@@ -627,26 +628,24 @@ annotated), a functional duty cycle outside 40% to 60%, a simulation without
 its result line, and a net of the cut without parasitics. The figures of
 P11 are in the run record "Clock controllers on P11's routed netlist".
 
-What is not signed off
-----------------------
+What is open
+------------
 
-The block is not signed off. ``signoff/pending`` lists every miss with its
-figure. In probe X8c these were clk_cmp's insertion and skew (3.629 ns and
-0.870 ns at the slow corner) and clk_cap's skew (0.709 ns), which the
-project's clock tree check measures; the signoff command passed every
-check but ``record``. Setup is met by 0.029 ns at the slow corner (19
-endpoints under 0.1 ns, the first ``u_scalar.root_rest``), hold in every
-mode at every corner (worst 0.047 ns), and no pin is over a slew, load,
-fanout or clock-path slew limit (the closest clock pin 147.96 ps against
-150 ps).
+Run E, ``make signoff`` from an empty build folder at commit 5cd11db,
+ended in SIGNOFF PASS: the signoff command passed every check. The block
+still has open items of its own checks, which ``signoff/pending`` lists
+with their figures: clk_cmp's insertion and skew (3.629 ns and 0.870 ns at
+the slow corner) and clk_cap's skew (0.709 ns), which the project's clock
+tree check measures, and the lane cells outside their bands. Setup is met
+by 0.029 ns at the slow corner (19 endpoints under 0.1 ns, the first
+``u_scalar.root_rest``), hold in every mode at every corner (worst 0.047
+ns), and no pin is over a slew, load, fanout or clock-path slew limit (the
+closest clock pin 147.96 ps against 150 ps).
 
-The committed views were built by ``make handoff`` from probe X8c's
-database. X8c ran ``make gds`` on a copy of run D's build folder, whose
-databases before the ECO are those of a run from an empty build folder, so
-``make`` from an empty build folder at the commit that carries the views
-is expected to give the same views; no such run has been made yet. Rebuild
-the views with ``make handoff`` from the signed-off run before the chip's
-sign-off uses them.
+The committed views were built by ``make handoff`` in run E, and the
+signoff command's ``rebuilt`` check found each of them byte for byte the
+committed one. Their clock insertion is over the specification's 2.7 ns,
+and a chip's tree must allow for the latency that the views give.
 
 These hand-off points are known weaknesses:
 

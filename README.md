@@ -10,9 +10,10 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 93,000 logic cells.
 
-![Routed design, probe X8c](runs/routed_x8c.png)
+![Routed design, run E](runs/routed_x8c.png)
 
-The picture is probe X8c's final layout, the flow of this commit: SRAMs
+The picture is run E's final layout, which is byte for byte probe X8c's
+(the file keeps X8c's name): SRAMs
 dark grey, flops coloured by unit (capture green, lanes blue, measurement
 purple, sequencer orange, sample window teal) and the routed clock wires
 black. `runs/README.rst` explains the colours.
@@ -21,63 +22,52 @@ black. `runs/README.rst` explains the colours.
 
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
-check and the project's own checks on the result. The design is **not
-signed off**: no `make signoff` from an empty build folder has passed.
+check and the project's own checks on the result.
 
-The last run from an empty build folder with a sign-off is run C
-(`make signoff SIGNOFF_ARGS=--record` at commit ec87014): SIGNOFF FAIL
-with 27 checks passed, slack and clocks open (setup -0.105 ns at 18
-endpoints, one clock pin over the clock-path slew limit) and rebuilt
-failed against run E2's views. `runs/run_c.rst` records it, and
-`runs/signoff.csv` is its `--record`.
+Run E, `make signoff SIGNOFF_ARGS=--record` at commit 5cd11db from a fresh
+clone with an empty build folder, ended in
 
-The flow's ECO now covers a setup miss of less than one delay step with
-useful skew, delays single registers where a whole leaf cannot be, buffers
-slow nets on failing paths from its second round on, and splits clock
-leaves at their pins (record "Useful skew and slow path nets in the ECO").
-Run D (`make gds` at f7a1249 from an empty build folder) showed that the
-flow's databases up to the first ECO round are byte for byte those of run
-C, so a probe that copies D's build folder and runs `make gds` gives what
-an empty build folder would. Probe X8c, this commit's flow run so, and
-`scripts/signoff.sh` on it read
+    SIGNOFF PASS parsley_uba: 30 passed; not applicable: frozen, levels, faults, record
 
-    SIGNOFF FAIL parsley_uba (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+with setup +0.029 ns, hold 0.047 ns, no pin over a slew, load or clock-path
+slew limit, 0 open nets, LVS 13 of 13 and 0 DRC markers (density not
+checked). `record` is not applicable because the run wrote
+`runs/signoff.csv` (`--record`), which now holds its figures;
+`runs/run_e.rst` records it. Every view that it rebuilt is byte for byte
+the one in `views/`, and its databases from the tree to the last ECO round
+are byte for byte those of runs D and X8c.
 
-with setup +0.029 ns, hold 0.047 ns and no clock pin over its limit;
-`record` failed on one figure (endpoints under timing exceptions, 14,344
-against run C's 14,384), and `rebuilt` compared X8c's views with copies
-of themselves. The views in `views/` are X8c's, so that `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder at this commit can pass
-`rebuilt`; that run has not been made. Probe X8r repeated X8c from another
-copy of D's build folder at commit 25dd5d7: every database of the ECO
-rounds and the final database, DEF and netlist came out byte for byte
-X8c's (the GDS differs in its header's date). The own
-checks pass except the clock tree check (open). Every miss stands in
-`signoff/pending` with its figure.
+The block is not free of open items: the project's clock tree check fails
+(clk_cmp insertion 3.629 ns against 2.7 ns, skews over 0.6 ns) and the lane
+cells lie outside their bands; both stand in `signoff/pending` with their
+figures and are own checks, not items of the signoff command. Every other
+own check passes on run E (scan shift, four-state reset, both clock
+controllers on the RTL and on the routed cut, bus latency, stand-alone
+constraints, starting utilization).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside) | X8c signoff `size` (synthesis as in C) |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside) | E signoff `size` |
 | Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
-| Setup, func and capture, slow corner | met | +0.029 ns (X8c; 19 endpoints under 0.1 ns, `u_scalar.root_rest`); run C -0.105 ns, 18 endpoints | X8c signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.047 ns (capture, fast corner) | X8c signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | X8c signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.629 ns at `bank_din[84]` (**open**; X8a 3.387 ns, C 4.160 ns at `u_bank0`'s clock pin; P15 2.998 ns), clk_cap 2.516 ns; fast corner 1.933 and 1.214 ns | X8c, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.870 ns and clk_cap 0.709 ns (**open**; X8a 0.617 and 0.700 ns, C 1.392 and 0.697 ns; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.671 and 0.399 ns | X8c, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cap 0.477 ns against 0.5, at `bus_out[15]`); no clock pin over the clock-path slew limit, worst 147.96 ps against 150 ps at the typical corner (`u_cmp.total_carry_q[13]`); run C had `bus_out[14]` at 166.93 ps | X8c signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | X8c signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.17% (2.07 mV) on VSS, 0.17% on VDD, at 176.9 mW | X8c signoff `ir`, `power` |
+| Setup, func and capture, slow corner | met | +0.029 ns (run E; 19 endpoints under 0.1 ns, `u_scalar.root_rest`); run C -0.105 ns, 18 endpoints | E signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.047 ns (capture, fast corner) | E signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | E signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.629 ns at `bank_din[84]` (**open**; X8a 3.387 ns, C 4.160 ns at `u_bank0`'s clock pin; P15 2.998 ns), clk_cap 2.516 ns; fast corner 1.933 and 1.214 ns | E, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.870 ns and clk_cap 0.709 ns (**open**; X8a 0.617 and 0.700 ns, C 1.392 and 0.697 ns; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.671 and 0.399 ns | E, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cap 0.477 ns against 0.5, at `bus_out[15]`); no clock pin over the clock-path slew limit, worst 147.96 ps against 150 ps at the typical corner (`u_cmp.total_carry_q[13]`); run C had `bus_out[14]` at 166.93 ps | E signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | E signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.17% (2.07 mV) on VSS, 0.17% on VDD, at 176.9 mW | E signoff `ir`, `power` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | X8c signoff `gatesim` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | E signoff `gatesim` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
 | Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | X8c signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | X8c signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | X8c, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on X8c's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, X8c `--routed` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | E signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | E signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | E, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run E's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, E `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | X8c, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | E, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.9 times
 the planned 32,000 and 3% under the size check's ceiling (run C). The bench's
@@ -96,8 +86,8 @@ same run at commit 3258063 also failed `record`, since `runs/signoff.csv`
 still held P11's figures there.
 
 The release is made from run P14's database (commit bb3d870), and its
-views are committed at commit 3258063. The views now in `views/` are probe
-X8c's, which is not a release. `make handoff` builds every view from
+views are committed at commit 3258063. The views now in `views/` are run
+E's (byte for byte probe X8c's), which is not a release. `make handoff` builds every view from
 `build/flow/final.odb` into `build/flow/handoff/`, and `make views` copies
 the small ones into `views/`. The sign-off's `rebuilt` check compares the
 committed views with the rebuilt ones.
@@ -126,7 +116,7 @@ signed off.
 - `doc/integration.rst`: the hand-off views, pin order, supply feed points,
   clocks, port budgets, timing exceptions and the test protocol
 - `views/`: the hand-off abstract, timing models, standalone constraints,
-  pin order and chain table, generated by `make handoff` from probe X8c's
+  pin order and chain table, generated by `make handoff` from run E's
   final database (see State and Release 1.0)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the runs table and the records of the runs that decided something
