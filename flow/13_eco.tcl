@@ -36,9 +36,11 @@ dict for {prefix port} $controller_pins {
   puts "eco: [llength $loads] flops of $prefix on a clock buffer"
 }
 
-# balance clk_cmp's trunk groups on the extraction
-lassign [balance_trunk_routed clk_cmp [tcl::mathop::* {*}[dict get $clock_trunks clk_cmp]]] taken put
-puts "eco: clk_cmp trunk balanced with $taken buffers taken out and $put put in"
+# balance each trunk's groups on the extraction
+dict for {clock fanouts} $clock_trunks {
+  lassign [balance_trunk_routed $clock [tcl::mathop::* {*}$fanouts]] taken put
+  puts "eco: $clock trunk balanced with $taken buffers taken out and $put put in"
+}
 
 # bring registers far from their clock driver to a buffer beside them
 # A register further than the first distance in um from its driver, on a

@@ -37,8 +37,11 @@ puts "eco: [split_clock_leaves 150 8 $clock_split_buffer $eco_to] leaf clock net
 # round lay 0.19 ns after the mean; the mean does not grow from round to
 # round as the latest does. Sign-off read clk_cmp's spread 0.42 ns in P15,
 # so a delayed leaf may take it past the 0.6 ns skew target: setup slack,
-# which sign-off holds, is taken first.
-lassign [skew_late_leaves u_occ_cmp.u_root 0.13 0.05 0.45 $eco_to] leaves added
+# which sign-off holds, is taken first. No delayed register may come
+# later than 2.6 ns, 0.1 ns inside the specification's 2.7 ns insertion
+# delay: in probe X8c the delayed leaves took clk_cmp's insertion to
+# 3.629 ns.
+lassign [skew_late_leaves u_occ_cmp.u_root 0.13 0.05 0.45 2.6 $eco_to] leaves added
 puts "eco: $leaves leaf clock nets delayed with $added buffers"
 eco_repair $eco_to $before
 eco_reroute $before $net_pins_before {} $eco_to

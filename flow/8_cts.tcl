@@ -20,14 +20,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # build the designed trunks
 # Left to itself, the tree builder put a buffer at every branch point of
-# clk_cmp's tree across the core, 17 levels in P11. A trunk of three buffer
-# levels takes the clock to equal groups of sinks instead, and the builder
-# fills each group below its tap.
+# clk_cmp's tree across the core, 17 levels in P11. A trunk takes the clock
+# to equal groups of sinks instead. The builder filled each group below its
+# tap with six more levels in run D; the trunks' groups now get leaf
+# buffers of their own (build_leaves, flow/lib/clock.tcl), and the builder
+# builds hclk's tree alone.
 set block [ord::get_db_block]
 set tree_nets {}
 dict for {mux clock} $clock_roots {
   if {[dict exists $clock_trunks $clock]} {
-    lappend tree_nets {*}[build_trunk $mux $clock [dict get $clock_trunks $clock]]
+    set groups [build_trunk $mux $clock [dict get $clock_trunks $clock]]
+    if {[dict exists $clock_trunk_leaves $clock]} {
+      # the trunk's own leaves, and no tree from the builder
+      set leaves [build_leaves $clock $groups [dict get $clock_trunk_leaves $clock]]
+      puts "trunk $clock: [llength $groups] groups on $leaves leaf buffers"
+    } else {
+      lappend tree_nets {*}$groups
+    }
   } else {
     lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
   }
@@ -50,8 +59,9 @@ puts "clock: $moved of $leaves leaf buffers moved to their sinks' centroid"
 
 # drive each tree from a root buffer beside its controller's mux
 # The mux alone drove the wire to the tree's first buffer in the middle of
-# its sinks, 0.21 pF, and took 0.5 ns. clk_cap's buffer goes in after the
-# tree, as in the runs before the trunk, while clk_cmp's trunk has its own.
+# its sinks, 0.21 pF, and took 0.5 ns. A trunk has its own root buffer,
+# so with both controllers' clocks on trunks this adds none; it stays for
+# a controller's clock that the tree builder builds.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {mux clock} $clock_roots {
   if {[lindex [split $mux .] 0] ni $controller_instances} continue

@@ -33,12 +33,18 @@ set clock_branch_distance 50
 # clock pins are balanced with the registers'.
 set clock_macros_early 0
 # clk_cmp spans the core from a pin on the north edge. Its trunk splits the
-# sinks into 8 regions of 8 groups, about 175 sinks a group, so that no
-# trunk buffer drives more than the fanout limit and each group's own tree
-# stays shallow. The trunk wires keep the default width and spacing (see
-# flow/8_cts.tcl).
-set clock_trunks {clk_cmp {8 8}}
+# sinks into 8 regions of 8 parts of 4 groups, about 44 sinks a group, and
+# clk_cap's into 8 regions of 4 groups, about 39 sinks a group, so that no
+# trunk buffer drives more than the fanout limit. The trunk wires keep the
+# default width and spacing (see flow/8_cts.tcl).
+set clock_trunks {clk_cmp {8 8 4} clk_cap {8 4}}
 set clock_tap_buffer sg13g2_buf_16
+# Below their taps, the groups get leaf buffers of at most 8 sinks each,
+# at the centroid of their clock pins, in place of the tree builder's
+# levels (run D: six levels of 0.10 to 0.12 ns each at the slow corner,
+# on nets of 40 to 80 fF, below each tap of clk_cmp's first trunk).
+set clock_trunk_leaves {clk_cmp 8 clk_cap 8}
+set clock_leaf_buffer sg13g2_buf_8
 # the buffer that splits a leaf clock net in the routed ECO (flow/13_eco.tcl)
 set clock_split_buffer sg13g2_buf_16
 # A group whose latest register is more than half a buffer stage early gets

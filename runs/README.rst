@@ -437,6 +437,33 @@ the figure that the sign-off size check counts.
      - 0
      - 93,198
      - 2,657.28 x 1,659.42
+   * - X9
+     - probe on D
+     - clk_cmp's trunk 8 x 8 x 4 with leaf buffers of its own, branches halfway to their part's centroid
+     - global route
+     - -0.722
+     -
+     - -21.3
+     - about 93,200
+     - 2,657.28 x 1,659.42
+   * - X9b
+     - probe on D
+     - X9 and clk_cap's trunk 8 x 4 with its own leaves; ECO balancing in front of the taps
+     - detailed route (its ECO stopped, EST-0104)
+     - -0.767
+     -
+     - -11.6
+     - about 93,200
+     - 2,657.28 x 1,659.42
+   * - X9c
+     - probe on D
+     - X9b with the taps at their group's centroid, leaf copies in the first ECO round, useful skew bounded at 2.6 ns
+     - sign-off (parasitics, slack, clocks, electrical, routing)
+     - -0.058
+     - met
+     - -0.06
+     - about 93,200
+     - 2,657.28 x 1,659.42
 
 From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
 is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
@@ -447,7 +474,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B and the probe X4) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B and the probe X4) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their

@@ -320,25 +320,41 @@ Each controller's cells are placed beside its pin before global placement
 and stay fixed through the tree, because the tree builder otherwise moves a
 clock mux to the middle of its sinks.
 
-clk_cmp's tree starts with a designed trunk, which ``make cts`` derives from
-the sinks' and the mux's positions in the database. The sinks are split by
-recursive bisection into 8 regions of 8 groups of equal count. An
-``sg13g2_buf_16`` beside the mux drives one branch buffer a region, and each
-branch buffer one tap buffer a group, all ``sg13g2_buf_16``. Each branch and
-tap buffer is placed so that the wire from its driver through it to its
-part's centroid is as long for every sibling. The trunk nets take a
-non-default rule of twice the width and spacing on Metal4 and Metal5. The
-tree builder then builds one tree below each tap, and a group whose latest
-register is more than 0.07 ns early gets an ``sg13g2_buf_4`` in front of its
-tap. clk_cap's and hclk's trees are built from the muxes' root nets
-(``clk_cap_root``, ``hclk_root``), and an ``sg13g2_buf_16`` beside clk_cap's
-mux then drives the wire to the tree's first buffer.
+clk_cmp's and clk_cap's trees are designed trunks with leaves of their
+own, which ``make cts`` derives from the sinks' and the mux's positions in
+the database. The sinks (registers, clock gates and SRAM clock pins, the
+controller's own flops left out) are split by recursive bisection, each set
+cut across its longer side at the median, into parts of equal count:
+clk_cmp into 8 regions of 8 parts of 4 groups (256 groups of about 44
+sinks), clk_cap into 8 regions of 4 groups (32 groups of about 39). An
+``sg13g2_buf_16`` beside the mux drives one branch buffer a region, each
+branch buffer the buffers of its region's parts, and so on down to one tap
+buffer a group, all ``sg13g2_buf_16``. A branch or part buffer sits halfway
+between its driver and its part's centroid, or at the nearest point on that
+line off the macros and their halos; a tap sits at its group's centroid, or
+the nearest such point towards its driver. Each tap drives leaf buffers
+(``sg13g2_buf_8``) of at most 8 sinks each, at the centroid of their clock
+pins, so that no clock buffer drives more than Liberty's fanout limit of 8.
+A group whose latest register is more than 0.07 ns early gets an
+``sg13g2_buf_4`` in front of its tap, in up to four rounds, and the routed
+ECO balances the groups again on the extraction. The trunk wires keep the
+default width and spacing: in P12 a rule of twice the width and spacing
+left a branch net open at routing. hclk's tree is built by the tree builder
+from the mux's root net (``hclk_root``).
 
-Every tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaf clusters of 8
+The tree builder, used alone, put a buffer at every branch point of its
+binary tree: 17 levels for clk_cmp in P11, and six levels below each tap
+of about 175 sinks under the first trunk of 64 groups (run D, 0.10 to 0.12
+ns a level at the slow corner on nets of 40 to 80 fF), where a tap and its
+leaves serve 64 sinks. With the trunk's own leaves clk_cmp has 5 to 8
+buffer levels below its mux and clk_cap 4 to 7 at the tree stage (probe
+X9c, record "Trunks with their own leaves").
+
+hclk's tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaf clusters of 8
 within 100 um, a buffer at every branch point more than 50 um from its
-parent and repeaters at most 1,000 um apart. A buffer stage costs 0.12 to
+parent and repeaters at most 1,000 um apart. A buffer stage costs 0.10 to
 0.15 ns at the slow corner and 400 um of Metal5 about 20 ps, so stages are
-what the tree's insertion delay is made of. The SRAM clock pins are balanced
+what a tree's insertion delay is made of. The SRAM clock pins are balanced
 with the registers', because the timer reads the SRAM arcs at the clock pin
 and the SRAM read paths are budgeted with balanced clocks. The trees are
 estimated on Metal4 and Metal5 and routed on those layers alone.

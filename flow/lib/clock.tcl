@@ -141,38 +141,31 @@ proc add_clock_buffer {master name x y input output} {
   return $inst
 }
 
-# Place one buffer a part of a set of sinks, each where the wire from the
-# driver at x y through the buffer to the part's centroid is as long as the
-# longest such path, so that every branch carries the same wire. The buffer
-# is pushed sideways out of the box of its driver and centroid where the
-# branch is short. Returns {x y wire} a part, in DBU.
-proc branch_points {x y parts} {
-  set centers [lmap part $parts {sink_centroid $part}]
-  set longest 0
-  foreach center $centers {
-    lassign $center center_x center_y
-    set longest [expr {max($longest, abs($center_x - $x) + abs($center_y - $y))}]
-  }
+# Place one buffer a part of a set of sinks, each at the first of the
+# fractions of the way from the driver at x y to the part's centroid that
+# lies off the macros and their halos: halfway by default, moved along that
+# line if the midpoint is not free. Returns
+# {x y wire} a part, in DBU, where wire is the path's Manhattan length.
+# A first version made every sibling's path as long as the longest by
+# pushing short branches sideways. On run D's routes that put 0.40 pF of
+# wire on clk_cmp's region nets, and the latest register's branch took
+# 0.255 ns of wire delay with a 0.55 ns slew at its end; the groups are
+# balanced with delay buffers afterwards anyway (balance_trunk).
+proc branch_points {x y parts {fractions {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 1.0}}} {
   set points {}
-  foreach center $centers {
-    lassign $center center_x center_y
-    set spare [expr {($longest - abs($center_x - $x) - abs($center_y - $y)) / 2}]
-    set middle_x [expr {($center_x + $x) / 2}]
-    set middle_y [expr {($center_y + $y) / 2}]
-    set candidates [list $middle_x $middle_y]
-    if {$spare > 0} {
-      set candidates [list \
-        $middle_x [expr {min($center_y, $y) - $spare}] \
-        [expr {min($center_x, $x) - $spare}] $middle_y \
-        [expr {max($center_x, $x) + $spare}] $middle_y \
-        $middle_x [expr {max($center_y, $y) + $spare}]]
-    }
-    set point [lrange $candidates 0 1]
-    foreach {point_x point_y} $candidates {
+  foreach part $parts {
+    lassign [sink_centroid $part] center_x center_y
+    set point {}
+    foreach fraction $fractions {
+      set point_x [expr {round($x + ($center_x - $x) * $fraction)}]
+      set point_y [expr {round($y + ($center_y - $y) * $fraction)}]
       if {[free_point $point_x $point_y]} {
         set point [list $point_x $point_y]
         break
       }
+    }
+    if {![llength $point]} {
+      set point [list [expr {($center_x + $x) / 2}] [expr {($center_y + $y) / 2}]]
     }
     lassign $point point_x point_y
     lappend points [list $point_x $point_y \
@@ -181,18 +174,78 @@ proc branch_points {x y parts} {
   return $points
 }
 
-# Build a trunk from a controller's mux to groups of its sinks. A root
-# buffer beside the mux drives one branch buffer a region, and each branch
-# buffer one tap buffer a group of its region, for fanouts {regions groups}.
-# Each tap drives a net with its group's sinks, for the tree builder to
-# fill. Returns the group nets.
-proc build_trunk {mux clock fanouts} {
-  global clock_root_buffer clock_tap_buffer
+# One level of a trunk below a driver at x y on net input: the sinks are
+# split into the level's fanout of parts, each with a buffer. The last
+# level's buffers are the taps, one net a group for the leaves. Appends
+# the group nets to the caller's list through nets_var.
+proc trunk_level {clock input x y sinks fanouts level path nets_var} {
+  global clock_tap_buffer
+  upvar 1 $nets_var nets
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set fanouts [lassign $fanouts fanout]
+  set parts [bisect_sinks $sinks $fanout]
+  # A tap drives its group's leaf buffers, which lie all round the group's
+  # centroid, so it sits at the centroid. Halfway from its driver, as the
+  # other levels are, 14 of probe X9b's 288 tap nets carried over 0.25 pF
+  # on the routed extraction (clk_cmp_tap180 0.444 pF), and group 179's
+  # registers came 0.2 ns of wire delay after their tap, the latest of the
+  # tree at 2.321 ns against a mean of 1.768 ns.
+  if {[llength $fanouts]} {
+    set points [branch_points $x $y $parts]
+  } else {
+    set points [branch_points $x $y $parts {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1}]
+  }
+  set index 0
+  foreach part $parts point $points {
+    lassign $point point_x point_y wire
+    set here [concat $path [list $index]]
+    if {![llength $fanouts]} {
+      # a tap a group, numbered across the trunk
+      set group [llength $nets]
+      set net [odb::dbNet_create $block ${clock}_group$group]
+      $net setSigType CLOCK
+      add_clock_buffer $clock_tap_buffer ${clock}_tap$group $point_x $point_y $input $net
+      foreach sink $part {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      lappend nets [$net getName]
+    } else {
+      # The net must not share its buffer's name: a SPEF node name.N of
+      # such a net reads as pin N of the instance, and the timer then drops
+      # the node and its wires (P12 and P13: the eight branch nets without
+      # or with partial parasitics).
+      if {$level == 1} {
+        set name ${clock}_branch$index
+        set net_name ${clock}_region$index
+      } else {
+        set name ${clock}_mid[join $here _]
+        set net_name ${clock}_part[join $here _]
+      }
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType CLOCK
+      add_clock_buffer $clock_tap_buffer $name $point_x $point_y $input $net
+      puts [format "trunk %s: %s, %d sinks, at %.0f %.0f um, %.0f um to the centroid" \
+        $clock $name [llength $part] [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}] \
+        [expr {double($wire) / $dbu}]]
+      trunk_level $clock $net $point_x $point_y $part $fanouts [expr {$level + 1}] $here nets
+    }
+    incr index
+  }
+}
+
+# Build a trunk from a controller's mux to groups of its sinks. A root
+# buffer beside the mux drives one branch buffer a region, each branch
+# buffer the buffers of its region's parts, and so on for each fanout in
+# the list; the last level's buffers are the taps, one a group, numbered
+# from 0. Returns the group nets, each with its group's sinks.
+proc build_trunk {mux clock fanouts} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
   set driver [$block findInst $mux]
   set root_net [[$driver findITerm X] getNet]
-  lassign $fanouts regions groups
 
   # add the root buffer beside the mux
   lassign [$driver getLocation] root_x root_y
@@ -200,41 +253,48 @@ proc build_trunk {mux clock fanouts} {
   $trunk setSigType CLOCK
   set sinks [root_sinks $root_net]
   add_clock_buffer $clock_root_buffer [lindex [split $mux .] 0].u_root $root_x $root_y $root_net $trunk
-  puts [format "trunk %s: %d sinks in %d regions of %d groups" $clock [llength $sinks] $regions $groups]
-
-  # add a branch buffer a region and a tap buffer a group
+  puts [format "trunk %s: %d sinks, fanouts %s, %d groups" $clock [llength $sinks] [join $fanouts { x }] \
+    [tcl::mathop::* {*}$fanouts]]
   set nets {}
-  set index 0
-  set region 0
-  set parts [bisect_sinks $sinks $regions]
-  foreach part $parts point [branch_points $root_x $root_y $parts] {
-    lassign $point x y wire
-    # The net must not share its buffer's name: a SPEF node name.N of
-    # such a net reads as pin N of the instance, and the timer then drops
-    # the node and its wires (P12 and P13: the eight branch nets without
-    # or with partial parasitics).
-    set branch [odb::dbNet_create $block ${clock}_region$region]
-    $branch setSigType CLOCK
-    add_clock_buffer $clock_tap_buffer ${clock}_branch$region $x $y $trunk $branch
-    puts [format "trunk %s: region %d, %d sinks, branch buffer at %.0f %.0f um, %.0f um to the centroid" \
-      $clock $region [llength $part] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($wire) / $dbu}]]
-    set groups_of_region [bisect_sinks $part $groups]
-    foreach group $groups_of_region tap [branch_points $x $y $groups_of_region] {
-      lassign $tap tap_x tap_y
-      set net [odb::dbNet_create $block ${clock}_group$index]
-      $net setSigType CLOCK
-      add_clock_buffer $clock_tap_buffer ${clock}_tap$index $tap_x $tap_y $branch $net
-      foreach sink $group {
+  trunk_level $clock $trunk $root_x $root_y $sinks $fanouts 1 {} nets
+  return $nets
+}
+
+# Hang each group's sinks on leaf buffers of their own, at most size sinks
+# a leaf, each at the centroid of its sinks' clock pins, so that a tap
+# drives its leaves directly. Below a tap of about 175 sinks the tree
+# builder put six buffer levels in run D (a buffer at each branch point of
+# its binary tree, 0.10 to 0.12 ns a level at the slow corner), where two
+# levels of the kit's fanout limit serve 64 sinks. Returns the number of
+# leaves.
+proc build_leaves {clock nets size} {
+  global clock_leaf_buffer
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    # a group net holds no controller flop, so root_sinks keeps every sink
+    set net [$block findNet $name]
+    set sinks [root_sinks $net]
+    set parts [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $size))}]]
+    if {[llength $parts] > $size} {
+      error "trunk $clock: $name has [llength $sinks] sinks, more than $size leaves of $size"
+    }
+    set index 0
+    foreach part $parts {
+      lassign [sink_centroid $part] x y
+      set leaf [odb::dbNet_create $block ${name}_leaf$index]
+      $leaf setSigType CLOCK
+      foreach sink $part {
         set pin [lindex $sink 0]
         $pin disconnect
-        $pin connect $net
+        $pin connect $leaf
       }
-      lappend nets [$net getName]
+      add_clock_buffer $clock_leaf_buffer ${name}_leafbuf$index $x $y $net $leaf
       incr index
+      incr count
     }
-    incr region
   }
-  return $nets
+  return $count
 }
 
 # Fewest and most buffers, inverters and clock gates between a root cell

@@ -347,12 +347,31 @@ proc balance_trunk_routed {clock groups} {
     set tap_in [late_arrival [pin_of $tap A]]
     # {shed cells-to-remove}: keep the first kept buffers and the tap
     set choice [list [list 0 {}]]
+    # or none of them, the tap then the branch net's load in the first
+    # buffer's place: a buffer of the tree stage's balancing, on an
+    # estimate that read the long trunk nets light, cannot come out
+    # otherwise. In probe X9c group 182 was the latest at 2.503 ns behind
+    # such a buffer (0.352 ns at a 0.665 ns input slew), and every other
+    # group was balanced up to it. The tap then takes the slow input
+    # slew that the buffer took, which costs it about 0.1 ns.
+    if {[llength $chain]} {
+      set shed [expr {$tap_in - [late_arrival [pin_of [lindex $chain 0] A]] - 0.1}]
+      if {$shed > 0} {
+        lappend choice [list $shed [lmap inst $chain {$inst getName}]]
+      }
+    }
     for {set kept 1} {$kept < [llength $chain]} {incr kept} {
       set removed [lrange $chain $kept end]
       set shed [expr {$tap_in - [late_arrival [pin_of [lindex $removed 0] A]]}]
       lappend choice [list $shed [lmap inst $removed {$inst getName}]]
     }
-    if {[llength $chain]} {
+    # A tap that drives leaf buffers of the trunk's own (build_leaves) keeps
+    # its place: a delay buffer in its stead would drive the leaves.
+    set tap_loads [llength [lmap pin [[[$tap findITerm X] getNet] getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set pin
+    }]]
+    if {[llength $chain] && $tap_loads == 1} {
       set first [lindex $chain 0]
       set shed [expr {[late_arrival [pin_of $tap X]] - [late_arrival [pin_of $first X]] - $heavier}]
       if {$shed > 0} {
@@ -417,12 +436,28 @@ proc balance_trunk_routed {clock groups} {
     set late [mean_below $driver]
     set count [expr {int(floor(($target - $late + $step / 2) / $step))}]
     lassign [$driver getLocation] x y
+    # After a tap that drives one load, the group tree's first buffer
+    # beside it, the delay buffers take the tap's output net. A tap that
+    # drives its group's leaf buffers gets them in front of it, so that
+    # each drives a short net: behind such a tap, probe X9b's first round
+    # hung the leaves on sg13g2_buf_4 cells and its 1,081 delay buffers
+    # took the groups' mean arrivals from 1.666 to 2.404 ns to 2.245 to
+    # 2.662 ns, against a target of 2.390 ns.
+    set ahead [expr {[llength [lmap pin [[[$driver findITerm X] getNet] getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set pin
+    }]] > 1}]
     for {set round 0} {$round < $count} {incr round} {
-      set net [[$driver findITerm X] getNet]
-      set loads [lmap pin [$net getITerms] {
-        if {[$pin isOutputSignal]} continue
-        sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
-      }]
+      if {$ahead} {
+        set net [[$driver findITerm A] getNet]
+        set loads [list [pin_of $driver A]]
+      } else {
+        set net [[$driver findITerm X] getNet]
+        set loads [lmap pin [$net getITerms] {
+          if {[$pin isOutputSignal]} continue
+          sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        }]
+      }
       insert_buffer -buffer_cell $clock_delay_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
         -buffer_name ${clock}_late${index}_$round -net_name ${clock}_late${index}_${round}_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -687,13 +722,14 @@ proc pin_slack {pin side} {
 # the fewest that cover its registers' worst setup miss and a margin, no more than
 # the least slack of the paths from its registers less the margin, and no
 # more than later ns after the tree's mean arrival, which the few delayed
-# leaves hardly move, so that the bound holds over any number of rounds.
+# leaves hardly move, so that the bound holds over any number of rounds,
+# and no later than latest ns from the pin.
 # The hold repairs that follow see the later clocks.
 # Decisions are taken on the timing before any change, and a change only
 # gives paths into the delayed registers more time, so that they hold
 # together. The new buffers' names carry the prefix. Returns the leaves and
 # the buffers put in.
-proc skew_late_leaves {root step margin later prefix} {
+proc skew_late_leaves {root step margin later latest prefix} {
   global clock_delay_buffer
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -739,7 +775,7 @@ proc skew_late_leaves {root step margin later prefix} {
       }
       set own_need [expr {-[pin_slack [pin_of $load D] max]}]
       set own_allow [expr {[pin_slack [pin_of $load Q] max] - $margin}]
-      set own_room [expr {$mean + $later - [late_arrival [pin_of $load CLK]]}]
+      set own_room [expr {min($mean + $later, $latest) - [late_arrival [pin_of $load CLK]]}]
       set need [expr {max($need, $own_need)}]
       set allow [expr {min($allow, $own_allow)}]
       set room [expr {min($room, $own_room)}]
@@ -885,11 +921,41 @@ proc split_clock_leaves {cap_limit fanout_limit buffer_cell prefix} {
       sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
     }]
     set name [$driver getName]
-    insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $loads \
-      -buffer_name ${name}_${prefix}_split -net_name ${name}_${prefix}_split_net \
-      -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
-    puts [format "eco: %s split, %.1f fF and %d loads, %d registers on a buffer %.0f um off" \
-      $name $load [llength $sinks] [llength $part] [expr {double($distance) / $dbu}]]
+    # The far half goes on a copy of the leaf buffer beside it, on the leaf
+    # buffer's own input net, so that its registers stay at the leaf's
+    # depth. Hung behind the leaf buffer, as a first version did, they came
+    # one stage later, and a split net split again in the next round two:
+    # in probe X8c the two splits put 0.38 ns on clk_cmp's latest register,
+    # bank_din[84]. The copy needs room on the input net under the fanout
+    # limit; without it the half still goes behind the leaf buffer. Only
+    # the first round makes copies: in the second round of probes X9b and
+    # X9c the timer stopped with EST-0104 (inconsistent parasitics state)
+    # after a copy on a net that the first round had changed.
+    set parent [[$driver findITerm A] getNet]
+    set parent_loads [llength [lmap pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set pin
+    }]]
+    if {$prefix eq "eco" && $parent_loads < $fanout_limit} {
+      set copy_name ${name}_${prefix}_copy
+      set copy_net [odb::dbNet_create $block ${copy_name}_net]
+      $copy_net setSigType CLOCK
+      # flow/lib/clock.tcl
+      add_clock_buffer $buffer_cell $copy_name $center_x $center_y $parent $copy_net
+      foreach sink $part {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      puts [format "eco: %s split, %.1f fF and %d loads, %d registers on a copy of it %.0f um off" \
+        $name $load [llength $sinks] [llength $part] [expr {double($distance) / $dbu}]]
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $loads \
+        -buffer_name ${name}_${prefix}_split -net_name ${name}_${prefix}_split_net \
+        -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]
+      puts [format "eco: %s split, %.1f fF and %d loads, %d registers on a buffer %.0f um off" \
+        $name $load [llength $sinks] [llength $part] [expr {double($distance) / $dbu}]]
+    }
     incr split
   }
   return $split

@@ -45,6 +45,18 @@ own check passes on run E (scan shift, four-state reset, both clock
 controllers on the RTL and on the routed cut, bus latency, stand-alone
 constraints, starting utilization).
 
+The flow at the head of the branch has moved on from run E in one place:
+clk_cmp and clk_cap now run on designed trunks with leaf buffers of their
+own, and the ECO balances and splits them without adding levels (record
+"Trunks with their own leaves"). Probe X9c, that flow from the tree on
+over a copy of run D's build folder, took clk_cmp's insertion and skew
+from 3.629 and 0.870 ns to 2.761 and 0.756 ns and clk_cap's from 2.516
+and 0.709 ns to 1.747 and 0.391 ns (slow corner), but misses the signoff
+command's slack (-0.058 ns at one endpoint) and clocks (one clock pin at
+160.36 ps, one port register at 0.502 ns of skew). These stand in
+`signoff/pending`, as does `rebuilt`: `views/` keep run E's views until a
+run from an empty build folder renews them. The table below is run E's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
