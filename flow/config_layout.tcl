@@ -45,13 +45,23 @@ set clock_tap_buffer sg13g2_buf_16
 # on nets of 40 to 80 fF, below each tap of clk_cmp's first trunk).
 set clock_trunk_leaves {clk_cmp 8 clk_cap 8}
 set clock_leaf_buffer sg13g2_buf_8
+# A group may grow to 64 sinks, eight leaves of eight, so that the trunk's
+# cuts can fall in a gap of 40 um or more between sinks, such as an SRAM
+# row, rather than at the balanced count (flow/lib/clock.tcl,
+# bisect_sinks).
+set clock_group_capacity 64
+set clock_cut_gap 40
+# Trunk nets keep to Metal4 and Metal5, so a net whose vertical run would
+# cross an SRAM goes round it through repeaters at the detour's corners,
+# and a leg longer than this gets repeaters along it (clock_feed).
+set clock_trunk_span 600
 # the buffer that splits a leaf clock net in the routed ECO (flow/13_eco.tcl)
 set clock_split_buffer sg13g2_buf_16
 # A group whose latest register is more than half a buffer stage early gets
 # a buffer in front of its tap.
 set clock_delay_buffer sg13g2_buf_4
 set clock_balance_tolerance 0.07
-set clock_balance_rounds 4
+set clock_balance_rounds 6
 
 # scan_clk's delay into the hclk tree (see 9_hold_shift.tcl)
 set hclk_delay_cell sg13g2_dlygate4sd3_1

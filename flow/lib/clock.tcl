@@ -21,8 +21,10 @@ proc clock_tree_figures {} {
   return $figures
 }
 
-# Registers that a tree's root net reaches through its buffers and inverters
-proc tree_sinks {root_inst} {
+# Registers that a tree's root net reaches through its buffers and
+# inverters, and with macros set its SRAMs too. A trunk group can hold an
+# SRAM's clock pin alone, as its cuts fall in gaps between sinks.
+proc tree_sinks {root_inst {macros 0}} {
   set block [ord::get_db_block]
   set nets [list [[[$block findInst $root_inst] findITerm X] getNet]]
   set sinks {}
@@ -37,7 +39,7 @@ proc tree_sinks {root_inst} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend nets [$out getNet] }
         }
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] || ($macros && [[$inst getMaster] isBlock])} {
         dict set sinks [$inst getName] 1
       }
     }
@@ -81,21 +83,51 @@ proc root_sinks {net} {
 }
 
 # Split sinks into count groups of about equal size, cutting each set
-# across its longer side
-proc bisect_sinks {sinks count} {
+# across its longer side. With a capacity, a group may hold up to that many
+# sinks, and a cut moves to the widest gap between sinks that this leaves
+# room for, on either axis, where that gap is at least clock_cut_gap wide.
+# Balanced cuts put sinks from both sides of an SRAM on one net: in probe
+# X9c clk_cmp_group184_leafbuf0 drove bank_dout[31] below u_bank0 and lane
+# 0's base_q[27] and base_q[28] above it, and its split copy reached
+# bank_dout[31] at 160 ps against the clock-path slew limit of 150 ps.
+proc bisect_sinks {sinks count {capacity 0}} {
+  global clock_cut_gap
   if {$count <= 1} {
     return [list $sinks]
   }
+  set total [llength $sinks]
+  set first [expr {$count / 2}]
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
+  set cut [expr {round(double($total) * $first / $count)}]
+
+  # look for a wide gap within the room the capacity gives
+  set best 0
+  # Each group keeps an eighth of the capacity at least: a cut at the
+  # widest gap put u_buf1's clock pin in a group of its own.
+  set least_size [expr {max(1, $capacity / 8)}]
+  if {$capacity > 0 && $capacity * $count >= $total && $least_size * $count <= $total} {
+    set low [expr {max($first * $least_size, $total - ($count - $first) * $capacity)}]
+    set high [expr {min($total - ($count - $first) * $least_size, $first * $capacity)}]
+    set least [expr {round($clock_cut_gap * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    foreach side {1 2} {
+      set along [lsort -integer [lmap sink $sinks {lindex $sink $side}]]
+      for {set index $low} {$index <= $high} {incr index} {
+        set gap [expr {[lindex $along $index] - [lindex $along [expr {$index - 1}]]}]
+        if {$gap >= $least && $gap > $best} {
+          set best $gap
+          set axis $side
+          set cut $index
+        }
+      }
+    }
+  }
   set sorted [lsort -integer -index $axis $sinks]
-  set first [expr {$count / 2}]
-  set cut [expr {round(double([llength $sinks]) * $first / $count)}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first $capacity] \
+    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}] $capacity]]
 }
 
 proc sink_centroid {sinks} {
@@ -109,23 +141,167 @@ proc sink_centroid {sinks} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Each macro's box grown by its halo, in DBU
+proc macro_boxes {} {
+  global macro_halo clock_macro_boxes
+  if {![info exists clock_macro_boxes]} {
+    set halo [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set clock_macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend clock_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $clock_macro_boxes
+}
+
 # True if a point lies in the core and off every macro and its halo
 proc free_point {x y} {
-  global macro_halo
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set core [[ord::get_db_block] getCoreArea]
   if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
     return 0
   }
-  set halo [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       return 0
     }
   }
   return 1
+}
+
+# True if a vertical run at x between y0 and y1 crosses a macro or its
+# halo. The clock is routed on Metal4 and Metal5 alone, and the SRAMs block
+# Metal1 to Metal4, so only Metal5, which runs horizontally, crosses them.
+proc vertical_blocked {x y0 y1} {
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box [macro_boxes] {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$x > $box_x0 && $x < $box_x1 && $high > $box_y0 && $low < $box_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Corners of a Manhattan path from x0 y0 to x1 y1 whose vertical run
+# crosses no macro: an L where one is free, else a detour whose vertical
+# run passes beside the nearest macro edge. The trunk's nets used to cross
+# the SRAM rows: in probe X9c clk_cmp_mid5_5 lay between u_bank0 and u_bank1
+# and drove taps below u_bank0, which the router reached round the bank.
+# The tree stage read that net as a straight one, and the routed extraction
+# gave 0.64 ns of wire delay to its farthest tap.
+proc clock_path {x0 y0 x1 y1} {
+  if {![vertical_blocked $x1 $y0 $y1]} {
+    return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  }
+  if {![vertical_blocked $x0 $y0 $y1]} {
+    return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set clear [expr {round(10 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set best {}
+  foreach box [macro_boxes] {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    foreach x [list [expr {$box_x0 - $clear}] [expr {$box_x1 + $clear}]] {
+      if {$x < [$core xMin] || $x > [$core xMax] || [vertical_blocked $x $y0 $y1]} continue
+      set cost [expr {abs($x - $x0) + abs($x - $x1)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $x]
+      }
+    }
+  }
+  if {![llength $best]} {
+    return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  }
+  set x [lindex $best 1]
+  return [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+}
+
+# Point at a distance along a path of corners
+proc path_point {path distance} {
+  set walked 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $length >= $distance && $length > 0} {
+      set part [expr {double($distance - $walked) / $length}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $part)}] [expr {round($y0 + ($y1 - $y0) * $part)}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lindex $path end]
+}
+
+# Net that feeds a trunk buffer at x1 y1 from a driver at x0 y0 on net
+# input: the input net itself, or the last net of a chain of repeaters
+# along the path. A detour gets a repeater at each of its two corners, so
+# that each of the chain's nets is an L that the router can take as
+# estimated, and every leg longer than clock_trunk_span gets repeaters
+# spread evenly along it.
+proc clock_feed {input x0 y0 x1 y1 name} {
+  global clock_tap_buffer clock_trunk_span
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($clock_trunk_span * $dbu)}]
+  set step [expr {round(10 * $dbu)}]
+  set path [clock_path $x0 $y0 $x1 $y1]
+
+  # the stops along the path, as distances from the driver
+  set ends [list 0]
+  set walked 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] corner [lrange $path 1 end] {
+    lassign $from a b
+    lassign $to c d
+    set walked [expr {$walked + abs($c - $a) + abs($d - $b)}]
+    if {[llength $path] == 4 && $corner ne [lindex $path end]} {
+      lappend ends $walked
+    }
+  }
+  lappend ends $walked
+  set stops {}
+  foreach start [lrange $ends 0 end-1] end [lrange $ends 1 end] {
+    set legs [expr {int(ceil(double($end - $start) / $span))}]
+    for {set leg 1} {$leg < $legs} {incr leg} {
+      lappend stops [expr {$start + ($end - $start) * $leg / $legs}]
+    }
+    if {$end != $walked && $end > $start} {
+      lappend stops $end
+    }
+  }
+
+  # chain the repeaters, each on the nearest free point along the path
+  set net $input
+  set index 0
+  foreach stop [lsort -integer $stops] {
+    set point {}
+    for {set offset 0} {$offset <= 20} {incr offset} {
+      foreach sign {1 -1} {
+        set distance [expr {$stop + $sign * $offset * $step}]
+        if {$distance <= 0 || $distance >= $walked} continue
+        lassign [path_point $path $distance] x y
+        if {[free_point $x $y]} {
+          set point [list $x $y]
+          break
+        }
+      }
+      if {[llength $point]} break
+    }
+    if {![llength $point]} continue
+    lassign $point x y
+    set next [odb::dbNet_create [ord::get_db_block] ${name}_hop$index]
+    $next setSigType CLOCK
+    add_clock_buffer $clock_tap_buffer ${name}_rep$index $x $y $net $next
+    set net $next
+    incr index
+  }
+  if {$index} {
+    puts [format "trunk: %s fed through %d repeaters over %.0f um" $name $index [expr {double($walked) / $dbu}]]
+  }
+  return $net
 }
 
 proc add_clock_buffer {master name x y input output} {
@@ -155,10 +331,21 @@ proc branch_points {x y parts {fractions {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 1.
   set points {}
   foreach part $parts {
     lassign [sink_centroid $part] center_x center_y
+    # along the path that the clock can take, so that a buffer is not left
+    # on the far side of an SRAM row from its part (clock_path)
+    set path [clock_path $x $y $center_x $center_y]
+    set length 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
     set point {}
     foreach fraction $fractions {
-      set point_x [expr {round($x + ($center_x - $x) * $fraction)}]
-      set point_y [expr {round($y + ($center_y - $y) * $fraction)}]
+      if {[llength $path] == 4} {
+        lassign [path_point $path [expr {round($length * $fraction)}]] point_x point_y
+      } else {
+        set point_x [expr {round($x + ($center_x - $x) * $fraction)}]
+        set point_y [expr {round($y + ($center_y - $y) * $fraction)}]
+      }
       if {[free_point $point_x $point_y]} {
         set point [list $point_x $point_y]
         break
@@ -179,12 +366,12 @@ proc branch_points {x y parts {fractions {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 1.
 # level's buffers are the taps, one net a group for the leaves. Appends
 # the group nets to the caller's list through nets_var.
 proc trunk_level {clock input x y sinks fanouts level path nets_var} {
-  global clock_tap_buffer
+  global clock_tap_buffer clock_group_capacity
   upvar 1 $nets_var nets
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set fanouts [lassign $fanouts fanout]
-  set parts [bisect_sinks $sinks $fanout]
+  set parts [bisect_sinks $sinks $fanout [expr {$clock_group_capacity * [tcl::mathop::* {*}$fanouts]}]]
   # A tap drives its group's leaf buffers, which lie all round the group's
   # centroid, so it sits at the centroid. Halfway from its driver, as the
   # other levels are, 14 of probe X9b's 288 tap nets carried over 0.25 pF
@@ -205,7 +392,8 @@ proc trunk_level {clock input x y sinks fanouts level path nets_var} {
       set group [llength $nets]
       set net [odb::dbNet_create $block ${clock}_group$group]
       $net setSigType CLOCK
-      add_clock_buffer $clock_tap_buffer ${clock}_tap$group $point_x $point_y $input $net
+      set feed [clock_feed $input $x $y $point_x $point_y ${clock}_tap$group]
+      add_clock_buffer $clock_tap_buffer ${clock}_tap$group $point_x $point_y $feed $net
       foreach sink $part {
         set pin [lindex $sink 0]
         $pin disconnect
@@ -226,7 +414,8 @@ proc trunk_level {clock input x y sinks fanouts level path nets_var} {
       }
       set net [odb::dbNet_create $block $net_name]
       $net setSigType CLOCK
-      add_clock_buffer $clock_tap_buffer $name $point_x $point_y $input $net
+      set feed [clock_feed $input $x $y $point_x $point_y $name]
+      add_clock_buffer $clock_tap_buffer $name $point_x $point_y $feed $net
       puts [format "trunk %s: %s, %d sinks, at %.0f %.0f um, %.0f um to the centroid" \
         $clock $name [llength $part] [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}] \
         [expr {double($wire) / $dbu}]]
@@ -275,10 +464,11 @@ proc build_leaves {clock nets size} {
     # a group net holds no controller flop, so root_sinks keeps every sink
     set net [$block findNet $name]
     set sinks [root_sinks $net]
-    set parts [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $size))}]]
+    set parts [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $size))}] $size]
     if {[llength $parts] > $size} {
       error "trunk $clock: $name has [llength $sinks] sinks, more than $size leaves of $size"
     }
+    lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
     set index 0
     foreach part $parts {
       lassign [sink_centroid $part] x y
@@ -289,7 +479,8 @@ proc build_leaves {clock nets size} {
         $pin disconnect
         $pin connect $leaf
       }
-      add_clock_buffer $clock_leaf_buffer ${name}_leafbuf$index $x $y $net $leaf
+      set feed [clock_feed $net $tap_x $tap_y $x $y ${name}_leafbuf$index]
+      add_clock_buffer $clock_leaf_buffer ${name}_leafbuf$index $x $y $feed $leaf
       incr index
       incr count
     }
@@ -333,14 +524,14 @@ proc tap_latest {clock groups} {
   }
   for {set index 0} {$index < $groups} {incr index} {
     set times {}
-    foreach name [dict keys [tree_sinks ${clock}_tap$index]] {
+    foreach name [dict keys [tree_sinks ${clock}_tap$index 1]] {
       set name [string map {\\ {}} $name]
       if {[dict exists $names $name]} {
         lappend times [dict get $names $name]
       }
     }
     if {![llength $times]} {
-      error "no register found below ${clock}_tap$index"
+      error "no register found below ${clock}_tap$index, of [dict keys [tree_sinks ${clock}_tap$index 1]]"
     }
     lappend latest [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
   }

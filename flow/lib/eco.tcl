@@ -224,10 +224,10 @@ proc late_arrival {pin} {
 
 # Clock pins of the registers that a clock cell reaches through buffers,
 # inverters and clock gates, as timer pins (tree_sinks, flow/lib/clock.tcl)
-proc clock_sinks_below {inst} {
+proc clock_sinks_below {inst {macros 0}} {
   set block [ord::get_db_block]
   set sinks {}
-  foreach name [dict keys [tree_sinks [$inst getName]]] {
+  foreach name [dict keys [tree_sinks [$inst getName] $macros]] {
     foreach pin [[$block findInst $name] getITerms] {
       if {![$pin isInputSignal]} continue
       set timer_pin [sta::find_pin $name/[[$pin getMTerm] getName]]
@@ -241,7 +241,7 @@ proc clock_sinks_below {inst} {
 
 # Mean late arrival in ns of the registers below a clock cell
 proc mean_below {inst} {
-  set sinks [clock_sinks_below $inst]
+  set sinks [clock_sinks_below $inst 1]
   if {![llength $sinks]} {
     error "eco: no register below [$inst getName]"
   }
@@ -892,13 +892,9 @@ proc split_clock_leaves {cap_limit fanout_limit buffer_cell prefix} {
     if {!$plain || [llength $sinks] < 2} continue
     set load [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
     if {$load <= $cap_limit && [llength $sinks] <= $fanout_limit} continue
-    # cut the sinks across their longer side, as the trunk does
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set cut [expr {[llength $sorted] / 2}]
-    set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    # cut the sinks in two as the trunk does, at a wide gap if there is one
+    # (flow/lib/clock.tcl)
+    set parts [bisect_sinks $sinks 2 [expr {[llength $sinks] - 1}]]
     lassign [$driver getLocation] driver_x driver_y
     set far {}
     foreach part $parts {
