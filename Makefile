@@ -347,6 +347,11 @@ occ-routed: $(BUILD)/final.odb
 	$(PIN) bash scripts/occ_sim.sh --routed --expect-fail --odb $(BUILD)/final.odb --spef-dir $(OCC_SPEF_DIR) \
 	  --out $(BUILD)/occ_cases
 
+# power by group and by unit, from the signoff command's power check
+.PHONY: power-units
+power-units:
+	python3 scripts/power_units.py --signoff build/signoff/parsley_uba
+
 # each own check must fail on its bad case
 .PHONY: check-fails
 check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD)/cts.odb

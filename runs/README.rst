@@ -1,116 +1,158 @@
 Runs
 ====
 
-Each run below decided something. Its record gives the tool's lines, the
-diagnosis and what followed. Timing is at the slow corner
-(slow_1p08V_125C), with wires estimated from the placement, ideal clocks,
-scan flops, 5% derates and the specified uncertainty, in the func mode
-(capture mode gave the same clk_cmp and clk_cap figures in every run).
-Nothing has been routed yet, so overflow and DRC have no figures. Logic
-cells are the synthesized netlist's kit cells without buffers and tie cells,
-the figure that the sign-off size check counts.
+Each run below decided something, and its record gives you the tool's lines,
+the diagnosis and what followed. Setup figures are at the slow corner
+(slow_1p08V_125C) in func mode, with scan flops, 5% derates and the
+specified uncertainty, and capture mode gave the same clk_cmp and clk_cap
+figures in every run. The WNS column names its clock. From P9 on, many runs
+were routed and taken through sign-off. Where a run went through the signoff
+command's timing, its setup and hold figures are that command's, read on its
+own extraction of the routed design: P9, P10, R1, P11, P12 to P15, E1 to E3,
+A, B, C, X7b, X8a, X8c, E and X9c, and the hold figure of X6b. The other
+rows give the flow's own timer at the stage that they name. P1 to P7, C2 and
+F2 are read on wires estimated from the placement (P1 to P6 with ideal
+clocks), P8, F1, F3, F4, R2 and X9 on the global route's guides, and V1,
+P11b, X4, X6a, X6b, D, X8b and X9b on the flow's extraction of their routes.
+X1 timed E3's final database in the flow's timer with the signoff command's
+Liberty and parasitics.
+
+Hold is the worst hold slack over the modes and corners that the run
+timed, with the mode and corner where the record names them, and "met"
+where the record gives no worst figure. Overflow is the global router's
+total overflow at the end of the global route stage. A rerun or probe that
+started from another run's routed database keeps that run's global route,
+which its cell names. DRC is the number of markers of the signoff command's
+drc check, or "passed" where the record gives that check's verdict without
+a count. Where the drc check did not run, the detailed router's own
+violation count follows in parentheses if it is known. The area column is
+the logic-cell count, which is the synthesized netlist's kit cells without
+buffers and tie cells and the figure that the sign-off size check counts.
+The die column gives the die outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 22 10 10 10 9 12 12
+   :widths: 6 9 20 10 13 8 11 9 9 8 10
 
    * - Run
      - Commit
      - Change
      - Stage
-     - WNS clk_cmp
-     - WNS clk_cap
-     - TNS
-     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (logic cells)
      - Die (um)
    * - P1
      - 777e9d6
      - first full RTL, ABC area script
      - placed
-     - -4.742
-     - +0.10
+     - clk_cmp -4.742, clk_cap +0.10
      - -579.9
+     - -0.64 (ideal clocks)
+     - not measured
+     - not measured
      - 100,481
      - 2,695.68 x 1,685.88
    * - P2
      - 4751ad8
      - compute area cut, ABC delay script, Booth
      - placed
-     - -4.159
-     - +0.18
+     - clk_cmp -4.159, clk_cap +0.18
      - -661.2
+     - -0.64 (ideal clocks)
+     - not measured
+     - not measured
      - 89,244
      - 2,623.68 x 1,640.52
    * - P3
      - 4751ad8
      - P2 with Sklansky adders
      - placed
-     - -4.503
-     - -0.44
+     - clk_cmp -4.503, clk_cap -0.44
      - -489.5
+     - -0.64 (ideal clocks)
+     - not measured
+     - not measured
      - 90,030
      - 2,627.04 x 1,640.52
    * - P4
      - 0a17d66
      - P2 with Han-Carlson adders
      - placed
-     - -3.726
-     - +0.16
+     - clk_cmp -3.726, clk_cap +0.16
      - -385.6
+     - -0.64 (ideal clocks)
+     - 0 (G1, no clock tree)
+     - not measured
      - 89,822
      - 2,627.04 x 1,640.52
    * - P5
      - 135251f
      - cross-lane sums and lane operands pipelined
      - placed
-     - -1.248
-     - +0.15
+     - clk_cmp -1.248, clk_cap +0.15
      - -108.2
+     - not recorded
+     - not measured
+     - not measured
      - 89,457
      - 2,647.20 x 1,655.64
    * - P6a
      - 135251f
      - ABC at 5.5 ns, repair_timing after detailed placement
      - placed
-     - -0.555
-     - +0.12
+     - clk_cmp -0.555, clk_cap +0.12
      - -1.0
+     - not recorded
+     - not measured
+     - not measured
      - 90,171
      - 2,650.08 x 1,655.64
    * - P6
      - c46f010
      - ABC at 5.5 ns, repair_timing before stitching
      - placed
-     - -0.283
-     - +0.03
+     - clk_cmp -0.283, clk_cap +0.03
      - -4.6
+     - -0.655 (ideal clocks)
+     - not measured
+     - not measured
      - 90,171
      - 2,650.08 x 1,655.64
    * - P7
      - 5cba72f
      - clock controllers fixed beside their pins
      - placed, tree
-     - -0.447
-     -
-     -
+     - clk_cmp -0.447
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
      - 90,171
      - 2,650.08 x 1,655.64
    * - P8
      - 79f70c4
      - resized scan flops stitched, branch points buffered
      - routed (trial)
-     - -1.943 (global route)
-     -
+     - clk_cmp -1.943 (global route)
      - -411.4
+     - -1.030 (global route)
+     - not recorded
+     - not recorded
      - 90,171
      - 2,650.08 x 1,655.64
    * - P9
      - ff6f126, ECO of 0e0c693
      - trees on Metal4 and Metal5, root buffers, no post-tree rebuffering
      - sign-off
-     - -1.567
-     - see record
+     - clk_cmp -1.567, clk_cap see record
      - -25.1
+     - -0.100 (shift)
+     - 0
+     - 0
      - 90,164
      - 2,650.08 x 1,655.64
    * - P10
@@ -119,25 +161,31 @@ the figure that the sign-off size check counts.
      - sign-off
      - see record
      - see record
-     - see record
+     - -0.160 (shift, fast)
+     - 0
+     - 0
      - see record
      - 2,657.28 x 1,659.42
    * - R1
      - eb9ebf2
      - release: make signoff from an empty build folder
      - sign-off
-     - -2.118
-     - see record
+     - clk_cmp -2.118, clk_cap see record
      - -64.3
+     - -0.160 (shift, fast)
+     - not recorded
+     - 0
      - 90,902
      - 2,657.28 x 1,659.42
    * - P11
      - 40c04ee
      - repair on the guides, hclk delay in test modes, shift hold ECO
      - sign-off
-     - -2.137
-     - see record
+     - clk_cmp -2.137, clk_cap see record
      - -54.2
+     - -0.184 (slow, nets open)
+     - 0
+     - 0
      - 90,902
      - 2,657.28 x 1,659.42
    * - P11a
@@ -145,152 +193,186 @@ the figure that the sign-off size check counts.
      - P11's ECO again, shift repair's pins reconnected (taken out again)
      - routing, lvs, parasitics only
      - not timed
-     -
-     -
+     - not timed
+     - not measured
+     - 0 (P11's route)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - V1
      - 4f110fb
      - hand-off views built from P11a's final database (build/x1)
      - hand-off
-     - -1.700 (flow's extraction)
-     - see record
+     - clk_cmp -1.700 (flow's extraction), clk_cap see record
      - -30.4
+     - -0.199 (flow's extraction, nets open)
+     - 0 (P11's route)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - P11b
      - f5222e9
      - P11's ECO again, shift repair inside an incremental window
      - routing, lvs, parasitics only
-     - -1.679 (flow's extraction)
-     -
+     - clk_cmp -1.679 (flow's extraction)
      - -28.4
+     - -0.027 (shift, fast, flow's extraction)
+     - 0 (P11's route)
+     - not measured (router 0)
      - 90,902
      - 2,657.28 x 1,659.42
    * - C2
      - b67647b
      - clk_cmp's designed trunk on P11's placement
      - tree, repair
-     - -0.123 (after repair)
-     -
+     - clk_cmp -0.123 (after repair)
      - -0.6
+     - +0.031 (after repair)
+     - not measured
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - F1
      - 00f3b8c
      - lane stack from the unit areas, banks at their bands' edges
      - global route
-     - -1.846 (guides)
-     - see record
+     - clk_cmp -1.846 (guides), clk_cap see record
      - -301.0
+     - not recorded
+     - not recorded
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - F2
      - 00f3b8c
      - F1 with each lane's placement started in its band
      - placed
-     - -1.741
-     -
+     - clk_cmp -1.741
      - -125.5 (end)
+     - not measured
+     - not measured
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - F3
      - 1a384d9
      - F1 with the fitted layer values and 20% margins
      - global route
-     - -1.986 (guides)
-     - see record
+     - clk_cmp -1.986 (guides), clk_cap see record
      - -88.1
+     - not recorded
+     - not recorded
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - F4
      - 43bf27e
      - F3 with the banks at the east edge and clk_cmp's trunk
      - global route
-     - -7.179 (guides)
-     - see record
+     - clk_cmp -7.179 (guides), clk_cap see record
      - -597.1
+     - not recorded
+     - not recorded
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - R2
      - 8fc41c6
      - make signoff from an empty build folder: P11's banks, trunk, fitted layer values, ECO window
      - global route (GRT-0116 congestion)
-     - -0.852 (guides, before the last window)
-     -
+     - clk_cmp -0.852 (guides, before the last window)
      - -415.3
+     - -0.072 (guides)
+     - not recorded (GRT-0116)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - P12
      - 9e71ba7
      - R2 resumed with a full route after the repair on the guides
      - sign-off (routing, antenna, parasitics, slack, clocks, electrical)
-     - -0.790
-     - met
+     - clk_cmp -0.790, clk_cap met
      - -22.2
+     - met
+     - 0
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - P13
      - 9992e5e
      - make signoff from an empty build folder: trunk without the wider rule, leaf buffers at their sinks, ECO on placement estimates with margins
      - sign-off
-     - -1.319
-     - +0.48
+     - clk_cmp -1.319, clk_cap +0.48
      - -50.7
+     - 0.093
+     - 0
+     - passed
      - 90,902
      - 2,657.28 x 1,659.42
    * - E1
      - 9992e5e
      - P13's ECO again with a 50% slew margin
      - sign-off (slack, electrical)
-     - -1.282
-     - +0.49
+     - clk_cmp -1.282, clk_cap +0.49
      - -47.4
+     - 0.023
+     - 0 (P13's route)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - P14
      - bb3d870
      - make signoff from an empty build folder: branch nets named apart from their buffers, driver-side buffers ahead of the ECO's repair
      - sign-off
-     - -0.961
-     - +0.49
+     - clk_cmp -0.961, clk_cap +0.49
      - -15.5
+     - 0.006
+     - 0 (as P13)
+     - 0
      - 90,902
      - 2,657.28 x 1,659.42
    * - P15
      - 3579cbb
      - make signoff on a copy of P14's build: trunk groups balanced on the extraction in the ECO, a second ECO round
      - sign-off
-     - -0.553
-     - +0.48
+     - clk_cmp -0.553, clk_cap +0.48
      - -8.7
+     - -0.070 (shift, fast, output hold)
+     - 0 (P14's route)
+     - passed
      - 90,902
      - 2,657.28 x 1,659.42
    * - E2
      - a2d8c82
      - P15's first ECO round, then the second round with leaf splits and useful skew and a shift-mode hold round, by the stage scripts
      - sign-off
-     - -0.140
-     - +0.49
+     - clk_cmp -0.140, clk_cap +0.49
      - -2.1
+     - met
+     - 0 (P14's route)
+     - passed
      - 90,902
      - 2,657.28 x 1,659.42
    * - E3
      - e24460d, 208c615
      - E2's ECO round and shift-mode hold round again (eco3, eco_hold3)
      - sign-off (timing only; cut off)
-     - -0.140
-     - met
+     - clk_cmp -0.140, clk_cap met
      - see record
+     - 0.096 (fast)
+     - 0 (P14's route)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - X1
      - probe on E3
      - E3's final database timed with sign-off's Liberty and scaled SPEF
      - sign-off's parasitics
-     - -0.140 (kit Liberty: -0.378)
-     -
+     - clk_cmp -0.140 (kit Liberty: -0.378)
      - -20.5 (kit Liberty)
+     - not measured
+     - 0 (P14's route)
+     - not measured
      - 90,902
      - 2,657.28 x 1,659.42
    * - S3
@@ -298,124 +380,152 @@ the figure that the sign-off size check counts.
      - the accumulations mapped apart, balanced, at 3.5 ns (probe of synthesis, no wires)
      - synthesis
      - worst addition 3.81 ns arrival (5.93 before)
-     -
-     -
+     - not measured
+     - not measured
+     - not measured
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - A
      - 839f8f6
      - make signoff from an empty build folder: the platform's Liberty and sign-off's capacitance scale in the flow, three ECO rounds
      - sign-off
-     - -0.431
-     - met
+     - clk_cmp -0.431, clk_cap met
      - -1.8
+     - 0.025 (shift, fast)
+     - 0
+     - passed
      - 90,927
      - 2,657.28 x 1,659.42
    * - B
      - 5d52444
      - make signoff from an empty build folder with the accumulations mapped apart (S3)
      - sign-off
-     - -0.329
-     - met
+     - clk_cmp -0.329, clk_cap met
      - -1.7
+     - 0.046 (capture, fast)
+     - not recorded
+     - 0
      - 93,198
      - 2,657.28 x 1,659.42
    * - C
      - ec87014
      - make signoff from an empty build folder: the ECO reads changed nets at 1.6 times the placement wire values, slow-net buffers at most 8 loads, buf_16 clock splits
      - sign-off
-     - -0.105
-     - met
+     - clk_cmp -0.105, clk_cap met
      - -0.8
+     - 0.046
+     - 0
+     - 0
      - 93,198
      - 2,657.28 x 1,659.42
    * - X4
      - probe on B
      - B's third ECO round with buf_1 and buf_2 barred from its repair
      - third round's extraction
-     - -0.353
-     -
+     - clk_cmp -0.353
      - -1.8
+     - not recorded
+     - not recorded (B's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X2
      - probe on A
      - A's third ECO round with the changed nets estimated from global routes
      - third ECO round (stopped, RSZ-0074)
-     -
-     -
-     -
+     - not measured
+     - not measured
+     - not measured
+     - 0 (A's route)
+     - not measured
      - 90,927
      - 2,657.28 x 1,659.42
    * - X5a, X5b
      - probe on B
      - B's third ECO round with changed nets read at 1.6 and 2.2 times the placement wire values
      - third ECO round (stopped before its database was saved)
-     -
-     -
-     -
+     - not measured
+     - not measured
+     - not measured
+     - not recorded (B's route)
+     - not measured
      - 93,198
      - 2,657.28 x 1,659.42
    * - X6a
      - probe on B
      - B's third ECO round with slow-net buffers cut at 8 loads and buf_16 clock splits
      - third round's extraction
-     - -0.156
-     -
+     - clk_cmp -0.156
      - -0.6
+     - not recorded
+     - not recorded (B's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X6b
      - probe on B
      - X6a, and changed nets read at 1.6 times the placement wire values (ec87014)
      - third round's extraction
-     - -0.028
-     -
+     - clk_cmp -0.028
      - -0.05
+     - 0.046
+     - not recorded (B's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X7b
      - probe on X6b
      - far clock registers with no leaf buffer with room near them get a buf_4 beside them
      - sign-off (slack, clocks, electrical)
-     - -0.028
-     - met
+     - clk_cmp -0.028, clk_cap met
      - -0.05
+     - 0.028
+     - not recorded (B's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - D
      - f7a1249
      - make gds and make handoff from an empty build folder (no sign-off); stages before the ECO equal C's
      - third round's extraction
-     - -0.098
-     - met
+     - clk_cmp -0.098, clk_cap met
      - -0.45
+     - 0.042 (flow's extraction)
+     - 0
+     - not measured (router 0)
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X8a
      - probe on D
      - useful skew rounded up and per register, slow nets on failing paths buffered in every round, clock splits at the pins' centroid
      - sign-off up to slack
-     - +0.032
-     - met
+     - clk_cmp +0.032, clk_cap met
      - 0
+     - 0.047 (capture, fast)
+     - 0 (D's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X8b
      - probe on X8a
      - X8a without setup repair in the third round
      - third round's extraction
-     - +0.018
-     - met
+     - clk_cmp +0.018, clk_cap met
      - 0
+     - 0.011 (flow's extraction)
+     - 0 (D's route)
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X8c
      - probe on D
      - X8a with slow path nets buffered from the second round on
      - sign-off
-     - +0.029
-     - met
+     - clk_cmp +0.029, clk_cap met
+     - 0
+     - 0.047 (capture, fast)
+     - 0 (D's route)
      - 0
      - about 93,200
      - 2,657.28 x 1,659.42
@@ -426,14 +536,18 @@ the figure that the sign-off size check counts.
      - as X8c
      - as X8c
      - as X8c
+     - as X8c
+     - as X8c
      - about 93,200
      - 2,657.28 x 1,659.42
    * - E
      - 5cd11db
      - make signoff from an empty build folder at the flow of X8c: SIGNOFF PASS, every database from the tree on byte for byte D's and X8c's
      - sign-off
-     - +0.029
-     - met
+     - clk_cmp +0.029, clk_cap met
+     - 0
+     - 0.047 (capture, fast)
+     - 0
      - 0
      - 93,198
      - 2,657.28 x 1,659.42
@@ -441,34 +555,58 @@ the figure that the sign-off size check counts.
      - probe on D
      - clk_cmp's trunk 8 x 8 x 4 with leaf buffers of its own, branches halfway to their part's centroid
      - global route
-     - -0.722
-     -
+     - clk_cmp -0.722
      - -21.3
+     - -0.258 (guides)
+     - not recorded
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X9b
      - probe on D
      - X9 and clk_cap's trunk 8 x 4 with its own leaves; ECO balancing in front of the taps
      - detailed route (its ECO stopped, EST-0104)
-     - -0.767
-     -
+     - clk_cmp -0.767
      - -11.6
+     - -0.182 (guides)
+     - not recorded
+     - not measured
      - about 93,200
      - 2,657.28 x 1,659.42
    * - X9c
      - probe on D
      - X9b with the taps at their group's centroid, leaf copies in the first ECO round, useful skew bounded at 2.6 ns
      - sign-off (parasitics, slack, clocks, electrical, routing)
-     - -0.058
-     - met
+     - clk_cmp -0.058, clk_cap met
      - -0.06
+     - 0.100
+     - 0
+     - not measured (router 0)
      - about 93,200
      - 2,657.28 x 1,659.42
 
-From P9 on, slack is the signoff command's, on extracted routes. P7's WNS
-is after the tree, before repair. Hold before the clock tree is -0.64 ns in every run, at the SRAMs' data
-pins, which the hold repair after the clock tree has to fix. hclk has
-over 5 ns of slack in every run. Records: ``first_synthesis.rst`` (P1 and
+In the hold, overflow and DRC columns, "not measured" means that the run
+stopped before that stage or did not run that check. A cell that reads "not
+recorded" belongs to a run that reached the stage, but neither its record
+nor a build folder still on disk gives the figure. R2's global route ended
+with congestion (GRT-0116), and its overflow figure was not recorded. P12's
+drc check was not run, and its routing check found minimum-area violations
+on the open net ``clk_cmp_branch6``.
+
+Some figures come from the build folders that are still on disk, because no
+record gives them. The overflow of runs C, D and E and of probe X9c was read
+in the final congestion report of each one's own global route log
+(``flow/logs/groute.log``). X8a, X8b and X8c started from a copy of D's
+build folder and keep D's global route. The DRC markers of runs C and E and
+of probe X8c are the ``drc_violations`` figure in each one's own sign-off
+report (``report.json``). D's router count was read in its detailed route
+and ECO route logs, and X9c's in the routing check of its sign-off report.
+
+P7's WNS is after the tree, before repair. Before the clock tree, with
+ideal clocks, hold misses at the SRAMs' data pins (-0.64 ns in P1 to P4,
+-0.655 ns in P6), which the hold repair after the clock tree has to fix.
+hclk had 4.87 to 5.76 ns of slack at placement in P1, P4 and P6.
+Records: ``first_synthesis.rst`` (P1 and
 the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``global_route.rst`` (G1: P4 global-routed without overflow) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
