@@ -152,15 +152,27 @@ module parsley_uba_tb;
     forever #(CAP_PERIOD_NS / 2.0) clk_cap = ~clk_cap;
   end
 
+  // hclk stops in test mode, where the host domain takes scan_clk
+  bit hclk_run = 1'b1;
+
   initial begin
     #2.3;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = hclk_run ? ~hclk : 1'b0;
+    end
   end
 
   // Run scan_clk in every run. With test_mode low it must reach no flop.
+  // The test-mode step holds it low while scan_en is high (see test_capture).
+  bit scan_run = 1'b1;
+
   initial begin
     #3.1;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = scan_run ? ~scan_clk : 1'b0;
+    end
   end
 
   function automatic longint now_ps();
@@ -741,12 +753,20 @@ module parsley_uba_tb;
   int host_reset_checked = 0;
   int cap_out_of_reset  = 0;
 
+  // The bus stages refill in two functional clk_cap cycles after test mode.
+  int functional_cap_edges = 0;
+
+  always @(posedge clk_cap) begin
+    if (test_mode) functional_cap_edges = 0;
+    else if (functional_cap_edges < 1000) functional_cap_edges++;
+  end
+
   initial forever begin
     @(negedge clk_cap);
     desc_ready_seen = desc_ready;
     if (rst_cap_n) cap_out_of_reset++;
     else cap_out_of_reset = 0;
-    if (cap_cycle > 3) begin
+    if (cap_cycle > 3 && !test_mode && functional_cap_edges > 2) begin
       bus_checked++;
       if (!rst_cap_n) bus_checked_reset++;
       if (bus_out !== bus_history[2])
@@ -2222,6 +2242,228 @@ module parsley_uba_tb;
     expect_reg(CMP_REPORTS, 32'hFFFF_FFFF, 32'd6, "all reports written");
     wait_reports(100.0, "registers");
     check_counters(6, 0, 0, 0, 6, 6, "registers");
+    test_mode_step();
+  endtask
+
+  // test mode at the ports
+
+  // A capture raises scan_en only while scan_clk is held low, and scan_clk
+  // runs only while scan_en is low, so no flop is ever clocked in shift. On
+  // the scan netlist such an edge would shift the chains, and this step must
+  // pass there as on the RTL.
+  localparam real SCAN_HIGH_NS = 50.0;
+  localparam real WINDOW_NS    = 120.0;
+
+  bit          test_bus_checks = 1'b0;
+  bit          in_capture      = 1'b0;
+  longint      cap_rise_ps     = -1;
+  int          cap_rises       = 0;
+  logic [96:0] cap_edge_bus    = '0;
+  int          capture_pulses  = 0;
+  int          pulse_rise [2];
+  logic [96:0] first_pulse_bus = '0;
+  int          test_captures   = 0;
+
+  always @(posedge clk_cap) begin
+    cap_rises++;
+    cap_rise_ps = now_ps();
+    cap_edge_bus = bus_in;
+  end
+
+  // count clk_cap pulses at bus_out
+  always @(bus_out) begin
+    if (test_bus_checks) begin
+      if (!in_capture) begin
+        fail("bus_out changed in test mode outside a capture");
+      end else if (now_ps() != cap_rise_ps) begin
+        fail("bus_out changed in a capture away from any clk_cap edge");
+      end else begin
+        if (capture_pulses < 2) pulse_rise[capture_pulses] = cap_rises;
+        if (capture_pulses == 0) first_pulse_bus = cap_edge_bus;
+        capture_pulses++;
+      end
+    end
+  end
+
+  // run one capture, starting in a low phase of scan_clk
+  task automatic test_capture(input logic [1:0] enables);
+    int expected;
+    test_occ_en = enables;
+    scan_run = 1'b0;
+    #2.0;
+    scan_en = 1'b1;
+    #(SCAN_HIGH_NS);
+    capture_pulses = 0;
+    in_capture = 1'b1;
+    scan_en = 1'b0;
+    #(WINDOW_NS);
+    in_capture = 1'b0;
+    test_captures++;
+    scan_run = 1'b1;
+
+    // check the clk_cap pulses
+    expected = enables[1] ? 2 : 0;
+    if (capture_pulses != expected)
+      fail($sformatf("capture %0d, test_occ_en %b: %0d clk_cap pulses at bus_out, expected %0d", test_captures,
+                     enables, capture_pulses, expected));
+    else if (expected == 2 && pulse_rise[1] != pulse_rise[0] + 1)
+      fail($sformatf("capture %0d: clk_cap pulses %0d periods apart", test_captures, pulse_rise[1] - pulse_rise[0]));
+    else if (expected == 2 && bus_out !== first_pulse_bus)
+      fail($sformatf("capture %0d: bus_out 0x%025h, bus_in at the first pulse 0x%025h", test_captures, bus_out,
+                     first_pulse_bus));
+  endtask
+
+  // read a register in test mode
+  // The host domain runs on scan_clk and stands still in each capture, so a
+  // far register is reached only through the pulses of the enabled domain.
+  // Eight scan_clk cycles pass between captures, which lets the host half
+  // finish each of its own steps before the next pulses.
+  task automatic test_read(input logic [11:0] address, input logic [1:0] enables, output logic [31:0] rdata,
+                           output int captures);
+    bit error;
+    int waits;
+
+    // address phase
+    @(posedge scan_clk);
+    #1;
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    @(negedge scan_clk);
+    if (!hreadyout) fail($sformatf("test mode 0x%03h: hreadyout low in the address phase", address));
+    @(posedge scan_clk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+
+    // data phase
+    waits = 0;
+    captures = 0;
+    forever begin
+      @(negedge scan_clk);
+      if (hreadyout) break;
+      waits++;
+      if (waits > 60) begin
+        fail($sformatf("test mode 0x%03h: no response after 60 wait cycles and %0d captures", address, captures));
+        break;
+      end
+      if (enables != 2'b00 && waits % 8 == 0) begin
+        test_capture(enables);
+        captures++;
+      end
+    end
+    rdata = hrdata;
+    error = hresp;
+    @(posedge scan_clk);
+    #1;
+    if (error) fail($sformatf("test mode 0x%03h: ERROR response", address));
+  endtask
+
+  // A bridge's far half answers a read on its fifth edge after the request
+  // rises: two synchronizer edges, one to present the access, one for the
+  // register's reply and one for the acknowledge. Two pulses per capture
+  // therefore take exactly three captures. A controller that passes its
+  // clock through the whole window needs one, and one with a single pulse
+  // needs five. Every far read here starts with its bridge idle.
+  localparam int FAR_READ_CAPTURES = 3;
+
+  task automatic test_expect(input logic [11:0] address, input logic [1:0] enables, input logic [31:0] value,
+                             input string what);
+    logic [31:0] rdata;
+    int captures;
+    test_read(address, enables, rdata, captures);
+    if (rdata !== value) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, rdata, value));
+    if (enables != 2'b00 && captures != FAR_READ_CAPTURES)
+      fail($sformatf("%s: 0x%03h read after %0d captures, expected %0d", what, address, captures,
+                     FAR_READ_CAPTURES));
+    note($sformatf("%s: 0x%03h reads 0x%08h after %0d captures", what, address, rdata, captures));
+  endtask
+
+  task automatic test_mode_step();
+    // leave registers away from their reset values
+    write_reg(IRQ_ENABLE, 32'd1);
+    write_reg(CMP_CONFIG, 32'd5);
+    write_reg(CAP_CTRL, 32'd1);
+    port_checks = 1'b0;
+
+    // enter test mode with hclk and scan_clk low
+    @(negedge hclk);
+    hclk_run = 1'b0;
+    @(negedge scan_clk);
+    #2.0;
+    test_mode = 1'b1;
+    test_bus_checks = 1'b1;
+    note("test mode: entered with scan_en low, hclk stopped");
+    test_expect(HOST_ID, 2'b00, ID_VALUE, "test mode, host domain on scan_clk");
+
+    // count clk_cap pulses
+    @(negedge scan_clk);
+    test_capture(2'b10);
+    @(negedge scan_clk);
+    #5.0;
+    test_capture(2'b10);
+    @(negedge scan_clk);
+    test_capture(2'b01);
+    @(negedge scan_clk);
+    test_capture(2'b00);
+    note($sformatf("test mode: %0d captures, clk_cap pulses counted at bus_out", test_captures));
+
+    // count clk_cmp pulses through a compute read
+    test_expect(CMP_CONFIG, 2'b01, 32'd5, "test mode, two clk_cmp pulses per capture");
+
+    // reset every domain
+    // In test mode the reset pins drive the flops directly, without a clock.
+    @(negedge scan_clk);
+    #2.0;
+    rst_cmp_n = 1'b0;
+    rst_cap_n = 1'b0;
+    hresetn = 1'b0;
+    #(RESET_NS);
+    @(negedge scan_clk);
+    #2.0;
+    rst_cmp_n = 1'b1;
+    rst_cap_n = 1'b1;
+    hresetn = 1'b1;
+    note("test mode: all three resets pulsed");
+    test_expect(IRQ_ENABLE, 2'b00, 32'd0, "test mode, after the host reset");
+    test_expect(HOST_STATUS, 2'b00, 32'd3, "test mode, after the resets");
+
+    // let both far halves of the bridges leave reset
+    repeat (2) begin
+      @(negedge scan_clk);
+      test_capture(2'b01);
+    end
+    repeat (2) begin
+      @(negedge scan_clk);
+      test_capture(2'b10);
+    end
+    test_expect(CMP_CONFIG, 2'b01, LOAD_SHIFT_RESET, "test mode, after the compute reset");
+    test_expect(CAP_CTRL, 2'b10, 32'd0, "test mode, after the capture reset");
+
+    // leave test mode with hclk and scan_clk low
+    @(negedge scan_clk);
+    #2.0;
+    test_bus_checks = 1'b0;
+    test_mode = 1'b0;
+    test_occ_en = 2'b00;
+    #5.0;
+    hclk_run = 1'b1;
+    note($sformatf("test mode: left after %0d captures, hclk running", test_captures));
+
+    // reset every domain in functional mode
+    at_hclk();
+    fork
+      pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+      begin
+        repeat (2) @(posedge clk_cap);
+        port_checks = 1'b1;
+      end
+    join
+    repeat (6) at_hclk();
+    check_reset_values("after test mode");
   endtask
 
   // run selection
