@@ -22,7 +22,7 @@ report_tns -digits 3
 # Rebuffering strung chains of up to 33 buffers on single paths here, which
 # read 2 ns late at global route, so this repair only sizes, swaps, clones
 # and splits. The nets were buffered at placement.
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering
+repair_timing -setup -repair_tns 100 -setup_margin $repair_setup_margin -skip_buffering
 report_worst_slack -max -digits 3
 report_tns -digits 3
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -30,6 +30,9 @@ set tree_nets {}
 dict for {mux clock} $clock_roots {
   if {[dict exists $clock_trunks $clock]} {
     set groups [build_trunk $mux $clock [dict get $clock_trunks $clock]]
+    foreach pattern $clock_loops {
+      puts "trunk $clock: [join_loop_sinks $groups $pattern $clock_group_capacity] sinks of a register loop joined on one tap"
+    }
     if {[dict exists $clock_trunk_leaves $clock]} {
       # the trunk's own leaves, and no tree from the builder
       set leaves [build_leaves $clock $groups [dict get $clock_trunk_leaves $clock]]

@@ -51,6 +51,16 @@ set clock_leaf_buffer sg13g2_buf_8
 # bisect_sinks).
 set clock_group_capacity 64
 set clock_cut_gap 40
+# Register loops whose every path is near the period share one tap, so
+# that the derate on the clock paths below their common point counts on
+# their leaves alone. In run F the square root's remainder loop
+# (u_scalar.root_rest from radicand[30]) spread over two parts of region 2,
+# each behind five balancing buffers, and the derate on 1.2 ns of clock
+# path on each side took 0.12 ns of its -0.138 ns. The patterns match cell
+# names without escapes; radicand's lower bits only shift.
+set clock_loops {
+  {^u_cmp\.u_scalar\.(root|root_rest)\[[0-9]+\]|^u_cmp\.u_scalar\.radicand\[(28|29|30|31)\]}
+}
 # Trunk nets keep to Metal4 and Metal5, so a net whose vertical run would
 # cross an SRAM goes round it through repeaters at the detour's corners,
 # and a leg longer than this gets repeaters along it (clock_feed).
@@ -72,6 +82,14 @@ set hclk_delay_cells_max 8
 # small margin on each side.
 set setup_margin 0.05
 set hold_margin 0.03
+# The setup repair on the placement after the tree keeps a wider margin,
+# because a path loses about 0.27 ns from there to sign-off, to routed
+# wires, the ECO's balancing buffers and the derate on them. In run F the
+# square root's remainder loop (u_scalar.root_rest[0] from radicand[30])
+# had +0.13 ns there and -0.138 ns at sign-off, and no later round could
+# size it on the extraction. At 0.3 ns the next stage's global router
+# stopped on a net of its own repair (GRT-0183, probe Z1).
+set repair_setup_margin 0.4
 # In P11b the functional ECO and its reroute after the shift repair moved
 # shift hold from 0.030 to -0.027 ns at the fast corner, and shift is not
 # repaired again after them, so its repair keeps a wider margin.

@@ -449,6 +449,56 @@ proc build_trunk {mux clock fanouts} {
   return $nets
 }
 
+# Move the sinks whose names (without escapes) match a register loop's
+# pattern onto the one group net among nets that holds most of them, so
+# that the loop's paths share the trunk down to its tap. Returns the number
+# of sinks moved.
+proc join_loop_sinks {nets pattern capacity} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $nets {
+    foreach pin [[$block findNet $name] getITerms] {
+      if {[$pin isOutputSignal]} continue
+      if {[regexp $pattern [string map {\\ {}} [[$pin getInst] getName]]]} {
+        dict lappend found $name $pin
+      }
+    }
+  }
+  if {[dict size $found] < 2} {
+    return 0
+  }
+  set best {}
+  dict for {name pins} $found {
+    if {![llength $best] || [llength $pins] > [llength [dict get $found $best]]} {
+      set best $name
+    }
+  }
+  set target [$block findNet $best]
+  set size [llength [lmap pin [$target getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set pin
+  }]]
+  set moved 0
+  set left 0
+  dict for {name pins} $found {
+    if {$name eq $best} continue
+    foreach pin $pins {
+      if {$size >= $capacity} {
+        incr left
+        continue
+      }
+      $pin disconnect
+      $pin connect $target
+      incr size
+      incr moved
+    }
+  }
+  if {$left} {
+    puts "trunk: $best is full, $left sinks of the loop stay on other taps"
+  }
+  return $moved
+}
+
 # Hang each group's sinks on leaf buffers of their own, at most size sinks
 # a leaf, each at the centroid of its sinks' clock pins, so that a tap
 # drives its leaves directly. Below a tap of about 175 sinks the tree
