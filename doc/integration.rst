@@ -159,8 +159,11 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.172% (2.07 mV) on its
-worst rail at 176.9 mW in run E's sign-off. The block's own sign-off check
+supply pins to the feed points. The block measured 0.192% (2.31 mV) on its
+worst rail (VDD) at 118.5 mW in run F's sign-off, the workload run at the
+typical corner. Of that power the clock network draws 44.2 mW, the
+registers and clock gates 59.0 mW, mostly at their clock pins,
+combinational logic 12.7 mW and the SRAMs 2.6 mW (``make power-units``). The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 
@@ -171,13 +174,11 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run E's database with the sign-off
-tool's extraction (record "Run E: make signoff at 5cd11db"; the layout is
-byte for byte probe X8c's);
-the hclk and scan_clk rows are still those of run E2's models (record
-``runs/p15.rst``). The timing models hold the
-same trees as ``max_clock_tree_path`` and ``min_clock_tree_path``, without
-derate.
+``scripts/check_clock_tree.sh`` on run F's database with the sign-off
+tool's extraction (record "Trunks round the SRAM rows"), and the hclk and
+scan_clk rows from run F's models. Run F is not signed off (see the
+README). The timing models hold the same trees as ``max_clock_tree_path``
+and ``min_clock_tree_path``, without derate.
 
 .. list-table::
    :header-rows: 1
@@ -190,29 +191,27 @@ derate.
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 3.629 ns (target 2.7)
-     - 1.933 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.870 ns slow,
-       0.671 ns fast (target 0.6). Some leaves and single registers are
-       delayed on purpose for setup (useful skew), so the latest registers
-       are among those.
+     - 2.560 ns (target 2.7)
+     - 1.134 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.516 ns slow,
+       0.253 ns fast (target 0.6). Some leaves and single registers are
+       delayed on purpose for setup (useful skew).
    * - ``clk_cap``
      - 12.207 ns
-     - 2.516 ns (target 2.7)
-     - 1.214 ns
+     - 1.427 ns (target 2.7)
+     - 0.637 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.709 ns slow (target 0.6),
-       0.399 ns fast.
+       clock controller at the pin. Skew 0.182 ns slow, 0.095 ns fast.
    * - ``hclk``
      - 20 ns
-     - 0.99 to 1.16 ns
-     - 0.45 to 0.54 ns
+     - 1.02 to 1.16 ns
+     - 0.46 to 0.52 ns
      - The AHB fabric's clock. Its tree root is a mux that selects
        ``scan_clk`` in test mode.
    * - ``scan_clk``
      - 40 ns
-     - 1.89 to 3.09 ns in shift
-     - 0.88 to 1.71 ns in shift
+     - 1.37 to 2.68 ns in shift
+     - 0.64 to 1.22 ns in shift
      - Tester clock, used only in test mode. It reaches every register in
        shift.
 
@@ -220,9 +219,8 @@ The hclk and scan_clk figures run from the models' ``min_clock_tree_path``
 to their ``max_clock_tree_path`` (rise and fall), which carry no derate.
 The clock controllers' own four flops sit at the pins and are clocked after
 about 0.1 ns at the slow corner, which is the models'
-``min_clock_tree_path`` for clk_cmp and clk_cap. Note that clk_cmp is over
-its insertion and skew targets, and clk_cap over its skew target, at the
-slow corner (see the last section).
+``min_clock_tree_path`` for clk_cmp and clk_cap. Every clock meets its
+insertion and skew targets in run F.
 
 Each reset is active low, asserts asynchronously and is released inside the
 block on its own clock. In test mode the reset pins drive the flops
@@ -286,12 +284,15 @@ that you time. When you use them, keep to these rules:
   are in the port budget table below, and for a hold check of your own load
   on an output, time the flat netlist with its SPEF.
 - The input setup arcs are optimistic against the flat block, at the slow
-  corner by up to 0.26 ns in func and 0.54 ns in shift and capture, because
-  a derate does not reach a check arc. Keep that margin on the inputs.
-  Input hold and output setup agree with the flat block within 0.23 ns and
-  0.37 ns.
+  corner by up to 0.34 ns in func and capture and 0.28 ns in shift,
+  because a derate does not reach a check arc. Keep that margin on the
+  inputs. Input hold reads up to 0.24 ns better in the model (0.13 ns in
+  func), so keep that margin too, and output setup agrees with the flat
+  block within 0.12 ns.
 
-The comparison behind these rules is in ``runs/handoff_views.rst``.
+The comparison behind these rules is in the records "V1: hand-off views
+from run P11's database" and "V2: the views read back around a top level"
+(run F's models, which are written without the driving cells).
 
 Constraints and port budgets
 ----------------------------
@@ -358,9 +359,10 @@ and loaded with 10 fF.
      - held at 1 and 1
 
 The flat block's worst port slacks with these budgets counted from the clock
-pin, at the slow corner and with the 5% derate, from run P11's database.
-They were not taken again on the later databases (P14, P15 and E2), whose routes and clock trees
-differ, so read them as development figures:
+pin, at the slow corner and with the 5% derate, on run F's final database
+with its hand-off SPEF (``make read-views``, record "V2: the views read back
+around a top level"). Run F is the flow of commit a767f04 and is not signed
+off (see the README), so read them as that run's figures:
 
 .. list-table::
    :header-rows: 1
@@ -372,40 +374,40 @@ differ, so read them as development figures:
      - Shift setup
      - Shift hold
    * - ``s_axis_*``, ``desc_*``
-     - 1.578 ns
-     - -1.435 ns
-     - 24.002 ns
-     - -2.070 ns
+     - 1.885 ns
+     - -0.954 ns
+     - 24.418 ns
+     - -1.699 ns
    * - ``bus_in``
-     - 5.992 ns
-     - -1.024 ns
-     - 29.623 ns
-     - -1.659 ns
+     - 5.716 ns
+     - -0.961 ns
+     - 29.449 ns
+     - -1.706 ns
    * - ``bus_out``
-     - 1.089 ns
-     - 2.933 ns
-     - 23.513 ns
-     - 3.504 ns
+     - 1.601 ns
+     - 2.442 ns
+     - 23.915 ns
+     - 3.116 ns
    * - AHB-Lite inputs
-     - 7.103 ns
-     - -0.795 ns
-     - 28.694 ns
-     - -2.120 ns
+     - 7.722 ns
+     - -0.810 ns
+     - 28.878 ns
+     - -1.645 ns
    * - AHB-Lite outputs, ``irq``
-     - 4.035 ns
-     - 2.272 ns
-     - 21.110 ns
-     - 3.462 ns
+     - 3.719 ns
+     - 2.400 ns
+     - 21.284 ns
+     - 3.155 ns
    * - ``scan_in``
-     - 6.805 ns
-     - -1.981 ns
-     - 29.755 ns
-     - -2.715 ns
+     - 6.817 ns
+     - -1.335 ns
+     - 29.536 ns
+     - -2.151 ns
    * - ``scan_out``
-     - 1.914 ns
-     - 2.783 ns
-     - 23.720 ns
-     - 3.563 ns
+     - 2.660 ns
+     - 2.263 ns
+     - 24.383 ns
+     - 3.018 ns
 
 A negative input hold slack here comes from the block's clock insertion,
 which a budget counted from the pin does not include. Your data must change
@@ -416,7 +418,7 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed below. The endpoint counts
-were taken with the timer on run P14's database at the slow corner by
+were taken with the timer on run F's final database at the slow corner by
 ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``): the
 endpoints of the setup (and recovery) paths that the exception's ``-from`` and ``-to`` select. Each
 ``set_false_path -hold`` beside a bound cuts the hold (and removal) checks
@@ -446,7 +448,7 @@ of the same paths. No exception lies inside one clock.
    * - func
      - ``set_max_delay 8.695 -from test_occ_en[0]`` and ``12.207 -from
        test_occ_en[1]``, hold cut
-     - 1 and 2
+     - 2 and 1
      - The chip holds the capture enables static outside test, and each
        meets only its own controller.
    * - func
@@ -459,12 +461,12 @@ of the same paths. No exception lies inside one clock.
    * - shift
      - ``set_max_delay 40 -from`` the three resets and ``test_occ_en``,
        hold cut
-     - 3,080, 197, 71, 1 and 2
+     - 3,076, 197, 73, 2 and 1
      - In test mode the reset pins drive the flops directly, and the tester
        changes the resets and the capture enables only between patterns.
    * - capture
      - as in shift
-     - 3,080, 197, 71, 1 and 2
+     - 3,076, 197, 73, 2 and 1
      - As in shift.
    * - capture
      - ``set_max_delay`` of the receiving period between each pair of
@@ -475,7 +477,8 @@ of the same paths. No exception lies inside one clock.
 The crossing endpoints in func (capture in parentheses, with scan_clk for
 hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 37 (37), clk_cap to
 clk_cmp 75 (75), clk_cap to hclk 17 (17), hclk to clk_cmp 51 (51), hclk to
-clk_cap 48 (48). Over the three modes these are 7,180 endpoints.
+clk_cap 48 (48). Over the three modes these are 7,176 endpoints: 247 in
+func, 3,349 in shift and 3,580 in capture.
 
 Test
 ----
@@ -631,21 +634,23 @@ P11 are in the run record "Clock controllers on P11's routed netlist".
 What is open
 ------------
 
-Run E, ``make signoff`` from an empty build folder at commit 5cd11db,
-ended in SIGNOFF PASS: the signoff command passed every check. The block
-still has open items of its own checks, which ``signoff/pending`` lists
-with their figures: clk_cmp's insertion and skew (3.629 ns and 0.870 ns at
-the slow corner) and clk_cap's skew (0.709 ns), which the project's clock
-tree check measures, and the lane cells outside their bands. Setup is met
-by 0.029 ns at the slow corner (19 endpoints under 0.1 ns, the first
-``u_scalar.root_rest``), hold in every mode at every corner (worst 0.047
-ns), and no pin is over a slew, load, fanout or clock-path slew limit (the
-closest clock pin 147.96 ps against 150 ps).
+The block is not signed off. Run F, ``make signoff`` from an empty build
+folder at commit a767f04, failed the signoff command's slack check: setup
+misses by 0.138 ns at three endpoints of the square root's remainder loop
+(``u_scalar.root_rest``) at the slow corner, in func and capture. Every
+other check of the command passed, hold is met in every mode at every
+corner (worst 0.072 ns), no pin is over a slew, load, fanout or clock-path
+slew limit (the closest clock pin 72.27 ps against 150 ps), and every
+clock meets its insertion and skew targets. The flow at the head aims at
+the remainder loop and has not yet been run from an empty build folder.
+The lane cells outside their bands stay open in ``signoff/pending``.
 
-The committed views were built by ``make handoff`` in run E, and the
-signoff command's ``rebuilt`` check found each of them byte for byte the
-committed one. Their clock insertion is over the specification's 2.7 ns,
-and a chip's tree must allow for the latency that the views give.
+The committed views were built by ``make handoff`` in run E (commit
+5cd11db), the last run that the signoff command passed, whose clk_cmp
+insertion (3.629 ns) was over the specification's 2.7 ns. The figures on
+this page are run F's. A chip's tree must allow for the latency that the
+views in hand give, and the views are renewed from the run that signs the
+release off.
 
 These hand-off points are known weaknesses:
 
@@ -658,6 +663,7 @@ These hand-off points are known weaknesses:
   corner. The mode files let the helper choose them at each corner, so at
   the fast corner the two can differ by the spread of arrivals around the
   mean. Only the slow corner was compared.
-- The models hold no minimum clock-to-output delay, and their input setup
-  arcs are optimistic by up to 0.54 ns.
+- The models hold no minimum clock-to-output delay, their input setup arcs
+  are optimistic by up to 0.34 ns and their input hold by up to 0.24 ns
+  (run F's models).
 - The IR-drop share of 0.5% is not enforced by a check.

@@ -10,13 +10,12 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 93,000 logic cells.
 
-![Routed design, run E](runs/routed_x8c.png)
+![Routed design, run F](runs/routed_f.png)
 
-The picture is run E's final layout, which is byte for byte probe X8c's
-(the file keeps X8c's name): SRAMs
-dark grey, flops coloured by unit (capture green, lanes blue, measurement
-purple, sequencer orange, sample window teal) and the routed clock wires
-black. `runs/README.rst` explains the colours.
+The picture is run F's final layout: SRAMs dark grey, flops coloured by
+unit (capture green, lanes blue, measurement purple, sequencer orange,
+sample window teal) and the routed clock wires black. `runs/README.rst`
+explains the colours.
 
 ## State
 
@@ -24,96 +23,90 @@ RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result.
 
-Run E, `make signoff SIGNOFF_ARGS=--record` at commit 5cd11db from a fresh
-clone with an empty build folder, ended in
+The block is **not signed off**. The last run from an empty build folder is
+run F, `make signoff SIGNOFF_ARGS=--record` at commit a767f04 in a fresh
+clone, pinned to eight cores. Its flow took 2 h 6 min, the hand-off views
+9 min, the signoff command 67 min (66 of them in drc) and the own checks
+about 15 min. It ended in
 
-    SIGNOFF PASS parsley_uba: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack, rebuilt; not applicable: frozen, levels, faults, record
 
-with setup +0.029 ns, hold 0.047 ns, no pin over a slew, load or clock-path
-slew limit, 0 open nets, LVS 13 of 13 and 0 DRC markers (density not
-checked). `record` is not applicable because the run wrote
-`runs/signoff.csv` (`--record`), which now holds its figures;
-`runs/run_e.rst` records it. Every view that it rebuilt is byte for byte
-the one in `views/`, and its databases from the tree to the last ECO round
-are byte for byte those of runs D and X8c.
+Setup misses by 0.138 ns at three endpoints of the square root's remainder
+loop (`u_cmp.u_scalar.root_rest`, from `radicand[30]`), in func and capture
+at the slow corner. `rebuilt` fails because `views/` still hold run E's
+views and run F built another clock tree. Both stand in `signoff/pending`
+under the command's own keys. An earlier version of that file gave them
+without the design's name, which the command does not read, so the verdict
+is FAIL and not OPEN. Every other check of the command passed, and so did
+every own check except the lane bands, which stay open: the clock trees now
+meet the specification's insertion and skew targets (record "Trunks round
+the SRAM rows").
 
-The block is not free of open items: the project's clock tree check fails
-(clk_cmp insertion 3.629 ns against 2.7 ns, skews over 0.6 ns) and the lane
-cells lie outside their bands; both stand in `signoff/pending` with their
-figures and are own checks, not items of the signoff command. Every other
-own check passes on run E (scan shift, four-state reset, both clock
-controllers on the RTL and on the routed cut, bus latency, stand-alone
-constraints, starting utilization).
+The flow at the head differs from run F's in two places, both aimed at the
+remainder loop: the repair after the tree keeps a 0.4 ns setup margin, and
+the loop's registers share one tap. On copies of run F's build folder they
+took the loop's worst path from -0.13 to +0.01 ns at global route (probes
+Z2 and Z3). No run from an empty build folder has this flow yet.
 
-The flow at the head of the branch has moved on from run E in one place:
-clk_cmp and clk_cap now run on designed trunks with leaf buffers of their
-own, and the ECO balances and splits them without adding levels (record
-"Trunks with their own leaves"). Probe X9c, that flow from the tree on
-over a copy of run D's build folder, took clk_cmp's insertion and skew
-from 3.629 and 0.870 ns to 2.761 and 0.756 ns and clk_cap's from 2.516
-and 0.709 ns to 1.747 and 0.391 ns (slow corner), but misses the signoff
-command's slack (-0.058 ns at one endpoint) and clocks (one clock pin at
-160.36 ps, one port register at 0.502 ns of skew). These stand in
-`signoff/pending`, as does `rebuilt`: `views/` keep run E's views until a
-run from an empty build folder renews them. The table below is run E's.
+Run E, at commit 5cd11db, is the last run that the signoff command passed
+(`SIGNOFF PASS`, 30 passed). Its views are the ones in `views/`, but its
+clock trees missed the project's own clock tree check (clk_cmp 3.629 ns of
+insertion against 2.7 ns).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside) | E signoff `size` |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 12,634 scan flops | P14 |
-| Setup, func and capture, slow corner | met | +0.029 ns (run E; 19 endpoints under 0.1 ns, `u_scalar.root_rest`); run C -0.105 ns, 18 endpoints | E signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.047 ns (capture, fast corner) | E signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | E signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 3.629 ns at `bank_din[84]` (**open**; X8a 3.387 ns, C 4.160 ns at `u_bank0`'s clock pin; P15 2.998 ns), clk_cap 2.516 ns; fast corner 1.933 and 1.214 ns | E, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.870 ns and clk_cap 0.709 ns (**open**; X8a 0.617 and 0.700 ns, C 1.392 and 0.697 ns; P15 0.420 and 0.594 ns, before the useful skew and the leaf splits); fast corner 0.671 and 0.399 ns | E, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cap 0.477 ns against 0.5, at `bus_out[15]`); no clock pin over the clock-path slew limit, worst 147.96 ps against 150 ps at the typical corner (`u_cmp.total_carry_q[13]`); run C had `bus_out[14]` at 166.93 ps | E signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | E signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.17% (2.07 mV) on VSS, 0.17% on VDD, at 176.9 mW | E signoff `ir`, `power` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside), 12,642 registers | F signoff `size` |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 57.7% placed, 12,634 scan flops | F signoff `placement`, P14 |
+| Setup, func and capture, slow corner | met | **-0.138 ns** at 3 endpoints of `u_scalar.root_rest` (TNS -0.17 ns, open); run E +0.029 ns | F signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.072 ns | F signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | F signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 2.560 ns, clk_cap 1.427 ns; fast corner 1.134 and 0.637 ns (run E 3.629 and 2.516 ns) | F, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.516 ns, clk_cap 0.182 ns; fast corner 0.253 and 0.095 ns (run E 0.870 and 0.709 ns) | F, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cmp 0.084 ns and clk_cap 0.070 ns against 0.5 ns); no clock pin over the clock-path slew limit, worst 72.27 ps against 150 ps at the typical corner | F signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | F signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.19% (2.31 mV) on VDD, 0.12% on VSS, at 118.5 mW | F signoff `ir`, `power` |
+| Power, workload at the typical corner | none given | 118.5 mW: clock network 44.2 mW, registers and clock gates 59.0, combinational 12.7, SRAMs 2.6 (run E 176.9 mW, of which the clock network 102.3) | F signoff `power`, `make power-units` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | E signoff `gatesim` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 with the capture testbench, 27 and 14 with the top-level bench alone, which is what a release counts (run M4 in tb/README.rst, commit 53c2d9b). The review draw with `--seed 2` gives 26 and 19, and 23 and 19 with the top-level bench alone, which misses the all-modules bar at a release (run M3). | signoff `mutants` (`--only bench,mutants,coverage`) |
-| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches (98.5% and 96.8% by the top-level bench alone), run M4 at commit 53c2d9b | signoff `coverage` (`--only bench,mutants,coverage`) |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,011 compare points rest on 20,000 random cycles, not on a proof | E signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | E signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | E, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run E's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, E `--routed` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | F signoff `gatesim` |
+| Mutants | 26 of 30 and 14 of 20 | top-level bench alone, which is what a release counts: default draw 28 of 30 and 16 of 20, review draw (`--seed 2`) 26 of 30 and 19 of 20 (runs M7 to M9 in `tb/README.rst`, with the test-mode step of a6dcfa8) | signoff `mutants` |
+| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches | F signoff `coverage` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 12,863 register next states rest on 64 random runs of 20,000 cycles, not on a proof | F signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | F signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | F, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run F's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, F `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | E, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | F, `scripts/bus_latency_sim.sh` |
 
 Open items are the rows of `signoff/pending`. The cell count is 2.9 times
-the planned 32,000 and 3% under the size check's ceiling (run C). The bench's
+the planned 32,000 and 3% under the size check's ceiling. The bench's
 survivors and what it does not check are listed in `tb/README.rst`.
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. `signoff run signoff/parsley_uba.toml
---release` on P14's build at commit d5b7a2d ended in
+**Release 1.0 is not made and not signed off.** No run of the flow at the
+head has passed the signoff command, so there is no release commit, no
+release run and no `--release` verdict yet. A release is made from one
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder that gives
+SIGNOFF PASS. Its rebuilt views are then committed (`make views`), so that
+`rebuilt` passes, and `signoff run signoff/parsley_uba.toml --release` runs
+on the same build.
 
-    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+`make handoff` builds every view from `build/flow/final.odb` into
+`build/flow/handoff/`, and `make views` copies the small ones into
+`views/`. The views now in `views/` are run E's (commit 5cd11db). The sizes
+below are those that run F rebuilt.
 
-because the release bars allow no open row: setup at -0.961 ns, one clock
-pin over the clock-path slew limit and one pin over the load limit. The
-same run at commit 3258063 also failed `record`, since `runs/signoff.csv`
-still held P11's figures there.
-
-The release is made from run P14's database (commit bb3d870), and its
-views are committed at commit 3258063. The views now in `views/` are run
-E's (byte for byte probe X8c's), which is not a release. `make handoff` builds every view from
-`build/flow/final.odb` into `build/flow/handoff/`, and `make views` copies
-the small ones into `views/`. The sign-off's `rebuilt` check compares the
-committed views with the rebuilt ones.
-
-| View | File | Size (P14) | Committed |
+| View | File | Size (run F) | Committed |
 |---|---|---|---|
-| Layout | `parsley_uba.gds` | 132.9 MB | no |
-| Abstract | `parsley_uba.lef` | 831 kB | yes |
+| Layout | `parsley_uba.gds` | 132.1 MB | no |
+| Abstract | `parsley_uba.lef` | 845 kB | yes |
 | Timing models, func at slow, typical and fast; shift and capture at slow and fast | `parsley_uba_MODE_CORNER.lib` | 299 to 315 kB each | yes |
-| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 182 to 186 kB each | yes |
+| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 191 to 193 kB each | yes |
 | Scan netlist | `parsley_uba.v` | 21.0 MB | no |
 | Chain table | `parsley_uba_chains.txt` | 595 kB | yes |
 | Pin order | `parsley_uba_pins.txt` | 30 kB | yes |
-| Parasitics, one extraction linked under each corner's name | `parsley_uba.spef` | 123.3 MB | no |
+| Parasitics, one extraction with a copy for each corner | `parsley_uba.spef` | 122.8 MB | no |
 
 `doc/integration.rst` tells the chip team how to use them and what is not
 signed off.
@@ -129,7 +122,7 @@ signed off.
   clocks, port budgets, timing exceptions and the test protocol
 - `views/`: the hand-off abstract, timing models, standalone constraints,
   pin order and chain table, generated by `make handoff` from run E's
-  final database (see State and Release 1.0)
+  final database (see Release 1.0)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the runs table and the records of the runs that decided something
 
@@ -171,6 +164,7 @@ run used others, gave:
 | f7a1249 | 12 passed | 21 min 12 s | 859 s | 546 s | 406 s | 178 s in turn, beside the rest | 186 s |
 | 25dd5d7 | 12 passed | about 21 min 0 s | 840 s | 524 s | 414 s | 186 s in turn, beside the rest | 204 s |
 | 48613f8 | 12 passed | about 17 min 0 s, on eight cores with no flow beside it | 584 s | 226 s | 429 s | 150 s in turn, beside the rest | 93 s |
+| a6dcfa8 | 11 passed, 1 failed (the clock tree check's weak-buffer case passed on the new trees) | 22 min 48 s, on six cores beside run F's flow | 807 s | 407 s | failed after 557 s | 189 s in turn, beside the rest | 187 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
@@ -204,6 +198,10 @@ again; `make views` copies the small ones into `views/` for a commit, and
 check-standalone-sdc`, `make read-views` and `make check-handoff-fails`
 check them (`runs/handoff_views.rst`). `THREADS` sets the timer's threads
 of these sessions (default 1).
+
+`make power-units` sums the signoff command's per-instance power by group
+(clock network, registers, combinational logic, SRAMs) and by unit
+(record "Power by group and by unit").
 
 Other targets: `make place` (synthesis to detailed placement with timing
 reports), `make cts`, `make clock-tree`, `make occ-routed`, `make fourstate`, `make scan-shift`,
