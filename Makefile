@@ -60,10 +60,15 @@ STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift r
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
 # Each make writes its own temporary file, because CI runs several at once.
+# The build folder's own files are named without the folder, so that the
+# same folder given another way (an absolute path, or a copy) keeps its
+# stamps: run F's hand-off views were rebuilt in place by a make that named
+# the folder by its absolute path.
 define stamp
 $(BUILD)/stamps/$(1): $(filter $(BUILD)/%,$($(1)_inputs)) FORCE
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
-	@new=$$@.new.$$$$$$$$; sha256sum $($(1)_inputs) > $$$$new && \
+	@new=$$@.new.$$$$$$$$; sha256sum $($(1)_inputs) > $$$$new.sums && \
+	  sed 's#  $(BUILD)/#  BUILD/#' $$$$new.sums > $$$$new && rm $$$$new.sums && \
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 $(foreach stage,$(STAGES),$(eval $(call stamp,$(stage))))
@@ -195,7 +200,8 @@ $(HANDOFF)/stamps/final: FORCE
 	  [ -f $$file ] || { echo "handoff: $$file not found, build it with make gds BUILD=$(BUILD)"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF)/stamps $(HANDOFF)/logs
-	@sha256sum $(final_outputs) > $@.new
+	@sha256sum $(final_outputs) > $@.sums
+	@sed 's#  $(BUILD)/#  BUILD/#' $@.sums > $@.new && rm $@.sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: final database changed"; fi
 
 $(HANDOFF)/parsley_uba.gds: $(HANDOFF)/stamps/final
