@@ -12,8 +12,8 @@ own extraction of the routed design: P9, P10, R1, P11, P12 to P15, E1 to E3,
 A, B, C, X7b, X8a, X8c, E, X9c and F, and the hold figure of X6b. The other
 rows give the flow's own timer at the stage that they name. P1 to P7, C2 and
 F2 are read on wires estimated from the placement (P1 to P6 with ideal
-clocks), P8, F1, F3, F4, R2, X9, Z2 and Z3 on the global route's guides, and V1,
-P11b, X4, X6a, X6b, D, X8b and X9b on the flow's extraction of their routes.
+clocks), P8, F1, F3, F4, R2, X9 and Z2 on the global route's guides, and V1,
+P11b, X4, X6a, X6b, D, X8b, X9b and Z3 on the flow's extraction of their routes.
 X1 timed E3's final database in the flow's timer with the signoff command's
 Liberty and parasitics.
 
@@ -642,12 +642,12 @@ The die column gives the die outline.
    * - Z3
      - da09789
      - Z2 and the square root's remainder loop on one tap, on a copy of F's folder
-     - global route
-     - clk_cmp -0.309 (guides)
-     - -1.07
-     - 0.017 (guides)
+     - detailed route, flow's extraction (no ECO)
+     - clk_cmp -0.831 (global route -0.309)
+     - -6.37 (global route -1.07)
+     - -0.101 (global route 0.017)
      - 0
-     - not measured
+     - not measured (router 0)
      - 93,198
      - 2,657.28 x 1,659.42
 

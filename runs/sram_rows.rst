@@ -221,6 +221,27 @@ flow's global-route estimate:
      - 375
      - 369
 
+Z3 was then routed and extracted by the flow (``make route.spef``, the
+detailed route with 0 violations left) and read with the flow's extraction
+of the route, before any ECO round, as run F's was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Route extraction, slow corner, func
+     - F
+     - Z3
+   * - ``root_rest[0]``
+     - -0.04 ns
+     - +0.08 ns
+   * - Worst setup, TNS
+     - -1.322, -22.10 ns
+     - -0.831, -6.37 ns
+   * - Hold
+     - -0.088 ns
+     - -0.101 ns
+
 Z3 moved 8 of the loop's 39 registers. Z1, with a margin of 0.3 ns, stopped
 in the global route stage's own repair::
 
@@ -228,9 +249,12 @@ in the global route stage's own repair::
 
 on a net that its ``repair_design`` had just made. This is a fault of the
 global router, met once. Z2 and Z3 routed without it. In run F the loop's
-path read -0.13 ns at global route and -0.138 ns at sign-off, so Z3's
-+0.01 ns gives no margin to speak of. Whether it closes is for the next run
-from an empty build folder to show.
+path read -0.04 ns on the route extraction and lost another 0.1 ns in the
+ECO rounds, whose balancing buffers in front of the two taps took the
+derate. In Z3 both ends of the loop hang on one tap, so those buffers lie
+on the common path. Its +0.08 ns on the route extraction is still a thin
+margin, and whether the loop closes at sign-off is for the next run from an
+empty build folder to show. Z3's ECO rounds were not run.
 
 Other findings
 --------------

@@ -45,8 +45,10 @@ the SRAM rows").
 The flow at the head differs from run F's in two places, both aimed at the
 remainder loop: the repair after the tree keeps a 0.4 ns setup margin, and
 the loop's registers share one tap. On copies of run F's build folder they
-took the loop's worst path from -0.13 to +0.01 ns at global route (probes
-Z2 and Z3). No run from an empty build folder has this flow yet.
+took the loop's worst path from -0.13 to +0.01 ns at global route and from
+-0.04 to +0.08 ns on the route extraction before the ECO rounds (probes Z2
+and Z3), where run F then lost another 0.1 ns. No run from an empty build
+folder has this flow yet.
 
 Run E, at commit 5cd11db, is the last run that the signoff command passed
 (`SIGNOFF PASS`, 30 passed). Its views are the ones in `views/`, but its
@@ -152,10 +154,11 @@ each own check fails on its bad input, runs the scan shift simulation on the
 placed netlist with its bad input, and runs `signoff run --early` on the
 placed database. It ends with a line `N passed, N failed`.
 
-CI aims at 20 minutes and takes 21 to 22. The function sign-off runs beside
-the flow, and the checks on the placed design run side by side. `.ci/run`
-in a fresh clone with an empty `HOME`, pinned to four cores while a flow
-run used others, gave:
+CI aims at 20 minutes and takes 17 to 23, depending on the cores that it
+gets. The function sign-off runs beside the flow, and the checks on the
+placed design run side by side. `.ci/run` in a fresh clone with an empty
+`HOME`, pinned to the cores that the table gives (four where it names
+none) while flow runs used others, gave:
 
 | Commit | Result | Wall time | Flow through placement | Function sign-off | Own checks' bad inputs | Scan shift, good and broken chain | `signoff --early` |
 |---|---|---|---|---|---|---|---|
@@ -165,6 +168,8 @@ run used others, gave:
 | 25dd5d7 | 12 passed | about 21 min 0 s | 840 s | 524 s | 414 s | 186 s in turn, beside the rest | 204 s |
 | 48613f8 | 12 passed | about 17 min 0 s, on eight cores with no flow beside it | 584 s | 226 s | 429 s | 150 s in turn, beside the rest | 93 s |
 | a6dcfa8 | 11 passed, 1 failed (the clock tree check's weak-buffer case passed on the new trees) | 22 min 48 s, on six cores beside run F's flow | 807 s | 407 s | failed after 557 s | 189 s in turn, beside the rest | 187 s |
+| da09789 | 12 passed | 22 min 13 s, on six cores beside run F's sign-off and a probe | 795 s | 350 s | 533 s | 188 s in turn, beside the rest | 187 s |
+| eec185b | 12 passed | 22 min 33 s, on six cores beside a probe's detailed route | 802 s | 346 s | 544 s | 180 s in turn, beside the rest | 183 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
