@@ -159,10 +159,10 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.192% (2.31 mV) on its
-worst rail (VDD) at 118.5 mW in run F's sign-off, the workload run at the
-typical corner. Of that power the clock network draws 44.2 mW, the
-registers and clock gates 59.0 mW, mostly at their clock pins,
+supply pins to the feed points. The block measured 0.126% (1.51 mV) on its
+worst rail (VDD) at 118.2 mW in run G's sign-off, the workload run at the
+typical corner. Of that power the clock network draws 44.0 mW, the
+registers and clock gates 58.9 mW, mostly at their clock pins,
 combinational logic 12.7 mW and the SRAMs 2.6 mW (``make power-units``). The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
@@ -174,10 +174,9 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run F's database with the sign-off
-tool's extraction (record "Trunks round the SRAM rows"), and the hclk and
-scan_clk rows from run F's models. Run F is not signed off (see the
-README). The timing models hold the same trees as ``max_clock_tree_path``
+``scripts/check_clock_tree.sh`` on run G's database with the sign-off
+tool's extraction (record "Run G"), and the hclk and scan_clk rows from
+run G's models, the committed ones. The timing models hold the same trees as ``max_clock_tree_path``
 and ``min_clock_tree_path``, without derate.
 
 .. list-table::
@@ -191,17 +190,17 @@ and ``min_clock_tree_path``, without derate.
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 2.560 ns (target 2.7)
-     - 1.134 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.516 ns slow,
-       0.253 ns fast (target 0.6). Some leaves and single registers are
+     - 2.514 ns (target 2.7)
+     - 1.086 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.518 ns slow,
+       0.203 ns fast (target 0.6). Some leaves and single registers are
        delayed on purpose for setup (useful skew).
    * - ``clk_cap``
      - 12.207 ns
-     - 1.427 ns (target 2.7)
-     - 0.637 ns
+     - 1.460 ns (target 2.7)
+     - 0.645 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.182 ns slow, 0.095 ns fast.
+       clock controller at the pin. Skew 0.197 ns slow, 0.091 ns fast.
    * - ``hclk``
      - 20 ns
      - 1.02 to 1.16 ns
@@ -210,8 +209,8 @@ and ``min_clock_tree_path``, without derate.
        ``scan_clk`` in test mode.
    * - ``scan_clk``
      - 40 ns
-     - 1.37 to 2.68 ns in shift
-     - 0.64 to 1.22 ns in shift
+     - 1.37 to 2.62 ns in shift
+     - 0.64 to 1.17 ns in shift
      - Tester clock, used only in test mode. It reaches every register in
        shift.
 
@@ -220,7 +219,7 @@ to their ``max_clock_tree_path`` (rise and fall), which carry no derate.
 The clock controllers' own four flops sit at the pins and are clocked after
 about 0.1 ns at the slow corner, which is the models'
 ``min_clock_tree_path`` for clk_cmp and clk_cap. Every clock meets its
-insertion and skew targets in run F.
+insertion and skew targets in run G.
 
 Each reset is active low, asserts asynchronously and is released inside the
 block on its own clock. In test mode the reset pins drive the flops
@@ -284,15 +283,16 @@ that you time. When you use them, keep to these rules:
   are in the port budget table below, and for a hold check of your own load
   on an output, time the flat netlist with its SPEF.
 - The input setup arcs are optimistic against the flat block, at the slow
-  corner by up to 0.34 ns in func and capture and 0.28 ns in shift,
+  corner by up to 0.34 ns in func and capture and 0.27 ns in shift,
   because a derate does not reach a check arc. Keep that margin on the
   inputs. Input hold reads up to 0.24 ns better in the model (0.13 ns in
   func), so keep that margin too, and output setup agrees with the flat
   block within 0.12 ns.
 
 The comparison behind these rules is in the records "V1: hand-off views
-from run P11's database" and "V2: the views read back around a top level"
-(run F's models, which are written without the driving cells).
+from run P11's database", "V2: the views read back around a top level" (run
+F's models) and "V3: the views read back around a top level" (run G's
+models, the committed ones, written without the driving cells).
 
 Constraints and port budgets
 ----------------------------
@@ -359,10 +359,9 @@ and loaded with 10 fF.
      - held at 1 and 1
 
 The flat block's worst port slacks with these budgets counted from the clock
-pin, at the slow corner and with the 5% derate, on run F's final database
-with its hand-off SPEF (``make read-views``, record "V2: the views read back
-around a top level"). Run F is the flow of commit a767f04 and is not signed
-off (see the README), so read them as that run's figures:
+pin, at the slow corner and with the 5% derate, on run G's final database
+with its hand-off SPEF (``make read-views``, record "V3: the views read back
+around a top level"). Run G is the release run (see the README):
 
 .. list-table::
    :header-rows: 1
@@ -374,40 +373,40 @@ off (see the README), so read them as that run's figures:
      - Shift setup
      - Shift hold
    * - ``s_axis_*``, ``desc_*``
-     - 1.885 ns
-     - -0.954 ns
-     - 24.418 ns
-     - -1.699 ns
+     - 2.072 ns
+     - -0.973 ns
+     - 24.577 ns
+     - -1.687 ns
    * - ``bus_in``
-     - 5.716 ns
-     - -0.961 ns
-     - 29.449 ns
-     - -1.706 ns
+     - 5.706 ns
+     - -1.023 ns
+     - 29.411 ns
+     - -1.736 ns
    * - ``bus_out``
-     - 1.601 ns
-     - 2.442 ns
-     - 23.915 ns
-     - 3.116 ns
+     - 1.511 ns
+     - 2.146 ns
+     - 23.856 ns
+     - 2.792 ns
    * - AHB-Lite inputs
-     - 7.722 ns
-     - -0.810 ns
-     - 28.878 ns
-     - -1.645 ns
+     - 7.736 ns
+     - -0.814 ns
+     - 28.876 ns
+     - -1.632 ns
    * - AHB-Lite outputs, ``irq``
-     - 3.719 ns
-     - 2.400 ns
-     - 21.284 ns
-     - 3.155 ns
+     - 3.674 ns
+     - 2.247 ns
+     - 21.256 ns
+     - 2.987 ns
    * - ``scan_in``
-     - 6.817 ns
-     - -1.335 ns
-     - 29.536 ns
-     - -2.151 ns
+     - 6.752 ns
+     - -1.305 ns
+     - 29.519 ns
+     - -2.095 ns
    * - ``scan_out``
-     - 2.660 ns
-     - 2.263 ns
-     - 24.383 ns
-     - 3.018 ns
+     - 2.869 ns
+     - 2.418 ns
+     - 24.619 ns
+     - 3.120 ns
 
 A negative input hold slack here comes from the block's clock insertion,
 which a budget counted from the pin does not include. Your data must change
@@ -418,7 +417,7 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed below. The endpoint counts
-were taken with the timer on run F's final database at the slow corner by
+were taken with the timer on run G's final database at the slow corner by
 ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``): the
 endpoints of the setup (and recovery) paths that the exception's ``-from`` and ``-to`` select. Each
 ``set_false_path -hold`` beside a bound cuts the hold (and removal) checks
@@ -461,12 +460,12 @@ of the same paths. No exception lies inside one clock.
    * - shift
      - ``set_max_delay 40 -from`` the three resets and ``test_occ_en``,
        hold cut
-     - 3,076, 197, 73, 2 and 1
+     - 3,075, 197, 75, 2 and 1
      - In test mode the reset pins drive the flops directly, and the tester
        changes the resets and the capture enables only between patterns.
    * - capture
      - as in shift
-     - 3,076, 197, 73, 2 and 1
+     - 3,075, 197, 75, 2 and 1
      - As in shift.
    * - capture
      - ``set_max_delay`` of the receiving period between each pair of
@@ -477,8 +476,8 @@ of the same paths. No exception lies inside one clock.
 The crossing endpoints in func (capture in parentheses, with scan_clk for
 hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 37 (37), clk_cap to
 clk_cmp 75 (75), clk_cap to hclk 17 (17), hclk to clk_cmp 51 (51), hclk to
-clk_cap 48 (48). Over the three modes these are 7,176 endpoints: 247 in
-func, 3,349 in shift and 3,580 in capture.
+clk_cap 48 (48). Over the three modes these are 7,178 endpoints: 247 in
+func, 3,350 in shift and 3,581 in capture.
 
 Test
 ----
@@ -634,36 +633,34 @@ P11 are in the run record "Clock controllers on P11's routed netlist".
 What is open
 ------------
 
-The block is not signed off. Run F, ``make signoff`` from an empty build
-folder at commit a767f04, failed the signoff command's slack check: setup
-misses by 0.138 ns at three endpoints of the square root's remainder loop
-(``u_scalar.root_rest``) at the slow corner, in func and capture. Every
-other check of the command passed, hold is met in every mode at every
-corner (worst 0.072 ns), no pin is over a slew, load, fanout or clock-path
-slew limit (the closest clock pin 72.27 ps against 150 ps), and every
-clock meets its insertion and skew targets. The flow at the head aims at
-the remainder loop and has not yet been run from an empty build folder.
-The lane cells outside their bands stay open in ``signoff/pending``.
+Release 1.0 is signed off. Run G, ``make signoff`` from an empty build folder
+at commit 4661af5, met setup (+0.043 ns, slow corner, func and capture)
+and hold (0.054 ns) in every mode at every corner, with no pin over a
+slew, load, fanout or clock-path slew limit (the closest clock pin
+61.88 ps against 150 ps), and every clock meets its insertion and skew
+targets. Its only failures were two stale rows of ``signoff/pending``,
+which the release commit 42d18dc drops together with taking run G's views
+into ``views/``. On run G's build at that commit the signoff command's
+release run ended in SIGNOFF PASS (31 passed; see the README). The lane cells outside their bands
+stay open in ``signoff/pending``.
 
-The committed views were built by ``make handoff`` in run E (commit
-5cd11db), the last run that the signoff command passed, whose clk_cmp
-insertion (3.629 ns) was over the specification's 2.7 ns. The figures on
-this page are run F's. A chip's tree must allow for the latency that the
-views in hand give, and the views are renewed from the run that signs the
-release off.
+The committed views were built by ``make handoff`` in run G, and the
+figures on this page are run G's. A chip's tree must allow for the latency
+that the views give.
 
 These hand-off points are known weaknesses:
 
 - The SPEF has one corner, the kit's, and every corner reads it.
 - The hand-off SPEF uses the flow's extraction rules, as the route stage's
-  extraction does. The sign-off tool extracts with the kit's rules and its
-  own via resistances, so the hand-off timing differs from the sign-off's
-  (func setup -1.700 ns against -2.137 ns on P11).
+  extraction does, scaled by corner as the sign-off tool scales its own.
+  On run G's final database the flow's timer read the worst func setup on
+  it at +0.043 ns, as the sign-off did; on P11, before the scale, the two
+  read -1.700 and -2.137 ns. Only that worst figure was compared.
 - The standalone SDCs fix the reference registers as chosen at the slow
   corner. The mode files let the helper choose them at each corner, so at
   the fast corner the two can differ by the spread of arrivals around the
   mean. Only the slow corner was compared.
 - The models hold no minimum clock-to-output delay, their input setup arcs
   are optimistic by up to 0.34 ns and their input hold by up to 0.24 ns
-  (run F's models).
+  (run G's models, record V3).
 - The IR-drop share of 0.5% is not enforced by a check.

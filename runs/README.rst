@@ -9,7 +9,7 @@ figures in every run. The WNS column names its clock. From P9 on, many runs
 were routed and taken through sign-off. Where a run went through the signoff
 command's timing, its setup and hold figures are that command's, read on its
 own extraction of the routed design: P9, P10, R1, P11, P12 to P15, E1 to E3,
-A, B, C, X7b, X8a, X8c, E, X9c and F, and the hold figure of X6b. The other
+A, B, C, X7b, X8a, X8c, E, X9c, F, G, H and R, and the hold figure of X6b. The other
 rows give the flow's own timer at the stage that they name. P1 to P7, C2 and
 F2 are read on wires estimated from the placement (P1 to P6 with ideal
 clocks), P8, F1, F3, F4, R2, X9 and Z2 on the global route's guides, and V1,
@@ -651,6 +651,62 @@ The die column gives the die outline.
      - 93,198
      - 2,657.28 x 1,659.42
 
+   * - G
+     - 4661af5
+     - make signoff from an empty build folder: the flow of F with a 0.4 ns repair margin and the remainder loop on one tap (release run)
+     - sign-off
+     - clk_cmp +0.043, clk_cap met
+     - 0
+     - 0.054
+     - 0
+     - 0
+     - 93,198
+     - 2,657.28 x 1,659.42
+   * - V3
+     - 4661af5
+     - run G's views read back around a top level
+     - hand-off
+     - stream 2.072 (flat, slow, func)
+     - not measured
+     - see record
+     - as G
+     - as G
+     - 93,198
+     - 2,657.28 x 1,659.42
+   * - L1
+     - 4661af5
+     - the square root's digit loop mapped alone with each ABC script (``scalar_unit`` only)
+     - synthesis, mapping of one cone
+     - loop cone 3.466 ns (generic 5.671), no wires
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not counted
+     - not placed
+   * - H
+     - 4661af5 with one line of ``flow/config.tcl`` changed, not committed to main
+     - G with the square root's digit loop mapped with the additions, from an empty build folder beside G
+     - sign-off, drc not run (stopped)
+     - clk_cmp +0.057, clk_cap met
+     - 0
+     - 0.050
+     - 0
+     - not measured (router 0)
+     - not recorded
+     - 2,657.28 x 1,659.42
+   * - R
+     - 42d18dc
+     - signoff --release on run G's build folder at the release commit
+     - sign-off, release bars
+     - clk_cmp +0.043, clk_cap met (SIGNOFF PASS, 31 passed)
+     - 0
+     - 0.054
+     - as G
+     - 0 (without the kit's extra rules)
+     - 93,198
+     - 2,657.28 x 1,659.42
+
 In the hold, overflow and DRC columns, "not measured" means that the run
 stopped before that stage or did not run that check. A cell that reads "not
 recorded" belongs to a run that reached the stage, but neither its record
@@ -660,10 +716,10 @@ drc check was not run, and its routing check found minimum-area violations
 on the open net ``clk_cmp_branch6``.
 
 Some figures come from the build folders that are still on disk, because no
-record gives them. The overflow of runs C, D, E and F and of probes X9c, Z2 and Z3 was read
+record gives them. The overflow of runs C, D, E, F and G and of probes X9c, Z2, Z3 and H was read
 in the final congestion report of each one's own global route log
 (``flow/logs/groute.log``). X8a, X8b and X8c started from a copy of D's
-build folder and keep D's global route. The DRC markers of runs C and E and
+build folder and keep D's global route. The DRC markers of runs C, E and G and
 of probe X8c are the ``drc_violations`` figure in each one's own sign-off
 report (``report.json``). D's router count was read in its detailed route
 and ECO route logs, and X9c's in the routing check of its sign-off report.
@@ -678,7 +734,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B and the probe X4) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
@@ -692,7 +748,7 @@ chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's, ``routed_c.png`` run C's, ``routed_x8c.png`` probe X8c's, ``routed_x9c.png`` probe X9c's and ``routed_f.png`` run F's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's, ``routed_c.png`` run C's, ``routed_x8c.png`` probe X8c's, ``routed_x9c.png`` probe X9c's, ``routed_f.png`` run F's and ``routed_g.png`` run G's, the release's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

@@ -182,3 +182,109 @@ Its extraction read -0.353 ns (TNS -1.80 ns) against run B's -0.330 ns,
 at the same ``recip_now`` endpoints, and it was not kept: the weak buffers
 on the worst path came from the rounds before, and a net whose driver the
 round resizes is read from the cells' places again.
+
+The square root's digit loop (L1)
+---------------------------------
+
+Run F missed setup by 0.138 ns on the path from ``u_cmp.u_scalar.radicand[30]``
+to ``root_rest[0]``, which holds 7.6 ns of logic at sign-off (slow corner,
+func): the square root takes two digits a cycle, two 19-bit
+compare-subtracts in series, and the generic mapping made them a chain of
+about forty ``sg13g2_nand3_1`` cells (``_112363_`` to ``_112573_`` in that
+run's setup report).
+
+Probe L1 synthesized ``scalar_unit`` alone with the flow's steps up to the
+final mapping (read, ``synth -booth -nofsm -run :fine``, flatten, the
+Han-Carlson map, ``synth -run fine:check``, ``dfflibmap``) and then mapped
+only the logic in front of the ``root_rest`` registers (264 generic gates,
+45 inputs, 31 outputs), with the flow's drive and load constraints and each
+script followed by ``stime -p``. Delay is ABC's, at the slow corner without
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target (ps)
+     - Gates
+     - Area (um2)
+     - Delay (ps)
+   * - generic (``abc_script``)
+     - 5,500
+     - 348
+     - 3,053
+     - 5,671
+   * - generic (``abc_script``)
+     - 3,500
+     - 348
+     - 3,053
+     - 5,671
+   * - additions (``adder_abc_script``)
+     - 5,500
+     - 410
+     - 3,369
+     - 4,707
+   * - additions (``adder_abc_script``)
+     - 3,500
+     - 459
+     - 3,877
+     - 3,466
+
+The probe's Yosys script, run as ``MODE=generic|adder D=5500|3500
+FILES=<design.json's files> yosys -c`` in a scratch folder::
+
+    yosys -import
+    set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -lib $lib
+    read_slang --top scalar_unit --keep-hierarchy --ignore-assertions {*}$::env(FILES)
+    setattr -unset init
+    hierarchy -check -top scalar_unit
+    yosys proc
+    memory_collect
+    memory_map
+    setattr -set keep 1 {t:$*dff*}
+    synth -top scalar_unit -booth -nofsm -run :fine
+    flatten
+    techmap -map +/techmap.v -map +/choices/han-carlson.v
+    synth -top scalar_unit -run fine:check
+    opt -purge
+    setattr -unset keep {t:$_*DFF*}
+    opt_clean -purge
+    splitnets
+    yosys rename -wire {t:$_*DFF*}
+    dfflibmap -liberty $lib
+    opt
+    set c [open abc.constr w]; puts $c "set_driving_cell sg13g2_buf_4"; puts $c "set_load 10.0"; close $c
+    select -list c:root_rest*
+    select -set f c:root_rest*
+    select -set cone @f %ci1:+\[D\] %cie* t:\$_* %i
+    select -count @cone
+    design -save pre
+    set mode $::env(MODE)
+    if {$mode eq "adder"} {
+      abc -script "+strash;&get,-n;&st;&if,-g,-K,6;&st;&put;ifraig;dch,-f;map,{D};cleanup;buffer,-p;upsize,{D};dnsize,{D};stime,-p" -liberty $lib -constr abc.constr -D $::env(D) @cone
+    } else {
+      abc -script "+strash;ifraig;dch,-f;map,{D};cleanup;buffer,-p;upsize,{D};dnsize,{D};stime,-p" -liberty $lib -constr abc.constr -D $::env(D) @cone
+    }
+
+The generic script cannot shorten the chain at any target; after balancing
+(``&if -g``) the cone maps to 3.47 ns at 3.5 ns. Probe H added
+``u_cmp.u_scalar.root*`` (the ``root`` and ``root_rest`` registers) to
+``adder_registers``. In probe H's flat synthesis the cone mapped
+apart grew from 11,661 to 11,957 gates, and the design's area fell from
+2,112,044 to 2,110,260 um2 (probe H against run G, both at synthesis).
+
+Probe H is ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder in a clone of commit 4661af5 with that one line added to
+``flow/config.tcl``, on cores 8 to 14 beside run G. Its flow took
+3 h 3 min (02:41 to 05:44 on the machine's clock) and its views 12 min. The signoff
+command's timing, which finished before the command was stopped to free
+the cores for the release run, read setup +0.057 ns in func and capture at
+the slow corner, at ``u_scalar.log_value[1]`` (from ``operand_q[3]``),
+hold 0.050 ns (capture, fast corner), and no ``root_rest`` endpoint among
+the five worst clk_cmp paths of the setup report, the fifth at +0.090 ns; run G, without the line, read the loop at
++0.057 ns (``root_rest[6]``) and its worst path at +0.043 ns. The
+command's other checks that finished before it was stopped passed (lvs,
+ir, rtl, gatesim, mutants, clocks and the rest); drc was not run to its
+end, so probe H is not signed off. The line is not in the flow of the
+release, which keeps the generic mapping for the loop.

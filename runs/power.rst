@@ -1,5 +1,5 @@
-Power by group and by unit (run F)
-==================================
+Power by group and by unit (runs F and G)
+=========================================
 
 The signoff command's power check times the final database at the typical
 corner with the activity of the workload run of the top-level bench
@@ -9,38 +9,45 @@ signed-off periods). It writes the power of every instance into
 (``make power-units``) sums that table by group and by unit. Its groups
 agree with the check's own within 0.05 mW.
 
-Run F, the flow of commit a767f04 (record "Trunks round the SRAM rows"),
-read 118.5 mW, against 176.9 mW in run E, whose clock trees had six levels
-of buffers below each tap:
+Run G, the release run (``make signoff`` at commit 4661af5, record "Run
+G"), read 118.2 mW, run F (the flow of commit a767f04, record "Trunks round
+the SRAM rows") 118.5 mW, against 176.9 mW in run E, whose clock trees had
+six levels of buffers below each tap. ``make power-units`` on run G's
+sign-off folder gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 12 16 16
 
    * - Group
-     - Run F
+     - Run G
      - Share
+     - Run F
      - Run E
    * - Clock network (trunks, leaves, tree buffers, controllers)
-     - 44.2 mW
+     - 44.0 mW
      - 37%
+     - 44.2 mW
      - 102.3 mW
    * - Registers and clock gates
-     - 59.0 mW
+     - 58.9 mW
      - 50%
+     - 59.0 mW
      - 59.1 mW
    * - Combinational logic
      - 12.7 mW
      - 11%
+     - 12.7 mW
      - 12.9 mW
    * - SRAMs
      - 2.6 mW
      - 2%
      - 2.6 mW
+     - 2.6 mW
 
-The clock network splits into clk_cmp 40.6 mW, clk_cap 3.0 mW and hclk
-0.65 mW. The registers' 59 mW is mostly internal power at their clock pins,
-because only the two clock controllers gate a clock: every clk_cmp
+In run G the clock network splits into clk_cmp 40.3 mW, clk_cap 3.0 mW
+and hclk 0.65 mW (run F 40.6, 3.0 and 0.65 mW). The registers' 59 mW is mostly internal
+power at their clock pins, because only the two clock controllers gate a clock: every clk_cmp
 register is clocked in every cycle, whether its unit computes or not.
 
 By unit, with the clock network left out (registers and SRAMs; the
@@ -52,7 +59,7 @@ netlist, so their 12.7 and 4.1 mW stay unattributed):
    :widths: 50 25
 
    * - Unit
-     - Run F
+     - Run G (run F the same to 0.1 mW)
    * - Compute core's own registers (``u_cmp``)
      - 13.7 mW
    * - Three MAC lanes (``u_cmp.g_lane[0..2]``)

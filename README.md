@@ -10,9 +10,9 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 93,000 logic cells.
 
-![Routed design, run F](runs/routed_f.png)
+![Routed design, run G](runs/routed_g.png)
 
-The picture is run F's final layout: SRAMs dark grey, flops coloured by
+The picture is run G's final layout, the release's: SRAMs dark grey, flops coloured by
 unit (capture green, lanes blue, measurement purple, sequencer orange,
 sample window teal) and the routed clock wires black. `runs/README.rst`
 explains the colours.
@@ -23,92 +23,101 @@ RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result.
 
-The block is **not signed off**. The last run from an empty build folder is
-run F, `make signoff SIGNOFF_ARGS=--record` at commit a767f04 in a fresh
-clone, pinned to eight cores. Its flow took 2 h 6 min, the hand-off views
-9 min, the signoff command 67 min (66 of them in drc) and the own checks
-about 15 min. It ended in
+Run G is the release run: `make signoff SIGNOFF_ARGS=--record` at commit
+4661af5 in a fresh clone with an empty build folder, pinned to eight
+cores. Its flow took 2 h 18 min, the hand-off views 10 min, the signoff
+command 86 min (its drc alone 86 min, the other checks beside it) and the
+own checks 18 min. It ended in
 
-    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack, rebuilt; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack; open: rebuilt; not applicable: frozen, levels, faults, record
 
-Setup misses by 0.138 ns at three endpoints of the square root's remainder
-loop (`u_cmp.u_scalar.root_rest`, from `radicand[30]`), in func and capture
-at the slow corner. `rebuilt` fails because `views/` still hold run E's
-views and run F built another clock tree. Both stand in `signoff/pending`
-under the command's own keys. An earlier version of that file gave them
-without the design's name, which the command does not read, so the verdict
-is FAIL and not OPEN. Every other check of the command passed, and so did
-every own check except the lane bands, which stay open: the clock trees now
-meet the specification's insertion and skew targets (record "Trunks round
-the SRAM rows").
-
-The flow at the head differs from run F's in two places, both aimed at the
-remainder loop: the repair after the tree keeps a 0.4 ns setup margin, and
-the loop's registers share one tap. On copies of run F's build folder they
-took the loop's worst path from -0.13 to +0.01 ns at global route and from
--0.04 to +0.08 ns on the route extraction before the ECO rounds (probes Z2
-and Z3), where run F then lost another 0.1 ns. No run from an empty build
-folder has this flow yet.
-
-Run E, at commit 5cd11db, is the last run that the signoff command passed
-(`SIGNOFF PASS`, 30 passed). Its views are the ones in `views/`, but its
-clock trees missed the project's own clock tree check (clk_cmp 3.629 ns of
-insertion against 2.7 ns).
+Both entries are rows of `signoff/pending` as it stood at 4661af5, not
+misses of the design. Setup was met (+0.043 ns), and the command failed
+`slack` because its pending row had nothing left under it ("remove the
+row"). `rebuilt` was open because `views/` still held run E's views.
+Commit 42d18dc takes run G's rebuilt views into `views/` and its recorded
+figures into `runs/signoff.csv`, and drops both rows; the release run of
+the signoff command on run G's build at that commit is in the Release 1.0
+section. Every own check passed (record "Run G"); the lane bands, which
+the floorplan check notes but does not fail, stay open in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside), 12,642 registers | F signoff `size` |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 57.7% placed, 12,634 scan flops | F signoff `placement`, P14 |
-| Setup, func and capture, slow corner | met | **-0.138 ns** at 3 endpoints of `u_scalar.root_rest` (TNS -0.17 ns, open); run E +0.029 ns | F signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.072 ns | F signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | F signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 2.560 ns, clk_cap 1.427 ns; fast corner 1.134 and 0.637 ns (run E 3.629 and 2.516 ns) | F, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.516 ns, clk_cap 0.182 ns; fast corner 0.253 and 0.095 ns (run E 0.870 and 0.709 ns) | F, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cmp 0.084 ns and clk_cap 0.070 ns against 0.5 ns); no clock pin over the clock-path slew limit, worst 72.27 ps against 150 ps at the typical corner | F signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS with the SRAMs as black boxes; 0 antenna violations | F signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.19% (2.31 mV) on VDD, 0.12% on VSS, at 118.5 mW | F signoff `ir`, `power` |
-| Power, workload at the typical corner | none given | 118.5 mW: clock network 44.2 mW, registers and clock gates 59.0, combinational 12.7, SRAMs 2.6 (run E 176.9 mW, of which the clock network 102.3) | F signoff `power`, `make power-units` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside), 12,642 registers | G signoff `size` |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 57.7% placed, 12,634 scan flops | G signoff `placement`, P14 |
+| Setup, func and capture, slow corner | met | met, worst +0.043 ns (`u_meas.tail_shift[1]` to `gd_tau[0]`); the square root's remainder loop +0.057 ns (run F -0.138 ns) | G signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.054 ns (func and capture, fast corner) | G signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | G signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 2.514 ns, clk_cap 1.460 ns; fast corner 1.086 and 0.645 ns | G, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.518 ns, clk_cap 0.197 ns; fast corner 0.203 and 0.091 ns | G, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cmp 0.087 ns and clk_cap 0.091 ns against 0.5 ns, scan_clk 0.766 ns against 1.2 ns in shift); no clock pin over the clock-path slew limit, worst 61.88 ps against 150 ps at the typical corner | G signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS 13 of 13 with the SRAMs as black boxes; 0 antenna violations | G signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.126% (1.51 mV) on VDD, 0.102% on VSS, at 118.2 mW | G signoff `ir`, `power` |
+| Power, workload at the typical corner | none given | 118.2 mW: clock network 44.0 mW, registers and clock gates 59.0, combinational 12.7, SRAMs 2.6 (run E 176.9 mW, of which the clock network 102.3) | G signoff `power`, `make power-units` |
 | Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | F signoff `gatesim` |
-| Mutants | 26 of 30 and 14 of 20 | top-level bench alone, which is what a release counts: default draw 28 of 30 and 16 of 20, review draw (`--seed 2`) 26 of 30 and 19 of 20 (runs M7 to M9 in `tb/README.rst`, with the test-mode step of a6dcfa8) | signoff `mutants` |
-| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches | F signoff `coverage` |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 12,863 register next states rest on 64 random runs of 20,000 cycles, not on a proof | F signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | F signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | F, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run F's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, F `--routed` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | G signoff `gatesim` |
+| Mutants | 26 of 30 and 14 of 20 | top-level bench alone, which is what a release counts: default draw 28 of 30 and 16 of 20 (G signoff `mutants`), review draw (`--seed 2`) 26 of 30 and 19 of 20 (runs M7 to M9 in `tb/README.rst`) | signoff `mutants` |
+| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches | G signoff `coverage` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's compare points rest on random runs of 20,000 cycles, not on a proof | G signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | G signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | G, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run G's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, G `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | F, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | G, `scripts/bus_latency_sim.sh` |
 
-Open items are the rows of `signoff/pending`. The cell count is 2.9 times
-the planned 32,000 and 3% under the size check's ceiling. The bench's
-survivors and what it does not check are listed in `tb/README.rst`.
+Open items are the rows of `signoff/pending`: only the lane bands. The
+cell count is 2.9 times the planned 32,000 and 3% under the size check's
+ceiling. The bench's survivors and what it does not check are listed in
+`tb/README.rst`.
+
+Probe H ran the same flow with the square root's digit loop mapped for
+delay with the additions (record "Mapping the accumulations apart (S3)", section "The square root's digit loop (L1)"):
+setup +0.057 ns at sign-off's timing, with the loop no longer among the
+worst paths. It is not in the release, and its drc was not run.
 
 ## Release 1.0
 
-**Release 1.0 is not made and not signed off.** No run of the flow at the
-head has passed the signoff command, so there is no release commit, no
-release run and no `--release` verdict yet. A release is made from one
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder that gives
-SIGNOFF PASS. Its rebuilt views are then committed (`make views`), so that
-`rebuilt` passes, and `signoff run signoff/parsley_uba.toml --release` runs
-on the same build.
+**Release 1.0 is signed off**: the signoff command's release run on run
+G's build at the release commit ended in SIGNOFF PASS. The project's own
+row for the lane bands, a floorplan aim that no check fails, stays open in
+`signoff/pending`.
+
+The release commit is 42d18dc. It holds run G's rebuilt views in `views/`
+and run G's recorded figures in `runs/signoff.csv`, and its flow is that of
+commit 4661af5, which run G built. On run G's build folder, at the release
+commit and in a fresh clone, `signoff run signoff/parsley_uba.toml
+--release -D flow=build/flow` (run R, pinned to eight cores, 32 min beside CI)
+ended in
+
+    SIGNOFF PASS parsley_uba: 31 passed; not applicable: frozen, levels, faults
+
+with `rebuilt` 13 of 13, `record` 18 of 18 and `mutants` at the release
+bars (the design's own bench alone: 28 of 30 and 16 of 20). Its figures
+equal run G's. What the release run did not check, in its own words:
+"the kit's extra rules were not run: this is a release of over 10,000
+cells" and "density was not checked" (drc; run G's sign-off ran the extra
+rules with 0 markers, and did not check density either), the SRAMs are black boxes in drc and LVS, 428 of
+the RTL comparison's 40,011 compare points rest on 20,000 random cycles
+and not on a proof, and the comparison holds scan_en at 0 and leaves the
+scan outputs out. No fault of the project is listed (`faults` not
+applicable), and the configuration freezes nothing (`frozen`).
 
 `make handoff` builds every view from `build/flow/final.odb` into
 `build/flow/handoff/`, and `make views` copies the small ones into
-`views/`. The views now in `views/` are run E's (commit 5cd11db). The sizes
-below are those that run F rebuilt.
+`views/`. The sizes are those of run G:
 
-| View | File | Size (run F) | Committed |
+| View | File | Size (run G) | Committed |
 |---|---|---|---|
-| Layout | `parsley_uba.gds` | 132.1 MB | no |
-| Abstract | `parsley_uba.lef` | 845 kB | yes |
+| Layout | `parsley_uba.gds` | 132.0 MB | no |
+| Abstract | `parsley_uba.lef` | 844 kB | yes |
 | Timing models, func at slow, typical and fast; shift and capture at slow and fast | `parsley_uba_MODE_CORNER.lib` | 299 to 315 kB each | yes |
-| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 191 to 193 kB each | yes |
+| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 185 to 189 kB each | yes |
 | Scan netlist | `parsley_uba.v` | 21.0 MB | no |
 | Chain table | `parsley_uba_chains.txt` | 595 kB | yes |
 | Pin order | `parsley_uba_pins.txt` | 30 kB | yes |
-| Parasitics, one extraction with a copy for each corner | `parsley_uba.spef` | 122.8 MB | no |
+| Parasitics, one extraction with a copy for each corner | `parsley_uba.spef` | 122.5 MB | no |
 
 `doc/integration.rst` tells the chip team how to use them and what is not
 signed off.
@@ -123,7 +132,7 @@ signed off.
 - `doc/integration.rst`: the hand-off views, pin order, supply feed points,
   clocks, port budgets, timing exceptions and the test protocol
 - `views/`: the hand-off abstract, timing models, standalone constraints,
-  pin order and chain table, generated by `make handoff` from run E's
+  pin order and chain table, generated by `make handoff` from run G's
   final database (see Release 1.0)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the runs table and the records of the runs that decided something
@@ -170,6 +179,7 @@ none) while flow runs used others, gave:
 | a6dcfa8 | 11 passed, 1 failed (the clock tree check's weak-buffer case passed on the new trees) | 22 min 48 s, on six cores beside run F's flow | 807 s | 407 s | failed after 557 s | 189 s in turn, beside the rest | 187 s |
 | da09789 | 12 passed | 22 min 13 s, on six cores beside run F's sign-off and a probe | 795 s | 350 s | 533 s | 188 s in turn, beside the rest | 187 s |
 | eec185b | 12 passed | 22 min 33 s, on six cores beside a probe's detailed route | 802 s | 346 s | 544 s | 180 s in turn, beside the rest | 183 s |
+| 42d18dc | 12 passed | 25 min 17 s, on six cores beside run G's own checks and run R | 922 s | 410 s | 587 s | 217 s in turn, beside the rest | 230 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
