@@ -163,8 +163,9 @@ each own check fails on its bad input, runs the scan shift simulation on the
 placed netlist with its bad input, and runs `signoff run --early` on the
 placed database. It ends with a line `N passed, N failed`.
 
-CI aims at 20 minutes and takes 17 to 23, depending on the cores that it
-gets. The function sign-off runs beside the flow, and the checks on the
+CI aims at 20 minutes and takes 17 to 25, depending on the cores that it
+gets; the last two runs took about 25, over the aim, and no step was cut
+to bring it back. The function sign-off runs beside the flow, and the checks on the
 placed design run side by side. `.ci/run` in a fresh clone with an empty
 `HOME`, pinned to the cores that the table gives (four where it names
 none) while flow runs used others, gave:
@@ -180,6 +181,7 @@ none) while flow runs used others, gave:
 | da09789 | 12 passed | 22 min 13 s, on six cores beside run F's sign-off and a probe | 795 s | 350 s | 533 s | 188 s in turn, beside the rest | 187 s |
 | eec185b | 12 passed | 22 min 33 s, on six cores beside a probe's detailed route | 802 s | 346 s | 544 s | 180 s in turn, beside the rest | 183 s |
 | 42d18dc | 12 passed | 25 min 17 s, on six cores beside run G's own checks and run R | 922 s | 410 s | 587 s | 217 s in turn, beside the rest | 230 s |
+| 76f8799 | 12 passed | 24 min 47 s, on eight cores with nothing beside it | 880 s | 316 s | 600 s | 199 s in turn, beside the rest | 123 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
