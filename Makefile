@@ -34,11 +34,11 @@ scan_inputs := flow/3_scan.tcl $(SETUP) flow/lib/scan.tcl $(BUILD)/floorplan.odb
 grid_inputs := flow/4_grid.tcl $(SETUP) $(BUILD)/scan.odb
 global_inputs := flow/5_global.tcl $(SETUP) flow/lib/floorplan.tcl $(SDC) $(BUILD)/grid.odb
 stitch_inputs := flow/6_stitch.tcl $(SETUP) flow/lib/scan.tcl constraints/scan_chains.tcl $(BUILD)/global.odb
-detail_inputs := flow/7_detail.tcl $(SETUP) $(BUILD)/stitch.odb
+detail_inputs := flow/7_detail.tcl flow/mirror.tcl $(SETUP) $(BUILD)/stitch.odb
 timing_inputs := flow/timing.tcl $(SETUP) $(SDC) $(BUILD)/detail.odb
 cts_inputs := flow/8_cts.tcl $(LAYOUT_SETUP) flow/lib/clock.tcl $(SDC) $(BUILD)/detail.odb
 hold_shift_inputs := flow/9_hold_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.odb
-repair_inputs := flow/10_repair.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
+repair_inputs := flow/10_repair.tcl flow/mirror.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
@@ -99,6 +99,7 @@ $(BUILD)/stitch.odb: $(BUILD)/stamps/stitch
 
 $(BUILD)/detail.odb: $(BUILD)/stamps/detail
 	$(PIN) $(OPENROAD) flow/7_detail.tcl > $(BUILD)/logs/detail.log 2>&1 || { tail -20 $(BUILD)/logs/detail.log; exit 1; }
+	MIRROR_FROM=detail_legal MIRROR_TO=detail $(PIN) $(OPENROAD) flow/mirror.tcl > $(BUILD)/logs/detail_mirror.log 2>&1 || { tail -20 $(BUILD)/logs/detail_mirror.log; exit 1; }
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	$(PIN) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
@@ -109,6 +110,7 @@ $(BUILD)/hold_shift.odb: $(BUILD)/stamps/hold_shift
 
 $(BUILD)/repair.odb: $(BUILD)/stamps/repair
 	$(PIN) $(OPENROAD) flow/10_repair.tcl > $(BUILD)/logs/repair.log 2>&1 || { tail -20 $(BUILD)/logs/repair.log; exit 1; }
+	MIRROR_FROM=repair_legal MIRROR_TO=repair $(PIN) $(OPENROAD) flow/mirror.tcl > $(BUILD)/logs/repair_mirror.log 2>&1 || { tail -20 $(BUILD)/logs/repair_mirror.log; exit 1; }
 
 $(BUILD)/groute.odb: $(BUILD)/stamps/groute
 	$(PIN) $(OPENROAD) flow/11_groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }

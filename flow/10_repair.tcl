@@ -29,9 +29,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
 report_design_area
-save_stage repair
+# flow/mirror.tcl mirrors the cells in a session of its own
+save_stage repair_legal

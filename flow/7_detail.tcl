@@ -6,10 +6,10 @@ open_stage stitch
 
 # legalize and check
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 report_design_area
-save_stage detail
+# flow/mirror.tcl mirrors the cells in a session of its own
+save_stage detail_legal

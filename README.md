@@ -84,6 +84,24 @@ G's build at the release commit ended in SIGNOFF PASS. The project's own
 row for the lane bands, a floorplan aim that no check fails, stays open in
 `signoff/pending`.
 
+A clean rebuild of release 1.0 builds another layout. Run K, a clean
+`make signoff CORES=0-7` of commit eaf791a (the release's RTL,
+constraints and flow) in a fresh clone with an empty build folder, ended in
+
+    SIGNOFF FAIL parsley_uba (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
+
+Every check of the design passed, and every own check: setup +0.0176 ns
+(run G +0.043 ns), hold 0.072 ns, 119.23 mW, IR 0.251%, clk_cmp 2.604 ns
+insertion and 0.506 ns skew, DRC 0, LVS 13 of 13, mutants 28 of 30 and 16
+of 20. `rebuilt` failed because K's LEF, SDCs and timing models differ
+from `views/`, which holds run G's build, and `record` because K excepted
+14,332 endpoints against run G's 14,356. The two layouts part at the
+repair after the clock tree, whose cell mirroring gave another result in
+each run (record "Repeatable flow: K, M1 and M2"). The release stands on
+run G's build, whose views are in `views/` and which passes `--release`
+(run R below); release 1.0's flow does not rebuild those views byte for
+byte, and the fix is in the flow after it.
+
 The release commit is 42d18dc. It holds run G's rebuilt views in `views/`
 and run G's recorded figures in `runs/signoff.csv`, and its flow is that of
 commit 4661af5, which run G built. On run G's build folder, at the release
