@@ -1,7 +1,9 @@
 PARSLEY-UBA design review
 =========================
 
-The plan was reviewed twice before the RTL was written. Each review worked
+The plan was reviewed twice before the RTL was written, its floorplan again
+at RTL freeze and its clock gating before the gates of release 1.1 were
+written. Each review worked
 concrete cases through the plan and reported only faults it could show. The
 tables keep each failing case, its severity, the fix now in the plan (or the
 reason for none) and the test or run that covers it. Bench runs are named by
@@ -228,3 +230,90 @@ edges.
        rows lie between a bank's halo and the next.
      - ``check_floorplan`` (each band's edge within a row of its bank's
        halo)
+
+Release 1.1 review
+------------------
+
+The clock gating of release 1.1 (the compute section's Clock gating, the
+floorplan's gated clk_cmp tree and the power estimate) was reviewed from the
+requirements and the plan alone, for faults in ordinary operation, at limits
+and mode changes, and against the budgets. Its cases that worked out: release
+1.0's power sum and its 55% busy share in the workload, about 6 ns left for a
+domain gate's enable path after uncertainty, OCV and the gate's setup, hold
+at the gate met because its clock is about 1.5 ns early, every gate open in
+shift with ``scan_en`` on its test enable, both capture pulses using enables
+timed at 8.695 ns, and no gated clock glitch from an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The report writer's gate, enabled by the report step, blocks the
+       report-slot handshake. The host releases a slot through a
+       synchronizer while the compute side idles, and the slot's ready level
+       falls only at the next report step, up to about 120 us later in the
+       workload and never after the last burst. With all four slots full and
+       a report waiting, the release never completes and the compute side
+       stops.
+     - high
+     - No register loaded from a synchronizer or a bridge is gated, the
+       slots' ready and release state among them. The table's enables yield
+       to the rule that an enable covers every change of every register
+       behind it.
+     - Open: ``scripts/lockstep_sim.sh`` against release 1.0 with a slot
+       released while the compute side idles and a slot freed while all
+       four are full and a report waits. It has not run yet.
+   * - C2
+     - The tree budget understated a gate. At the slow corner an
+       ``sg13g2_slgcp_1`` driving an ``sg13g2_buf_16`` takes 0.27 to
+       0.31 ns, so a gated path at release 1.0's 2.514 ns reaches 2.78 to
+       2.83 ns, over 2.7 ns. A register-file gate driving a 32-bit word
+       directly takes 0.66 ns, 0.33 to 0.44 ns later than its ungated
+       neighbours. Read registers gated apart from their SRAM's clock pin
+       lose about 0.15 ns of OCV on the two-port read's 1.3 ns.
+     - medium
+     - Budget of 0.3 ns for a domain gate and 0.27 ns for a new
+       ``sg13g2_buf_16``, paid for by buffer levels, trunk length or delay
+       buffers. Register-file gates fed from the level above the leaves and
+       driving a leaf buffer, direct drive only for about eight registers.
+       SRAM read registers ungated in their macro's tap group.
+     - Open: ``make clock-tree`` (``scripts/check_clock_tree.sh``) on the
+       routed release 1.1 design in func and capture at both corners, and
+       the signoff command's setup check of the SRAM read paths. Neither
+       has run on a gated design.
+   * - C3
+     - Nothing checked the gating rule. A gate that opens too often passes
+       every bench run and only raises power. One that closes too early is
+       caught only where a run drives the register that it misses. A mutant
+       that holds an enable high survives when the command's proof does not
+       finish.
+     - medium
+     - Assertions in each gated unit that no register's own enable is high
+       while its gate's enable is low. A lockstep check against release 1.0
+       on the bench's cases and on cases that the bench lacks, which must
+       fail on an enable one cycle late.
+     - Open: ``scripts/lockstep_sim.sh``, seen to fail on an enable one cycle
+       late, the assertions in every bench run, and the mutants at the
+       release bars with the locked bench, survivors listed. None has run
+       on release 1.1.
+   * - C4
+     - The power estimate counted ungated logic as saved. The trunk above
+       the gates, the sequencer and the crossings keep running, and at the
+       required rate of one burst per 100 us the compute side idles 33%, not
+       the workload's 45%, so idle gating alone cannot reach 85 mW.
+     - low
+     - An estimate per domain from run G's power by instance and the
+       model's active cycles, given at the workload and at the required
+       rate, with the ungated remainder shown. The register files' write
+       enables and the idle steps inside a burst carry the rest.
+     - The plan's Power section (``scripts/power_estimate.py`` on run G):
+       idle gating alone 86.0 mW in the workload and 94.6 mW at the
+       required rate, with the steps and write enables 73.7 and 79.3 mW.
+       Open: the signoff command's power check with ``make power-units``
+       on release 1.1's sign-off run, by group and by unit.

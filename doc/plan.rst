@@ -9,6 +9,10 @@ equalized burst and the group delay at 16 frequencies. The block is built flat
 in IHP SG13G2 at 115 MHz from SystemVerilog. This plan is its specification.
 The ports, registers and report are listed in the interface document.
 
+This plan describes release 1.1. It adds functional clock gates on clk_cmp
+to release 1.0 (commit 42d18dc) and changes nothing else of the function, so
+that the block draws less power in the same cycles.
+
 Function
 --------
 
@@ -171,6 +175,10 @@ controller's mux selects ``scan_clk``. The hclk tree root is a mux that
 selects ``scan_clk`` whenever ``test_mode`` is high. The selects are constant
 in each mode, so case analysis fixes every tree's source.
 
+Inside the compute core, clk_cmp passes through the clock gates of the
+compute section's gating domains. Every gate is open in shift mode, and in
+capture mode the functional enables decide.
+
 Crossings
 ---------
 
@@ -241,13 +249,276 @@ capture reset, and an AHB access to a domain in reset gets an ERROR response
 at once. What each reset alone does, and its minimum length, is given in the
 sections below.
 
+Power
+-----
+
+Release 1.1 must draw at most 85 mW in the workload run of the bench
+(``test=workload``) at the typical corner, as the signoff command's power
+check counts it, and keep every target that release 1.0 met. Release 1.0
+draws 118.2 mW there (run G, record "Power by group and by unit"). Of this,
+the clk_cmp tree takes 40.3 mW and the internal power of the registers
+57.4 mW, because every register is clocked in every cycle, whether its unit
+works or not.
+
+The estimate below shares run G's power of every instance out by gating
+domain. A register counts in the domain of its name. Each clk_cmp tree
+buffer's power is split over the sinks below it by their count. Behind a
+domain gate its leaf buffers, taps and the delay buffers in front of the
+taps are gated, and behind a register-file gate only its leaf buffers. The
+trunk levels above the taps count as ungated. In a gated domain the internal
+power of the registers and the power of the gated tree buffers scale with
+the domain's active fraction, while the registers' switching power and all
+leakage stay. The active fraction is the domain's active cycles in a burst
+times 8.695 ns over the burst period, which is 121.8 us in the workload (six
+512-symbol bursts in the measured 730.9 us) and 100 us at the required rate.
+The active cycles come from the model's schedule
+(``python3 model/parsley_model.py --schedule``) and from the unit that works
+in each step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 12 16 10 10
+
+   * - Step
+     - Cycles
+     - Each lane
+     - Scalar unit
+     - Measurement unit
+     - Sample window
+     - Report writer
+     - Factor row
+   * - Accept, normalization
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Normal equations
+     - 1,051
+     - 1,051
+     - 0
+     - 0
+     - 1,051
+     - 0
+     - 0
+   * - Cholesky
+     - 1,760
+     - 1,760
+     - 504
+     - 0
+     - 0
+     - 0
+     - 1,760
+   * - Back substitution
+     - 316
+     - 316
+     - 0
+     - 0
+     - 0
+     - 0
+     - 25
+   * - Equalization
+     - 4,116
+     - 4,116
+     - 0
+     - 4,116
+     - 4,116
+     - 0
+     - 0
+   * - MER
+     - 64
+     - 0
+     - 42
+     - 64
+     - 0
+     - 0
+     - 0
+   * - Group delay
+     - 297
+     - 297
+     - 208
+     - 297
+     - 0
+     - 0
+     - 0
+   * - Report
+     - 68
+     - 0
+     - 0
+     - 0
+     - 0
+     - 68
+     - 0
+   * - Burst
+     - 7,678
+     - 7,540
+     - 754
+     - 4,477
+     - 5,167
+     - 68
+     - 1,785
+
+At three lanes every lane has a lag of at most 23 in every pass of the
+normal equations, so none idles there. The scalar unit counts ``T + 1``
+cycles for each of its 24 RSQRT, 2 LOG2 and 16 RECIP operations. The factor
+row is clocked through the Cholesky step and the 25 cycles in which it comes
+to rest. The other register-file words are clocked only in the cycles that
+write them: a numerator row ``i`` in ``i`` cycles, a tap, an ``R`` and its
+exponent once a burst. The gates add at most 358 ``sg13g2_slgcp_1`` cells
+(one for each eight register-file flops, and seven domain gates) at the
+4.1 uW of run G's clk_cmp controller gate, and seven ``sg13g2_buf_16`` at the
+mean power of a run G tap (30.2 uW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 11 11 11 11
+
+   * - Part
+     - Run G (mW)
+     - Active, workload
+     - Workload (mW)
+     - Active, required rate
+     - Required rate (mW)
+   * - Lane 0, lane 1, lane 2
+     - 13.1, 13.4, 12.8
+     - 53.8%
+     - 7.2, 7.4, 7.0
+     - 65.6%
+     - 8.7, 8.9, 8.5
+   * - Scalar unit
+     - 2.4
+     - 5.4%
+     - 0.1
+     - 6.6%
+     - 0.2
+   * - Measurement unit
+     - 8.6
+     - 32.0%
+     - 2.8
+     - 38.9%
+     - 3.4
+   * - Sample window
+     - 4.3
+     - 36.9%
+     - 1.6
+     - 44.9%
+     - 2.0
+   * - Report writer
+     - 0.8
+     - 0.5%
+     - 0.0
+     - 0.6%
+     - 0.0
+   * - Register files
+     - 17.6
+     - by word
+     - 0.7
+     - by word
+     - 0.8
+   * - Gates and their buffers
+     - 0
+     -
+     - 1.7
+     -
+     - 1.7
+   * - Compute core pipelines
+     - 6.4
+     -
+     - 6.4
+     -
+     - 6.4
+   * - Sequencer
+     - 4.2
+     -
+     - 4.2
+     -
+     - 4.2
+   * - Crossings, bridges, AHB slave and the hclk tree
+     - 2.1
+     -
+     - 2.1
+     -
+     - 2.1
+   * - SRAM read and wrapper registers
+     - 2.4
+     -
+     - 2.4
+     -
+     - 2.4
+   * - Capture side, bus stages and the clk_cap tree
+     - 7.8
+     -
+     - 7.8
+     -
+     - 7.8
+   * - SRAMs with their clock pins' share of the tree
+     - 2.7
+     -
+     - 2.7
+     -
+     - 2.7
+   * - Combinational logic and repair buffers
+     - 12.7
+     -
+     - 12.7
+     -
+     - 12.7
+   * - clk_cmp trunk above the taps and controller
+     - 6.8
+     -
+     - 6.8
+     -
+     - 6.8
+   * - Leakage
+     - 0.03
+     -
+     - 0.03
+     -
+     - 0.03
+   * - Total
+     - 118.2
+     -
+     - 73.7
+     -
+     - 79.3
+   * - Idle gating alone
+     -
+     -
+     - 86.0
+     -
+     - 94.6
+
+The tables were printed by ``scripts/power_estimate.py`` (``python3
+scripts/power_estimate.py --signoff DIR``, with ``DIR`` run G's sign-off
+folder ``build/signoff/parsley_uba``). The rows from the compute core
+pipelines down are not gated. The row "Idle gating alone" opens
+every domain for the whole analysis and closes it only between analyses.
+It reads 86.0 mW in the workload and 94.6 mW at the required rate, so 85 mW
+is out of reach by idle gating alone. The idle steps inside a burst and the
+register files' write enables bring the estimate to 73.7 mW in the workload
+and 79.3 mW at the required rate, 11.3 and 5.7 mW under the target.
+
+These figures are an estimate and no measurement. No gated design has been
+synthesized, placed or timed. The estimate assumes that the regrouped tree
+draws run G's power for each sink, and it scales the data-dependent part of
+the gated registers' internal power with the clock as well, which makes it
+slightly low. It counts the steps alone, so a real enable that is open for
+a few more cycles (a pipeline's drain) or fewer (a lane between its
+operations) moves it. The activity is that of run G's zero-delay
+simulation, so glitch power is left out, as in run G. The measured figure
+is the signoff command's power check on release 1.1's sign-off run, summed
+by ``make power-units``.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 2f8f8e6. After it, an RTL change needs a reason
 from a sign-off report, a review finding or a failing test, and that reason
 goes in its commit message. Coverage (90% of lines and branches) runs in CI
-from the freeze on.
+from the freeze on. Release 1.1 changes the RTL for its power target, and
+only by the clock gates of the compute section.
 
 .. include:: plan/capture.rst
 

@@ -5,6 +5,7 @@ module cmp_core #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // burst buffer read ports
   output logic [1:0]             bufb_men,
@@ -170,12 +171,15 @@ module cmp_core #(
   logic signed [15:0]     delta;
   logic [2:0]             column_lane;
   logic [4:0]             column;
+  logic                   factor_turning;
   logic                   pivot_start;
   logic [2:0]             pivot_lane;
+  logic                   meas_steps;
   logic                   meas_clear;
   logic [2:0]             modulation;
   logic                   mer_start;
   logic [3:0]             frequency;
+  logic                   report_step;
   logic                   result_valid;
   logic                   result_taken;
   logic [54:9]            record;
@@ -238,12 +242,15 @@ module cmp_core #(
     .delta          (delta),
     .column_lane    (column_lane),
     .column         (column),
+    .factor_turning (factor_turning),
     .pivot_start    (pivot_start),
     .pivot_lane     (pivot_lane),
+    .meas_steps     (meas_steps),
     .meas_clear     (meas_clear),
     .modulation     (modulation),
     .mer_start      (mer_start),
     .frequency      (frequency),
+    .report_step    (report_step),
     .result_valid   (result_valid),
     .result_taken   (result_taken),
     .report_fields  (record),
@@ -328,6 +335,8 @@ module cmp_core #(
     .DEPTH (DEPTH)
   ) u_window (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .shift      (sample_pipe[2]),
     .clear      (first_pipe[2]),
     .in_i       (sample_word[11:0]),
@@ -343,7 +352,7 @@ module cmp_core #(
 
   // register files: factor row, numerators, reciprocals, taps
   logic [31:0]             factor_row [24];
-  logic [31:0]             numerators [25];
+  logic [31:0]             numerators [1:24];
   logic [15:0]             recips [24];
   logic [4:0]              back_amount [24];
   logic [31:0]             taps [24];
@@ -372,6 +381,13 @@ module cmp_core #(
   logic [LANES-1:0][2:0]   wb_bank;
   logic [LANES-1:0][7:0]   wb_addr;
   logic [LANES-1:0][63:0]  wb_data;
+  // Only lane 0's snapshot writes the taps.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0]        snap_next_valid;
+  logic [LANES-1:0][4:0]   snap_next_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0]        numer_next_valid;
+  logic [LANES-1:0][4:0]   numer_next_tag;
 
   // lane sums
   logic signed [39:0]      lane_sum_i;
@@ -420,6 +436,37 @@ module cmp_core #(
 
   localparam int GROUPS = (25 + LANES - 1) / LANES;
 
+  // clock each lane and its operand registers while the lane works
+  // An operation changes lane registers for ten cycles after its issue, the
+  // last of them when the operand register reads the numerator that the lane
+  // wrote a cycle before. Three events change lane registers from outside
+  // and open every lane: a write routed to a bank port, a snapshot of lane 0
+  // (a tap that the operand registers pass on) and a window shift (the
+  // reference bits of the add path). The count starts full at reset, so that
+  // the pipeline also empties after a short reset.
+  localparam logic [3:0] LANE_DRAIN = 4'd10;
+
+  logic [LANES-1:0][3:0] lane_drain;
+  logic                  window_shifted;
+  logic [LANES-1:0]      lane_clock_en;
+  logic [LANES-1:0]      gated_clk_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_drain     <= {LANES{LANE_DRAIN}};
+      window_shifted <= 1'b0;
+    end else begin
+      window_shifted <= sample_pipe[2];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (op_valid[lane]) begin
+          lane_drain[lane] <= LANE_DRAIN;
+        end else if (lane_drain[lane] != 4'd0) begin
+          lane_drain[lane] <= lane_drain[lane] - 4'd1;
+        end
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     // the lane's own rows of the numerators and taps, group g at g L + lane
     logic [31:0] own_numer [GROUPS];
@@ -457,7 +504,7 @@ module cmp_core #(
                       && snap_tag[0][7:0] == {3'd0, tap_row} && tap_row <= 5'd23;
     assign factor_word = (3'(lane) == column_lane) ? factor_row[1] : factor_row[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk_lane[lane]) begin
       numer_word <= (a_index < 5'(GROUPS)) ? own_numer[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
       if (tap_written) begin
         tap_word <= {snap_q[0], snap_i[0]};
@@ -465,6 +512,17 @@ module cmp_core #(
         tap_word <= (a_index < 5'(GROUPS)) ? own_tap[a_index[$clog2(GROUPS)-1:0]] : 32'd0;
       end
     end
+
+`ifndef SYNTHESIS
+    // check that a closed lane gate leaves the operand registers as they are
+    always @(posedge clk) begin
+      if (!lane_clock_en[lane]) begin
+        operand_held: assert (numer_word === ((a_index < 5'(GROUPS)) ? own_numer[a_index[$clog2(GROUPS)-1:0]] : 32'd0)
+                              && tap_word === (tap_written ? {snap_q[0], snap_i[0]}
+                                               : (a_index < 5'(GROUPS)) ? own_tap[a_index[$clog2(GROUPS)-1:0]] : 32'd0));
+      end
+    end
+`endif
 
     always_comb begin
       ext_a_i[lane] = 16'd0;
@@ -558,72 +616,101 @@ module cmp_core #(
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_clock_en[lane] = !rst_n || op_valid[lane] || lane_drain[lane] != 4'd0 || bank_men[lane]
+                              || (|wb_valid) || snap_valid[0] || window_shifted;
+
+    clock_gate u_clock_gate_lane (
+      .clk     (clk),
+      .en      (lane_clock_en[lane]),
+      .test_en (scan_en),
+      .gclk    (gated_clk_lane[lane])
+    );
+
     mac_lane u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .bank_men      (bank_men[lane]),
-      .bank_wen      (bank_wen[lane]),
-      .bank_addr     (bank_addr[lane]),
-      .bank_din      (bank_din[lane]),
-      .bank_dout     (bank_dout[lane]),
-      .op_valid      (op_valid[lane]),
-      .op_read       (op_read[lane]),
-      .op_read_addr  (op_read_addr[lane]),
-      .op_read_shift (op_read_shift[lane]),
-      .op_read_load  (op_read_load[lane]),
-      .op_a_sel      (op_a_sel[lane]),
-      .op_b_sel      (op_b_sel[lane]),
-      .op_conj_a     (op_conj_a[lane]),
-      .op_conj_b     (op_conj_b[lane]),
-      .op_acc        (op_acc[lane]),
-      .op_acc_sel    (op_acc_sel[lane]),
-      .op_negate     (op_negate[lane]),
-      .op_init_short (op_init_short[lane]),
-      .op_run        (op_run[lane]),
-      .op_pivot_save (op_pivot_save[lane]),
-      .op_corr       (op_corr[lane]),
-      .op_corr_hold  (op_corr_hold[lane]),
-      .op_snap       (op_snap[lane]),
-      .op_snap_src   (op_snap_src[lane]),
-      .op_wb         (op_wb[lane]),
-      .op_wb_format  (op_wb_format[lane]),
-      .op_wb_bank    (op_wb_bank[lane]),
-      .op_wb_addr    (op_wb_addr[lane]),
-      .ext_a_i       (ext_a_i[lane]),
-      .ext_a_q       (ext_a_q[lane]),
-      .ext_b_i       (ext_b_i[lane]),
-      .ext_b_q       (ext_b_q[lane]),
-      .ext_ref       (newest_ref),
-      .diag_load     (delta),
-      .snap_shift    (snap_shift),
-      .bank_wr       (route_wr[lane]),
-      .bank_wr_addr  (route_addr[lane]),
-      .bank_wr_data  (route_data[lane]),
-      .wb_valid      (wb_valid[lane]),
-      .wb_bank       (wb_bank[lane]),
-      .wb_addr       (wb_addr[lane]),
-      .wb_data       (wb_data[lane]),
-      .acc0_i        (acc0_i[lane]),
-      .acc0_q        (acc0_q[lane]),
-      .acc1_i        (acc1_i[lane]),
-      .acc1_q        (acc1_q[lane]),
-      .pivot         (pivot[lane]),
-      .pivot_shift   (pivot_shift[lane]),
-      .snap_valid    (snap_valid[lane]),
-      .snap_tag      (snap_tag[lane]),
-      .snap_i        (snap_i[lane]),
-      .snap_q        (snap_q[lane]),
-      .numer_valid   (numer_valid[lane]),
-      .numer_tag     (numer_tag[lane]),
-      .numer_i       (numer_i[lane]),
-      .numer_q       (numer_q[lane]),
-      .read_i        (read_i[lane]),
-      .read_q        (read_q[lane])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .gated_clk        (gated_clk_lane[lane]),
+      .lane_clock_en    (lane_clock_en[lane]),
+      .bank_men         (bank_men[lane]),
+      .bank_wen         (bank_wen[lane]),
+      .bank_addr        (bank_addr[lane]),
+      .bank_din         (bank_din[lane]),
+      .bank_dout        (bank_dout[lane]),
+      .op_valid         (op_valid[lane]),
+      .op_read          (op_read[lane]),
+      .op_read_addr     (op_read_addr[lane]),
+      .op_read_shift    (op_read_shift[lane]),
+      .op_read_load     (op_read_load[lane]),
+      .op_a_sel         (op_a_sel[lane]),
+      .op_b_sel         (op_b_sel[lane]),
+      .op_conj_a        (op_conj_a[lane]),
+      .op_conj_b        (op_conj_b[lane]),
+      .op_acc           (op_acc[lane]),
+      .op_acc_sel       (op_acc_sel[lane]),
+      .op_negate        (op_negate[lane]),
+      .op_init_short    (op_init_short[lane]),
+      .op_run           (op_run[lane]),
+      .op_pivot_save    (op_pivot_save[lane]),
+      .op_corr          (op_corr[lane]),
+      .op_corr_hold     (op_corr_hold[lane]),
+      .op_snap          (op_snap[lane]),
+      .op_snap_src      (op_snap_src[lane]),
+      .op_wb            (op_wb[lane]),
+      .op_wb_format     (op_wb_format[lane]),
+      .op_wb_bank       (op_wb_bank[lane]),
+      .op_wb_addr       (op_wb_addr[lane]),
+      .ext_a_i          (ext_a_i[lane]),
+      .ext_a_q          (ext_a_q[lane]),
+      .ext_b_i          (ext_b_i[lane]),
+      .ext_b_q          (ext_b_q[lane]),
+      .ext_ref          (newest_ref),
+      .diag_load        (delta),
+      .snap_shift       (snap_shift),
+      .bank_wr          (route_wr[lane]),
+      .bank_wr_addr     (route_addr[lane]),
+      .bank_wr_data     (route_data[lane]),
+      .wb_valid         (wb_valid[lane]),
+      .wb_bank          (wb_bank[lane]),
+      .wb_addr          (wb_addr[lane]),
+      .wb_data          (wb_data[lane]),
+      .acc0_i           (acc0_i[lane]),
+      .acc0_q           (acc0_q[lane]),
+      .acc1_i           (acc1_i[lane]),
+      .acc1_q           (acc1_q[lane]),
+      .pivot            (pivot[lane]),
+      .pivot_shift      (pivot_shift[lane]),
+      .snap_valid       (snap_valid[lane]),
+      .snap_tag         (snap_tag[lane]),
+      .snap_i           (snap_i[lane]),
+      .snap_q           (snap_q[lane]),
+      .numer_valid      (numer_valid[lane]),
+      .numer_tag        (numer_tag[lane]),
+      .numer_i          (numer_i[lane]),
+      .numer_q          (numer_q[lane]),
+      .read_i           (read_i[lane]),
+      .read_q           (read_q[lane]),
+      .snap_next_valid  (snap_next_valid[lane]),
+      .snap_next_tag    (snap_next_tag[lane]),
+      .numer_next_valid (numer_next_valid[lane]),
+      .numer_next_tag   (numer_next_tag[lane])
     );
   end
 
+  // clock the corner entry only when lane 0 writes
+  logic corner_clock_en;
+  logic gated_clk_corner;
+
+  assign corner_clock_en = !rst_n || wb_valid[0];
+
+  clock_gate u_clock_gate_corner (
+    .clk     (clk),
+    .en      (corner_clock_en),
+    .test_en (scan_en),
+    .gclk    (gated_clk_corner)
+  );
+
   // catch A'[0][0] on its way into bank 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk_corner or negedge rst_n) begin
     if (!rst_n) begin
       corner <= 32'd0;
     end else if (step_code == 4'd1 && wb_valid[0] && wb_bank[0] == 3'd0 && wb_addr[0] == 8'd0) begin
@@ -631,34 +718,122 @@ module cmp_core #(
     end
   end
 
+  // clock the factor row while it turns and until it comes to rest
+  // Outside the ring, position 1 takes 22 shifts to reach position 23's value.
+  localparam logic [4:0] FACTOR_SETTLE = 5'd22;
+
+  logic [4:0] factor_settle;
+  logic       factor_row_clock_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_settle <= FACTOR_SETTLE;
+    end else if (factor_turning) begin
+      factor_settle <= FACTOR_SETTLE;
+    end else if (factor_settle != 5'd0) begin
+      factor_settle <= factor_settle - 5'd1;
+    end
+  end
+
+  assign factor_row_clock_en = !rst_n || factor_turning || fill_pipe[2] || factor_settle != 5'd0;
+
   // rotate the factor row through positions 0 to column, filling position 0
   // A lane meets entry m of the row in every slot m + 1 of its rows, so the row
   // turns once a row length and every lane reads a fixed position: the fill
   // lane position 1, since its rows start one slot later, and the others
   // position 0. Position 23 holds outside the ring, so the row comes to rest
   // between factorizations.
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 24; position++) begin
+  for (genvar position = 0; position < 24; position++) begin : g_factor
+    localparam int NEXT = (position < 23) ? position + 1 : position;
+
+    logic        gated_clk;
+    logic [31:0] entry;
+
+    clock_gate u_clock_gate_factor (
+      .clk     (clk),
+      .en      (factor_row_clock_en),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (position == 0 && fill_pipe[2]) begin
-        factor_row[0] <= column_read;
+        entry <= column_read;
       end else if (5'(position) == column) begin
-        factor_row[position] <= factor_row[0];
+        entry <= factor_row[0];
       end else if (position < 23) begin
-        factor_row[position] <= factor_row[position + 1];
+        entry <= factor_row[NEXT];
+      end
+    end
+
+    assign factor_row[position] = entry;
+  end
+
+  // open a numerator or tap word's clock in the cycle that writes it
+  // The enables are decoded a cycle ahead from the lanes' next snapshot and
+  // numerator, so each gate takes its enable from a flop.
+  logic [24:1] numer_write;
+  logic [23:0] tap_write;
+  logic [24:1] numer_clock_en;
+  logic [23:0] tap_clock_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      numer_write <= '0;
+      tap_write   <= '0;
+    end else begin
+      for (int row = 1; row <= 24; row++) begin
+        numer_write[row] <= numer_next_valid[row % LANES] && numer_next_tag[row % LANES] == 5'(row);
+      end
+      for (int row = 0; row < 24; row++) begin
+        tap_write[row] <= snap_next_valid[0] && snap_next_tag[0] == 5'(row);
       end
     end
   end
 
   // fill the numerators and taps
-  always_ff @(posedge clk) begin
-    for (int row = 1; row <= 24; row++) begin
+  for (genvar row = 1; row <= 24; row++) begin : g_numer
+    logic        gated_clk;
+    logic [31:0] numerator;
+
+    assign numer_clock_en[row] = !rst_n || numer_write[row];
+
+    clock_gate u_clock_gate_numer (
+      .clk     (clk),
+      .en      (numer_clock_en[row]),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (numer_valid[row % LANES] && numer_tag[row % LANES] == 5'(row)) begin
-        numerators[row] <= {numer_q[row % LANES], numer_i[row % LANES]};
+        numerator <= {numer_q[row % LANES], numer_i[row % LANES]};
       end
     end
-    if (snap_valid[0] && step_code == 4'd4) begin
-      taps[snap_tag[0][4:0]] <= {snap_q[0], snap_i[0]};
+
+    assign numerators[row] = numerator;
+  end
+
+  for (genvar row = 0; row < 24; row++) begin : g_tap
+    logic        gated_clk;
+    logic [31:0] tap;
+
+    assign tap_clock_en[row] = !rst_n || tap_write[row];
+
+    clock_gate u_clock_gate_tap (
+      .clk     (clk),
+      .en      (tap_clock_en[row]),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (snap_valid[0] && step_code == 4'd4 && snap_tag[0][4:0] == 5'(row)) begin
+        tap <= {snap_q[0], snap_i[0]};
+      end
     end
+
+    assign taps[row] = tap;
   end
 
   // share the scalar unit with the measurement unit
@@ -672,6 +847,8 @@ module cmp_core #(
   logic        sc_busy;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        sc_done;
+  logic        sc_done_next;
+  logic        meas_sc_request;
   logic [15:0] sc_mantissa;
   logic [7:0]  sc_exponent;
   logic        sc_fail;
@@ -684,11 +861,14 @@ module cmp_core #(
   scalar_unit u_scalar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .request   (pivot_start || meas_sc_request),
     .start     (sc_start),
     .op        (sc_op),
     .operand   (sc_operand),
     .busy      (sc_busy),
     .done      (sc_done),
+    .done_next (sc_done_next),
     .mantissa  (sc_mantissa),
     .exponent  (sc_exponent),
     .fail      (sc_fail),
@@ -698,11 +878,45 @@ module cmp_core #(
   // keep the reciprocal square roots of the factorization
   assign fit_fail = sc_done && sc_fail && (step_code == 4'd3);
 
-  always_ff @(posedge clk) begin
-    if (sc_done && step_code == 4'd3) begin
-      recips[column]      <= sc_mantissa;
-      back_amount[column] <= 5'(sc_exponent + 8'd15);
+  // open a column's clock in the cycle of its result
+  // The column can step in the cycle before the result, so both columns
+  // that it may name are opened.
+  logic [23:0] recip_write;
+  logic [23:0] recip_clock_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_write <= '0;
+    end else begin
+      for (int index = 0; index < 24; index++) begin
+        recip_write[index] <= sc_done_next && (column == 5'(index) || column + 5'd1 == 5'(index));
+      end
     end
+  end
+
+  for (genvar index = 0; index < 24; index++) begin : g_recip
+    logic        gated_clk;
+    logic [15:0] recip;
+    logic [4:0]  amount;
+
+    assign recip_clock_en[index] = !rst_n || recip_write[index];
+
+    clock_gate u_clock_gate_recip (
+      .clk     (clk),
+      .en      (recip_clock_en[index]),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (sc_done && step_code == 4'd3 && column == 5'(index)) begin
+        recip  <= sc_mantissa;
+        amount <= 5'(sc_exponent + 8'd15);
+      end
+    end
+
+    assign recips[index]      = recip;
+    assign back_amount[index] = amount;
   end
 
   // add the lanes over two cycles from eight cycles after the last issue
@@ -870,6 +1084,8 @@ module cmp_core #(
   ) u_meas (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .meas_steps   (meas_steps),
     .clear        (meas_clear),
     .modulation   (modulation),
     .block_exp    (8'(shift_a)),
@@ -895,6 +1111,7 @@ module cmp_core #(
     .gd_tau       (gd_tau),
     .gd_read_k    (delay_index),
     .gd_read_tau  (delay_value),
+    .sc_request   (meas_sc_request),
     .sc_start     (meas_sc_start),
     .sc_op        (meas_sc_op),
     .sc_operand   (meas_sc_operand),
@@ -916,6 +1133,8 @@ module cmp_core #(
   report_writer u_report (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .report_step     (report_step),
     .result_valid    (result_valid),
     .result_taken    (result_taken),
     .result_status   (failed ? 3'd4 : 3'd0),
@@ -1013,5 +1232,35 @@ module cmp_core #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // check that the register-file gates drop no write
+  // The factor row loads in every cycle, so with its gate closed every
+  // position must already hold its next value.
+  always @(posedge clk) begin
+    for (int row = 1; row <= 24; row++) begin
+      if (!numer_clock_en[row]) begin
+        numer_kept: assert (!(numer_valid[row % LANES] && numer_tag[row % LANES] == 5'(row)));
+      end
+    end
+    for (int row = 0; row < 24; row++) begin
+      if (!tap_clock_en[row]) begin
+        tap_kept: assert (!(snap_valid[0] && step_code == 4'd4 && snap_tag[0][4:0] == 5'(row)));
+      end
+      if (!recip_clock_en[row]) begin
+        recip_kept: assert (!(sc_done && step_code == 4'd3 && column == 5'(row)));
+      end
+    end
+    if (!corner_clock_en) begin
+      corner_kept: assert (!(step_code == 4'd1 && wb_valid[0] && wb_bank[0] == 3'd0 && wb_addr[0] == 8'd0));
+    end
+    if (!factor_row_clock_en) begin
+      factor_row_still: assert (!fill_pipe[2] && column == 5'd0);
+      for (int position = 1; position < 23; position++) begin
+        factor_row_held: assert (factor_row[position] === factor_row[position + 1]);
+      end
+    end
+  end
+`endif
 
 endmodule

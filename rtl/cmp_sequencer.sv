@@ -67,18 +67,21 @@ module cmp_sequencer #(
   output logic signed [15:0]     delta,
   output logic [2:0]             column_lane,
   output logic [4:0]             column,
+  output logic                   factor_turning,
 
   // scalar unit requests of the Cholesky step
   output logic                   pivot_start,
   output logic [2:0]             pivot_lane,
 
   // measurement unit
+  output logic                   meas_steps,
   output logic                   meas_clear,
   output logic [2:0]             modulation,
   output logic                   mer_start,
   output logic [3:0]             frequency,
 
   // report
+  output logic                   report_step,
   output logic                   result_valid,
   input  logic                   result_taken,
   output logic [54:9]            report_fields,
@@ -368,6 +371,21 @@ module cmp_sequencer #(
         end
         default: step <= S_IDLE;
       endcase
+    end
+  end
+
+  // flag the steps of the measurement unit and the report writer
+  // Each flag is high a cycle after its step, when the step's registered
+  // outputs act. The measurement flag also rises as a burst is taken,
+  // because the unit's level register follows the new modulation at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_steps  <= 1'b0;
+      report_step <= 1'b0;
+    end else begin
+      meas_steps  <= (step == S_IDLE && can_accept) || step == S_ACCEPT || step == S_EQUALIZE
+                  || step == S_MER || step == S_DELAY;
+      report_step <= (step == S_REPORT);
     end
   end
 
@@ -1225,6 +1243,7 @@ module cmp_sequencer #(
       frequency      <= 4'd0;
       column         <= 5'd0;
       column_lane    <= 3'd0;
+      factor_turning <= 1'b0;
     end else begin
       pivot_start    <= pivot_start_next;
       pivot_lane     <= pivot_next;
@@ -1233,6 +1252,7 @@ module cmp_sequencer #(
       frequency      <= freq[3:0];
       column         <= col;
       column_lane    <= col_bank;
+      factor_turning <= (col != 5'd0);
       buf_read       <= buf_read_next;
       buf_select     <= buf_select_next;
       buf_addr       <= buf_addr_next;

@@ -4,6 +4,10 @@ module mac_lane (
   input  logic               clk,
   input  logic               rst_n,
 
+  // gated clock of the lane and its enable
+  input  logic               gated_clk,
+  input  logic               lane_clock_en,
+
   // bank port
   output logic               bank_men,
   output logic               bank_wen,
@@ -72,7 +76,13 @@ module mac_lane (
   output logic signed [15:0] numer_i,
   output logic signed [15:0] numer_q,
   output logic signed [15:0] read_i,
-  output logic signed [15:0] read_q
+  output logic signed [15:0] read_q,
+
+  // snapshot and numerator of the next cycle, for the register-file gates
+  output logic               snap_next_valid,
+  output logic [4:0]         snap_next_tag,
+  output logic               numer_next_valid,
+  output logic [4:0]         numer_next_tag
 );
 
   localparam logic [1:0] SEL_EXT  = 2'd0;
@@ -202,7 +212,7 @@ module mac_lane (
   logic [2:0]         s1_wb_bank;
   logic [7:0]         s1_wb_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_acc        <= ACC_NONE;
       s1_run        <= 1'b0;
@@ -222,7 +232,7 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     s1_read_shift <= 5'(op_read_shift + 6'sd12);
     s1_read_load  <= op_read_load;
     s1_a_sel      <= op_a_sel;
@@ -239,7 +249,7 @@ module mac_lane (
   end
 
   // register the bank port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_men  <= 1'b0;
       bank_wen  <= 1'b0;
@@ -299,7 +309,7 @@ module mac_lane (
   logic [2:0]         s3_wb_bank;
   logic [7:0]         s3_wb_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_acc        <= ACC_NONE;
       s2_run        <= 1'b0;
@@ -333,7 +343,7 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     s2_read_shift <= s1_read_shift;
     s2_read_load  <= s1_read_load;
     s2_a_sel      <= s1_a_sel;
@@ -370,7 +380,7 @@ module mac_lane (
   logic [18:0] raw_half_i;
   logic [18:0] raw_half_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     raw_half_i <= round_first(signed'(bank_dout[31:0]), s3_read_shift);
     raw_half_q <= round_first(signed'(bank_dout[63:32]), s3_read_shift);
   end
@@ -455,7 +465,7 @@ module mac_lane (
   logic signed [16:0] diff_b;
   logic signed [16:0] sum_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     opa_i  <= pick_a_i;
     opa_q  <= pick_a_q;
     opb_i  <= pick_b_i;
@@ -476,7 +486,7 @@ module mac_lane (
     s4_wb_addr    <= s3_wb_addr;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_acc        <= ACC_NONE;
       s4_run        <= 1'b0;
@@ -540,7 +550,7 @@ module mac_lane (
     times_low = 25'(x) * $signed({17'd0, y_low});
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     k1_high <= times_high(sum_a, opb_i[15:8]);
     k1_low  <= times_low(sum_a, opb_i[7:0]);
     k2_high <= times_high(diff_b, opa_i[15:8]);
@@ -565,7 +575,7 @@ module mac_lane (
     s5_wb_addr    <= s4_wb_addr;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_acc        <= ACC_NONE;
       s5_run        <= 1'b0;
@@ -660,7 +670,7 @@ module mac_lane (
                                  40'({neg_k1, 1'b0}) + 40'({neg_k2, 1'b0}));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s5_acc == ACC_INIT) begin
       term_i       <= s5_init_short ? 40'(init_i) <<< 12 : 40'(init_i) <<< 15;
       term_q       <= s5_init_short ? 40'(init_q) <<< 12 : 40'(init_q) <<< 15;
@@ -681,7 +691,7 @@ module mac_lane (
     s6_wb_addr    <= s5_wb_addr;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_acc        <= ACC_NONE;
       s6_run        <= 1'b0;
@@ -739,7 +749,7 @@ module mac_lane (
 
   assign pivot_next = s7_pivot_save ? acc0_i : pivot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_i <= 40'sd0;
       base_q <= 40'sd0;
@@ -761,7 +771,7 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc0_i <= 40'sd0;
       acc0_q <= 40'sd0;
@@ -801,7 +811,7 @@ module mac_lane (
   logic signed [23:0] hold_i;
   logic signed [23:0] hold_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       s7_pivot_save <= 1'b0;
       s7_corr_hold  <= 1'b0;
@@ -815,7 +825,7 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     s7_snap_src   <= s6_snap_src;
     s7_wb_format  <= s6_wb_format;
     s7_wb_bank    <= s6_wb_bank;
@@ -823,7 +833,7 @@ module mac_lane (
   end
 
   // keep the pivot, the cross-correlation sum and the result snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_valid  <= 1'b0;
       snap_tag    <= 8'd0;
@@ -859,7 +869,7 @@ module mac_lane (
   logic [18:0] numer_half_i;
   logic [18:0] numer_half_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       numer_half_valid <= 1'b0;
       numer_valid      <= 1'b0;
@@ -869,7 +879,7 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s7_snap && !s7_snap_src) begin
       numer_half_tag <= s7_wb_addr[4:0];
       numer_half_i   <= round_numer(acc0_i, snap_shift);
@@ -883,7 +893,7 @@ module mac_lane (
   end
 
   // form the write request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_bank  <= 3'd0;
@@ -904,11 +914,109 @@ module mac_lane (
     end
   end
 
+  // pass the next cycle's snapshot and numerator to the register-file gates
+  assign snap_next_valid  = s7_snap && s7_snap_src;
+  assign snap_next_tag    = s7_wb_addr[4:0];
+  assign numer_next_valid = numer_half_valid;
+  assign numer_next_tag   = numer_half_tag;
+
 `ifndef SYNTHESIS
   // check that a routed write and a read never share a cycle
   // Icarus takes no concurrent assertion, so the check is an immediate one.
   always @(posedge clk) begin
     port_conflict: assert (!(bank_wr && op_valid && op_read));
+  end
+
+  // check that a closed lane gate drops no change
+  // With the gate closed, no operation may enter or be in flight, and every
+  // register that loads in every cycle must already hold its next value.
+  // Registers fed only by lane registers are compared in the first closed
+  // cycle, since their inputs then keep still, and the others in every
+  // closed cycle.
+  logic        lane_was_open;
+  logic [63:0] bank_dout_seen;
+
+  always @(posedge clk) begin
+    lane_was_open  <= lane_clock_en;
+    bank_dout_seen <= bank_dout;
+    if (!lane_clock_en) begin
+      lane_idle: assert (!op_valid && !bank_wr && !bank_men && !bank_wen
+                         && s1_acc == ACC_NONE && !s1_run && !s1_pivot_save && s1_corr == CORR_NONE
+                         && !s1_corr_hold && !s1_snap && !s1_wb
+                         && s2_acc == ACC_NONE && !s2_run && !s2_pivot_save && s2_corr == CORR_NONE
+                         && !s2_corr_hold && !s2_snap && !s2_wb
+                         && s3_acc == ACC_NONE && !s3_run && !s3_pivot_save && s3_corr == CORR_NONE
+                         && !s3_corr_hold && !s3_snap && !s3_wb
+                         && s4_acc == ACC_NONE && !s4_run && !s4_pivot_save && s4_corr == CORR_NONE
+                         && !s4_corr_hold && !s4_snap && !s4_wb
+                         && s5_acc == ACC_NONE && !s5_run && !s5_pivot_save && s5_corr == CORR_NONE
+                         && !s5_corr_hold && !s5_snap && !s5_wb
+                         && s6_acc == ACC_NONE && !s6_run && !s6_pivot_save && s6_corr == CORR_NONE
+                         && !s6_corr_hold && !s6_snap && !s6_wb
+                         && !s7_pivot_save && !s7_corr_hold && !s7_snap && !s7_wb
+                         && base_i == 40'sd0 && base_q == 40'sd0
+                         && !snap_valid && !numer_half_valid && !numer_valid && !wb_valid);
+      inputs_held: assert (s1_read_shift === 5'(op_read_shift + 6'sd12) && s1_read_load === op_read_load
+                           && s1_a_sel === op_a_sel && s1_b_sel === op_b_sel
+                           && s1_conj_a === op_conj_a && s1_conj_b === op_conj_b
+                           && s1_acc_sel === op_acc_sel && s1_negate === op_negate
+                           && s1_init_short === op_init_short && s1_snap_src === op_snap_src
+                           && s1_wb_format === op_wb_format && s1_wb_bank === op_wb_bank
+                           && s1_wb_addr === op_wb_addr
+                           && opa_i === pick_a_i && opa_q === pick_a_q
+                           && opb_i === pick_b_i && opb_q === pick_b_q
+                           && sum_a === 17'(17'(pick_a_i) + sign_a_q)
+                           && diff_b === 17'(17'(pick_b_i) - sign_b_q)
+                           && sum_b === 17'(17'(pick_b_i) + sign_b_q)
+                           && s4_ref === ext_ref
+                           && init_i === 17'(17'(init_part_i) + (s4_read_load ? 17'(diag_load) : 17'sd0)));
+      if (lane_was_open) begin
+        stages_held: assert (s2_read_shift === s1_read_shift && s2_read_load === s1_read_load
+                             && s2_a_sel === s1_a_sel && s2_b_sel === s1_b_sel
+                             && s2_conj_a === s1_conj_a && s2_conj_b === s1_conj_b
+                             && s2_acc_sel === s1_acc_sel && s2_negate === s1_negate
+                             && s2_init_short === s1_init_short && s2_snap_src === s1_snap_src
+                             && s2_wb_format === s1_wb_format && s2_wb_bank === s1_wb_bank
+                             && s2_wb_addr === s1_wb_addr
+                             && s3_read_shift === s2_read_shift && s3_read_load === s2_read_load
+                             && s3_a_sel === s2_a_sel && s3_b_sel === s2_b_sel
+                             && s3_conj_a === s2_conj_a && s3_conj_b === s2_conj_b
+                             && s3_acc_sel === s2_acc_sel && s3_negate === s2_negate
+                             && s3_init_short === s2_init_short && s3_snap_src === s2_snap_src
+                             && s3_wb_format === s2_wb_format && s3_wb_bank === s2_wb_bank
+                             && s3_wb_addr === s2_wb_addr
+                             && raw_half_i === round_first(signed'(bank_dout[31:0]), s3_read_shift)
+                             && raw_half_q === round_first(signed'(bank_dout[63:32]), s3_read_shift)
+                             && s4_read_load === s3_read_load
+                             && s4_raw === (s3_a_sel == SEL_BANK) && s4_conj_a === s3_conj_a
+                             && s4_acc_sel === s3_acc_sel && s4_negate === s3_negate
+                             && s4_init_short === s3_init_short && s4_snap_src === s3_snap_src
+                             && s4_wb_format === s3_wb_format && s4_wb_bank === s3_wb_bank
+                             && s4_wb_addr === s3_wb_addr);
+        products_held: assert (k1_high === times_high(sum_a, opb_i[15:8]) && k1_low === times_low(sum_a, opb_i[7:0])
+                               && k2_high === times_high(diff_b, opa_i[15:8]) && k2_low === times_low(diff_b, opa_i[7:0])
+                               && k3_high === times_high(sum_b, opa_q[15:8]) && k3_low === times_low(sum_b, opa_q[7:0])
+                               && init_q === 17'(s4_conj_a ? -17'(init_part_q) : 17'(init_part_q))
+                               && corr_i === 17'((s4_ref[0] ? -17'(opb_i) : 17'(opb_i))
+                                                 + (s4_ref[1] ? -17'(opb_q) : 17'(opb_q)))
+                               && corr_q === 17'((s4_ref[0] ? -17'(opb_q) : 17'(opb_q))
+                                                 - (s4_ref[1] ? -17'(opb_i) : 17'(opb_i)))
+                               && s5_conj_a === s4_conj_a && s5_acc_sel === s4_acc_sel
+                               && s5_negate === s4_negate && s5_init_short === s4_init_short
+                               && s5_snap_src === s4_snap_src && s5_wb_format === s4_wb_format
+                               && s5_wb_bank === s4_wb_bank && s5_wb_addr === s4_wb_addr
+                               && term_i === save_i && term_q === save_q
+                               && term_carry_i === carry_i && term_carry_q === carry_q
+                               && corr_term_i === 18'(corr_i) && corr_term_q === 18'(corr_q)
+                               && s6_acc_sel === s5_acc_sel && s6_snap_src === s5_snap_src
+                               && s6_wb_format === s5_wb_format && s6_wb_bank === s5_wb_bank
+                               && s6_wb_addr === s5_wb_addr
+                               && s7_snap_src === s6_snap_src && s7_wb_format === s6_wb_format
+                               && s7_wb_bank === s6_wb_bank && s7_wb_addr === s6_wb_addr);
+      end else begin
+        bank_read_held: assert (bank_dout === bank_dout_seen);
+      end
+    end
   end
 `endif
 

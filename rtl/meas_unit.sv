@@ -5,6 +5,10 @@ module meas_unit #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // steps that use the unit, a cycle late
+  input  logic                    meas_steps,
 
   // burst setup
   input  logic                    clear,
@@ -42,6 +46,7 @@ module meas_unit #(
   output logic [15:0]             gd_read_tau,
 
   // scalar unit
+  output logic                    sc_request,
   output logic                    sc_start,
   output logic [1:0]              sc_op,
   output logic [47:0]             sc_operand,
@@ -54,6 +59,9 @@ module meas_unit #(
   localparam logic [1:0] OP_LOG2  = 2'd2;
   localparam int MER_CYCLES = 62;
   localparam int GD_CYCLES  = 24;
+
+  // gated clock, enabled at the end of the module
+  logic gated_clk;
 
   // twiddle table, {Q, I}
   function automatic logic [31:0] twiddle(input logic [3:0] index);
@@ -122,7 +130,7 @@ module meas_unit #(
   logic signed [25:0] mul_high, mul_low;
   logic signed [33:0] mul_p;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mul_high <= mul_x * signed'(mul_y[16:8]);
     mul_low  <= mul_x * signed'({1'b0, mul_y[7:0]});
     mul_p    <= (34'(mul_high) <<< 8) + 34'(mul_low);
@@ -168,7 +176,7 @@ module meas_unit #(
   assign level_shift = 7'(block_exp >>> 1) + 7'sd4;
   assign level_x = level_shift[6] ? saturate16(52'(level) <<< 2'(-level_shift)) : rounded;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (z_valid) z_q_hold <= z_q;
     level <= times_scale(z_valid ? z_i : z_q_hold, scale_code);
     if (eq_valid1) x_i <= level_x;
@@ -211,7 +219,7 @@ module meas_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (eq_valid3) begin
       err_i     <= 17'(x_i) - (17'(dec_i) <<< 10);
       err_q     <= 17'(x_q) - (17'(dec_q) <<< 10);
@@ -232,7 +240,7 @@ module meas_unit #(
   logic [43:0] error_power;
   logic [31:0] signal_power;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_valid1 <= 1'b0;
       eq_valid2 <= 1'b0;
@@ -256,7 +264,7 @@ module meas_unit #(
   assign error_low_sum = {1'b0, error_low} + (error_add ? {1'b0, mul_p[23:0]} : 25'd0);
   assign error_power   = {error_high, error_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_low    <= 24'd0;
       error_high   <= 20'd0;
@@ -289,7 +297,7 @@ module meas_unit #(
   logic [5:0]         shift_d, shift_n;
   logic signed [15:0] d16_i, d16_q, n16_i, n16_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       gd_busy  <= 1'b0;
       gd_cycle <= 5'd0;
@@ -315,7 +323,7 @@ module meas_unit #(
   assign pick_length = bit_length(pick_magnitude);
   assign length_max  = (pick_length > length_first) ? pick_length : length_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (gd_valid) begin
       gd_k_hold <= gd_k;
       d_i       <= gd_d_i;
@@ -344,7 +352,7 @@ module meas_unit #(
   assign num_length = bit_length(40'(num_abs));
   assign num_shift  = (num_length > 6'd15) ? num_length - 6'd15 : 6'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (gd_busy && gd_cycle == 5'd7) den <= 32'(mul_p);
     if (gd_busy && gd_cycle == 5'd8) den <= den + 32'(mul_p);
     if (gd_busy && gd_cycle == 5'd9) num <= mul_p;
@@ -367,7 +375,7 @@ module meas_unit #(
   assign gd_busy_next  = gd_valid || (gd_busy && gd_cycle != 5'd12);
   assign gd_cycle_next = gd_valid ? 5'd1 : (gd_busy ? gd_cycle + 5'd1 : gd_cycle);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_d_i   <= 1'b0;
       round_d_q   <= 1'b0;
@@ -412,7 +420,7 @@ module meas_unit #(
   logic signed [15:0] tau;
   logic [15:0]        tau_table [16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_valid <= 1'b0;
       tail_cycle <= 5'd0;
@@ -432,7 +440,7 @@ module meas_unit #(
                      ? saturate16(52'(mul_p) <<< ((final_shift < -9'sd17) ? 5'd17 : 5'(-final_shift)))
                      : round16(46'(mul_p), (final_shift > 9'sd35) ? 6'd35 : 6'(final_shift));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (gd_busy && gd_cycle == 5'd12) begin
       tail_k     <= gd_k_hold;
       tail_num   <= rounded;
@@ -459,7 +467,7 @@ module meas_unit #(
   logic signed [41:0] mer_product;
   logic [4:0]         mer_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mer_busy  <= 1'b0;
       mer_cycle <= 6'd0;
@@ -482,7 +490,7 @@ module meas_unit #(
   assign mer_step    = 25'(mer_high) + (DB_PER_OCTAVE[mer_bit] ? 25'(log_ratio) : 25'sd0);
   assign mer_product = signed'({mer_high, mer_low});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (mer_busy && mer_cycle == 6'd21) log_signal <= sc_logarithm;
     if (mer_busy && mer_cycle == 6'd41) begin
       log_ratio <= 23'(log_signal) - 23'(sc_logarithm);
@@ -523,7 +531,7 @@ module meas_unit #(
   // multiplier operand selects, registered a cycle ahead
   logic sel_d_i, sel_d_q, sel_n_i, sel_n_q, sel_tail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_d_i  <= 1'b0;
       sel_d_q  <= 1'b0;
@@ -554,5 +562,42 @@ module meas_unit #(
                | ({17{sel_d_i | sel_n_i}} & 17'(d16_i))
                | ({17{sel_d_q | sel_n_q}} & 17'(d16_q))
                | ({17{sel_tail}} & signed'({1'b0, sc_mantissa}));
+
+  // clock the unit in its steps and while a frequency or the MER runs
+  logic meas_clock_en;
+
+  assign meas_clock_en = !rst_n || meas_steps || mer_busy || gd_busy || tail_valid;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (meas_clock_en),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  // tell the scalar unit when a request can come
+  assign sc_request = mer_busy || gd_busy;
+
+`ifndef SYNTHESIS
+  // check that a closed gate drops no change
+  // Registers that load in every cycle must already hold their next value.
+  always @(posedge clk) begin
+    if (!meas_clock_en) begin
+      meas_idle: assert (!clear && !z_valid && !gd_valid && !mer_start
+                         && !eq_valid1 && !eq_valid2 && !eq_valid3 && !eq_valid4
+                         && !eq_valid5 && !eq_valid6 && !eq_valid7 && !error_carry
+                         && !gd_busy && !tail_valid && !mer_busy
+                         && !sel_d_i && !sel_d_q && !sel_n_i && !sel_n_q && !sel_tail
+                         && !round_d_i && !round_d_q && !round_n_i && !round_n_q && !round_num
+                         && round_level);
+      meas_held: assert (mul_high === mul_x * signed'(mul_y[16:8])
+                         && mul_low === mul_x * signed'({1'b0, mul_y[7:0]})
+                         && mul_p === 34'((34'(mul_high) <<< 8) + 34'(mul_low))
+                         && level === times_scale(z_q_hold, scale_code)
+                         && dec_power_delay === dec_power && dec_power_square === dec_power_delay
+                         && pick_magnitude === magnitude(pick));
+    end
+  end
+`endif
 
 endmodule

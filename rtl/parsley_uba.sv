@@ -406,6 +406,7 @@ module parsley_uba #(
   ) u_cmp (
     .clk           (clk_cmp_root),
     .rst_n         (rst_cmp_sync_n),
+    .scan_en       (scan_en),
     .bufb_men      (bufb_men),
     .bufb_addr     (bufb_addr),
     .bufb_dout     (bufb_dout),

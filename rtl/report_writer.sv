@@ -5,8 +5,10 @@ module report_writer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // analysis report from the sequencer
+  input  logic              report_step,
   input  logic              result_valid,
   output logic              result_taken,
   input  logic [2:0]        result_status,
@@ -70,22 +72,35 @@ module report_writer #(
   // hold a retire request until its report is written
   assign retire_pending = retire_req && !retire_ack;
 
+  // clock the writer while it writes, and when a report or a retire waits
+  // The slot and retire state below stay on clk, because they load from
+  // synchronized levels at any time.
+  logic report_clock_en;
+  logic gated_clk;
+  logic raised;
+
+  assign report_clock_en = !rst_n || state != IDLE || raised || retire_req || report_step;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (report_clock_en),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
   // write 64 words, then raise ready
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       writing_result <= 1'b0;
       word           <= 6'd0;
       slot           <= 2'd0;
       next_slot      <= 2'd0;
-      retire_ack     <= 1'b0;
-      retire_held    <= 18'd0;
       cycles_held    <= 16'd0;
       report_count   <= 32'd0;
+      raised         <= 1'b0;
     end else begin
-      if (!retire_req) begin
-        retire_ack <= 1'b0;
-      end
+      raised <= 1'b0;
       case (state)
         IDLE: begin
           word <= 6'd0;
@@ -97,7 +112,6 @@ module report_writer #(
           end else if (slot_free && retire_pending) begin
             state          <= WRITE;
             writing_result <= 1'b0;
-            retire_held    <= retire_record;
           end
         end
         WRITE: begin
@@ -110,6 +124,29 @@ module report_writer #(
           state        <= IDLE;
           next_slot    <= slot + 2'd1;
           report_count <= report_count + 32'd1;
+          raised       <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // acknowledge a retire request and keep its record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_ack  <= 1'b0;
+      retire_held <= 18'd0;
+    end else begin
+      if (!retire_req) begin
+        retire_ack <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (slot_free && !result_valid && retire_pending) begin
+            retire_held <= retire_record;
+          end
+        end
+        WRITE: ;
+        default: begin
           if (!writing_result) begin
             retire_ack <= 1'b1;
           end
@@ -172,22 +209,43 @@ module report_writer #(
   // share the report buffer port, writer first
   assign host_grant = (state != WRITE) && host_read;
 
+  // register the port's enable and address on clk
+  // They also load host reads, which the register bridge starts at any time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_men  <= 1'b0;
-      rpt_wen  <= 1'b0;
       rpt_addr <= 8'd0;
-      rpt_din  <= 32'd0;
     end else begin
       rpt_men <= (state == WRITE) || host_read;
-      rpt_wen <= (state == WRITE);
       if (state == WRITE) begin
         rpt_addr <= {slot, word};
-        rpt_din  <= content;
       end else if (host_read) begin
         rpt_addr <= host_addr;
       end
     end
   end
+
+  // register the write
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_wen <= 1'b0;
+      rpt_din <= 32'd0;
+    end else begin
+      rpt_wen <= (state == WRITE);
+      if (state == WRITE) begin
+        rpt_din <= content;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check that a closed gate drops no change
+  always @(posedge clk) begin
+    if (!report_clock_en) begin
+      report_idle: assert (state == IDLE && !raised && word == 6'd0 && slot == next_slot && !rpt_wen
+                           && !(slot_free && (result_valid || retire_pending)));
+    end
+  end
+`endif
 
 endmodule

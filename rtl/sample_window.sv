@@ -5,6 +5,8 @@ module sample_window #(
   parameter int DEPTH = 26
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    shift,
   input  logic                    clear,
   input  logic [11:0]             in_i,
@@ -24,10 +26,23 @@ module sample_window #(
   logic [DEPTH-1:0][11:0] line_q;
   logic [1:0]             line_ref;
 
+  // clock the line only when it shifts
+  logic window_clock_en;
+  logic gated_clk;
+
+  assign window_clock_en = !rst_n || shift;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (window_clock_en),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
   // shift the delay line, newest sample at tap 0
   // A shift with clear keeps the new sample and zeroes the older ones, which
   // gives the pre-windowed start of a pass without a lost cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (shift) begin
       line_i[0] <= in_i;
       line_q[0] <= in_q;
@@ -61,5 +76,14 @@ module sample_window #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check that a closed gate drops no shift
+  always @(posedge clk) begin
+    if (!window_clock_en) begin
+      window_held: assert (!shift);
+    end
+  end
+`endif
 
 endmodule

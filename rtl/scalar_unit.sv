@@ -3,11 +3,14 @@
 module scalar_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        request,
   input  logic        start,
   input  logic [1:0]  op,
   input  logic [47:0] operand,
   output logic        busy,
   output logic        done,
+  output logic        done_next,
   output logic [15:0] mantissa,
   output logic [7:0]  exponent,
   output logic        fail,
@@ -53,12 +56,27 @@ module scalar_unit (
   logic [47:0] operand_q;
   logic [4:0]  finish;
 
-  // operand and cycle count
-  assign finish = (op_q == OP_RSQRT) ? 5'(T_RSQRT) : (op_q == OP_RECIP) ? 5'(T_RECIP) : 5'(T_LOG2);
-  assign busy   = active;
-  assign done   = active && (cycle == finish);
+  // clock the unit while an operation can start or runs
+  // The request covers every cycle in which start can rise.
+  logic scalar_clock_en;
+  logic gated_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign scalar_clock_en = !rst_n || request || active;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (scalar_clock_en),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  // operand and cycle count
+  assign finish    = (op_q == OP_RSQRT) ? 5'(T_RSQRT) : (op_q == OP_RECIP) ? 5'(T_RECIP) : 5'(T_LOG2);
+  assign busy      = active;
+  assign done      = active && (cycle == finish);
+  assign done_next = active && !start && (cycle == finish - 5'd1);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       cycle  <= 5'd0;
@@ -73,7 +91,7 @@ module scalar_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       op_q      <= op;
       operand_q <= operand;
@@ -152,7 +170,7 @@ module scalar_unit (
   logic [15:0] quotient_next;
   logic [15:0] div_rest_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     divisor3 <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
   end
 
@@ -191,7 +209,7 @@ module scalar_unit (
 
   assign log_trial = {1'b0, log_value} + 22'(log_value >> log_index);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (active && cycle == 5'd2) begin
       log_index <= 5'd1;
       log_term  <= log_entry(5'd1);
@@ -202,7 +220,7 @@ module scalar_unit (
   end
 
   // sequence of one operation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (active && cycle == 5'd1) begin
       radicand   <= rsqrt_m;
       root       <= 16'd0;
@@ -252,5 +270,16 @@ module scalar_unit (
       logarithm <= zero_input ? 22'd0 : ({16'd0, log_length} << 16) - 22'(log_sum);
     end
   end
+
+`ifndef SYNTHESIS
+  // check that a closed gate drops no change
+  // The divisor's triple loads in every cycle, so it must already match.
+  always @(posedge clk) begin
+    if (!scalar_clock_en) begin
+      scalar_idle: assert (!start && !active
+                           && divisor3 === 18'({2'b00, divisor} + {1'b0, divisor, 1'b0}));
+    end
+  end
+`endif
 
 endmodule

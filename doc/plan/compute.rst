@@ -640,3 +640,127 @@ Compute registers
 Other addresses in 0x100 to 0x1FC read 0 and ignore writes. A compute reset
 abandons the analysis in progress without a report and returns every
 register to its reset value.
+
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.1 on, clk_cmp is gated inside ``cmp_core``, so that a unit
+of the compute side is clocked only while it works. The gates change nothing
+of the function. At its ports release 1.1 is cycle-exact to release 1.0:
+every output equals release 1.0's in every cycle for the same inputs, so an
+analysis takes exactly the cycles of the schedule above.
+
+Every gate is a ``clock_gate`` wrapper on ``sg13g2_slgcp_1``. The gate
+instances are named ``u_clock_gate*`` and their enables ``*_clock_en``. The
+registers behind each gate form its gating domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Domain
+     - Registers
+     - Enable high
+   * - Lane ``l``
+     - ``g_lane[l]`` (the lane with its bank port registers) and the operand
+       registers of ``g_operand[l]`` (``numer_word``, ``tap_word``)
+     - The lane starts an operation in this cycle or still has a result in
+       its pipeline
+   * - Scalar unit
+     - ``u_scalar``
+     - An operation is started in this cycle or is running
+   * - Measurement unit
+     - ``u_meas``
+     - The equalization, MER and group delay steps, until the last
+       ``gd_done`` of the burst
+   * - Sample window
+     - ``u_window``
+     - The steps that read a burst (normal equations and equalization)
+   * - Report writer
+     - ``u_report`` without the slot state and the retired record
+     - A report is being written, either in the report step or for a
+       retired descriptor, until its last write into ``u_rpt``
+   * - Register files
+     - ``factor_row``, ``numerators``, ``recips`` with ``back_amount``, and
+       ``taps`` (2,808 flops at three lanes), one gate for each written word
+       or group of words
+     - The word's own write enable. ``factor_row`` has none, because it
+       shifts in every cycle of the Cholesky step and comes to rest within
+       about 25 cycles after it, so its gate is open for that time.
+
+The enables of the table describe normal operation. Where a register of a
+domain changes outside them, the first rule below decides and the enable is
+widened.
+
+The gates follow these rules:
+
+* A gate's enable is high in every cycle at whose closing edge some register
+  behind it could change. With the enable low, every register of the domain
+  holds its value.
+* Every register keeps its own enable of release 1.0, so a gate only removes
+  edges at which nothing changes.
+* The enable is a register output or at most two levels of logic after one.
+  A domain gate sits near the root of the tree and gets its clock about
+  1.5 ns before the register that launches its enable, which leaves about
+  6 ns for the enable path at the slow corner after uncertainty, OCV and the
+  gate's setup. Hold at a domain gate is met because its clock is early.
+* The gate's test enable (``SCE``) is on ``scan_en``. In shift mode every
+  gate is open, so every scan flop shifts. In capture mode ``scan_en`` is low
+  and the functional enables decide, for both pulses.
+* The gates are open while ``rst_cmp_n`` is asserted. Registers without a
+  reset then load during a compute reset as they do in release 1.0, and the
+  design leaves the reset in release 1.0's state.
+* No gate gets a timing exception. The timer checks every enable for setup
+  and hold at the gate in func and capture, at the slow and fast corners.
+* Each gated unit asserts in its RTL that no register's own enable is high
+  while its gate's enable is low. For a register that loads in every cycle,
+  the assertion requires instead that its next value equals its value. The
+  assertions run in every simulation.
+
+These parts of the compute side stay ungated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Registers
+     - Reason
+   * - ``u_sequencer``
+     - It works in every step, drives the enables and must see a buffer
+       handoff at any time.
+   * - Synchronizers and reset synchronizers (``g_full_sync``,
+       ``u_retire_sync``, ``g_release_sync``, ``u_rst_cmp``)
+     - They sample an asynchronous level in every cycle.
+   * - Registers loaded from a synchronizer or a bridge: the report slots'
+       ready and release state, the retired record (``retire_held``), the
+       far half of the register bridge
+     - They change when another domain acts, whatever step the compute side
+       is in. A slot released while the compute side idles must free its slot
+       at once, or a report that waits for the slot never completes.
+   * - The clock controller ``u_occ_cmp``
+     - It makes the clock.
+   * - SRAM clock pins
+     - The macros have enables of their own, and the pins stay balanced with
+       the registers.
+   * - SRAM read registers (``bank_dout``, ``bufb_dout``, ``rpt_dout``)
+     - They stay in their macro's own tap group. A read register gated apart
+       from its SRAM's clock pin loses about 0.15 ns of OCV on the two-port
+       read's 1.3 ns.
+   * - The compute core's pipelines (lane sums, operand selection, twiddle
+       index, buffer read port)
+     - They take their operands from several domains and load in every
+       cycle. Release 1.1 leaves them out of the domains.
+
+The capture side, the bus stages, the AHB slave and the host halves of the
+bridges run on clk_cap and hclk, which release 1.1 does not gate.
+
+You verify the gating with the released bench, its data and its twelve runs,
+which stay exactly as released, and with the lockstep check
+(``scripts/lockstep_sim.sh``). The check runs release 1.0's RTL and release
+1.1's side by side on the same inputs and compares every output in every
+cycle, on the bench's cases and on cases that the bench lacks: a report slot
+released while the compute side idles, a slot freed while all four are full
+and a report waits, and a compute reset in each step. It must fail on a gate
+whose enable is one cycle late. With ``--bad-enable`` the script delays
+one gate's enable by a cycle in a copy of the RTL and passes only if the
+outputs then differ from release 1.0's.

@@ -322,9 +322,9 @@ clock mux to the middle of its sinks.
 
 clk_cmp's and clk_cap's trees are designed trunks with leaves of their
 own, which ``make cts`` derives from the sinks' and the mux's positions in
-the database. The sinks (registers, clock gates and SRAM clock pins, the
-controller's own flops left out) are split by recursive bisection, each set
-cut across its longer side at the median, into parts of equal count:
+the database. The sinks (registers and SRAM clock pins, the controller's own
+flops left out) are split by recursive bisection, each set cut across its
+longer side at the median, into parts of equal count:
 clk_cmp into 8 regions of 8 parts of 4 groups (256 groups of about 44
 sinks), clk_cap into 8 regions of 4 groups (32 groups of about 39). An
 ``sg13g2_buf_16`` beside the mux drives one branch buffer a region, each
@@ -341,6 +341,32 @@ ECO balances the groups again on the extraction. The trunk wires keep the
 default width and spacing: in P12 a rule of twice the width and spacing
 left a branch net open at routing. hclk's tree is built by the tree builder
 from the mux's root net (``hclk_root``).
+
+Gated clk_cmp tree
+~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, clk_cmp's tree carries the gates of the compute
+section's gating domains. The bisection runs within each domain, so that
+every tap group belongs to exactly one domain or to the ungated sinks, and
+the groups of a domain form one subtree of the trunk. A domain gate sits at
+the root of its subtree, fed from the trunk level above, and drives an
+``sg13g2_buf_16`` that drives the subtree. A register-file gate is fed from
+the level above the leaves and drives a leaf buffer, so that gate and leaf
+buffer take the place of a leaf buffer of an ungated group. A gate drives its
+registers directly, without a leaf buffer, only for a group of about eight.
+The SRAM read registers stay in their macro's own tap group. The tree
+builder and the clock tree check count the gates as tree nodes, and the
+registers and SRAM clock pins as sinks.
+
+The limits stay those of release 1.0: insertion at most 2.7 ns from the pin
+and skew at most 0.6 ns over gated and ungated sinks together, in func and
+capture at the slow and fast corners. Release 1.0 reads 2.514 ns and
+0.518 ns at the slow corner (run G), which leaves 0.186 ns and 0.082 ns. The
+budget at the slow corner is 0.3 ns for a domain gate with its
+``sg13g2_buf_16`` and 0.27 ns for any further ``sg13g2_buf_16`` stage. A
+gated path pays for them by dropping one or two buffer levels, trunk length
+or delay buffers in front of its taps, and the ungated groups are balanced
+to the gated ones with the delay buffers as before.
 
 The tree builder, used alone, put a buffer at every branch point of its
 binary tree: 17 levels for clk_cmp in P11, and six levels below each tap
@@ -430,10 +456,10 @@ Scan
 
 The scan stage, after the floorplan and before the power grid, swaps every
 flop outside the two controllers for ``sg13g2_sdfrbpq_1`` under its own name
-and ties its scan enable to ``scan_en``. The RTL has no functional clock gate
-yet. One that is added gets ``scan_en`` on its test enable from the same
-stage. The controllers keep their plain flops because they make the capture
-pulses.
+and ties its scan enable to ``scan_en``. The same stage connects the test
+enable (``SCE``) of every functional clock gate to ``scan_en``, so that every
+gate is open in shift mode. The controllers keep their plain flops because
+they make the capture pulses.
 
 After global placement the flow stitches 16 chains, each within one clock
 domain. A flop's domain is the root that drives its clock pin. The counts in
