@@ -32,24 +32,24 @@ synth_inputs := flow/1_synth.tcl $(filter-out flow/lib/layer_rc.tcl,$(SETUP)) de
 floorplan_inputs := flow/2_floorplan.tcl $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BUILD)/synth.v
 scan_inputs := flow/3_scan.tcl $(SETUP) flow/lib/scan.tcl $(BUILD)/floorplan.odb
 grid_inputs := flow/4_grid.tcl $(SETUP) $(BUILD)/scan.odb
-global_inputs := flow/5_global.tcl $(SETUP) flow/lib/floorplan.tcl $(SDC) $(BUILD)/grid.odb
+global_inputs := flow/5_global.tcl $(SETUP) flow/lib/floorplan.tcl flow/lib/bisect.tcl flow/lib/reset.tcl $(SDC) $(BUILD)/grid.odb
 stitch_inputs := flow/6_stitch.tcl $(SETUP) flow/lib/scan.tcl constraints/scan_chains.tcl $(BUILD)/global.odb
 detail_inputs := flow/7_detail.tcl flow/mirror.tcl $(SETUP) $(BUILD)/stitch.odb
 timing_inputs := flow/timing.tcl $(SETUP) $(SDC) $(BUILD)/detail.odb
-cts_inputs := flow/8_cts.tcl $(LAYOUT_SETUP) flow/lib/clock.tcl $(SDC) $(BUILD)/detail.odb
-hold_shift_inputs := flow/9_hold_shift.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.odb
+cts_inputs := flow/8_cts.tcl $(LAYOUT_SETUP) flow/lib/clock.tcl flow/lib/bisect.tcl $(SDC) $(BUILD)/detail.odb
+hold_shift_inputs := flow/9_hold_shift.tcl flow/lib/clock.tcl flow/lib/bisect.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/cts.odb
 repair_inputs := flow/10_repair.tcl flow/mirror.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/hold_shift.odb
 groute_inputs := flow/11_groute.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/repair.odb
 route_inputs := flow/12_route.tcl $(LAYOUT_SETUP) $(BUILD)/groute.odb
 extract_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/route.odb
 eco_shift_inputs := flow/13_eco_shift.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/route.odb $(BUILD)/route.spef
-eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
+eco_inputs := flow/13_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/bisect.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_shift.odb $(BUILD)/route.spef
 extract_eco_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco.odb
-eco2_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco.odb $(BUILD)/eco.spef
+eco2_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/bisect.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco.odb $(BUILD)/eco.spef
 extract_eco2_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco2.odb
 eco_hold_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco2.odb $(BUILD)/eco2.spef
 extract_eco_hold_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold.odb
-eco3_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_hold.odb $(BUILD)/eco_hold.spef
+eco3_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/bisect.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_hold.odb $(BUILD)/eco_hold.spef
 extract_eco3_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco3.odb
 eco_hold3_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco3.odb $(BUILD)/eco3.spef
 final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold3.odb
@@ -282,15 +282,15 @@ check-handoff-fails: handoff
 	@echo "check-handoff-fails: check_standalone_sdc fails on tests/cases/standalone_uncertainty.sdc"
 
 # checks of the placed design
-.PHONY: ci-flow check-constraints check-layout check-floorplan
+.PHONY: ci-flow check-constraints check-layout check-floorplan $(MODES:%=check-constraints-%)
 ci-flow: check-constraints check-layout check-floorplan
 
-check-constraints: $(BUILD)/stitch.odb
-	@for mode in $(MODES); do \
-	  MODE=$$mode $(PIN) $(OPENROAD) -log $(BUILD)/logs/check_constraints_$$mode.log scripts/check_constraints.tcl > /dev/null \
-	    || { grep "check_constraints:" $(BUILD)/logs/check_constraints_$$mode.log; exit 1; }; \
-	  grep "check_constraints: $$mode" $(BUILD)/logs/check_constraints_$$mode.log; \
-	done
+check-constraints: $(MODES:%=check-constraints-%)
+
+check-constraints-%: $(BUILD)/stitch.odb
+	@MODE=$* $(PIN) $(OPENROAD) -log $(BUILD)/logs/check_constraints_$*.log scripts/check_constraints.tcl > /dev/null \
+	  || { grep "check_constraints:" $(BUILD)/logs/check_constraints_$*.log; exit 1; }
+	@grep "check_constraints: $*" $(BUILD)/logs/check_constraints_$*.log
 
 check-layout: $(BUILD)/global.odb
 	$(PIN) $(OPENROAD) -log $(BUILD)/logs/check_layout.log scripts/check_layout.tcl > /dev/null \
@@ -343,6 +343,14 @@ bus-latency: $(BUILD)/synth.v
 fourstate:
 	bash scripts/fourstate_sim.sh
 
+# lockstep against release 1.0, then with one gate's enable a cycle late
+.PHONY: lockstep lockstep-fails
+lockstep:
+	$(PIN) bash scripts/lockstep_sim.sh
+
+lockstep-fails:
+	$(PIN) bash scripts/lockstep_sim.sh --bad-enable --out build/lockstep_fails
+
 scan-shift: $(BUILD)/detail.odb
 	bash scripts/scan_shift_sim.sh --odb $(BUILD)/detail.odb --chains $(BUILD)/reports/scan_chains.txt
 
@@ -361,8 +369,12 @@ power-units:
 	python3 scripts/power_units.py --signoff build/signoff/parsley_uba
 
 # each own check must fail on its bad case
-.PHONY: check-fails
-check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD)/cts.odb
+.PHONY: check-fails check-fails-constraints check-fails-layout check-fails-floorplan check-fails-clock-tree
+# Each own check's bad inputs; the parts are independent, so that make -j
+# runs the first three while the clock tree that the last one needs is built.
+check-fails: check-fails-constraints check-fails-layout check-fails-floorplan check-fails-clock-tree
+
+check-fails-constraints: $(BUILD)/stitch.odb
 	@if MODE=func SDC=tests/cases/unmatched.sdc $(OPENROAD) -log $(BUILD)/logs/case_unmatched.log \
 	    scripts/check_constraints.tcl > /dev/null; then echo "check_constraints passed tests/cases/unmatched.sdc"; exit 1; fi
 	@grep -q "bus_output" $(BUILD)/logs/case_unmatched.log
@@ -371,12 +383,16 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 	    scripts/check_constraints.tcl > /dev/null; then echo "check_constraints passed tests/cases/unclocked.sdc"; exit 1; fi
 	@grep -q "check_constraints: unconstrained endpoints: [1-9]" $(BUILD)/logs/case_unclocked.log
 	@echo "check-fails: check_constraints fails on tests/cases/unclocked.sdc"
+
+check-fails-layout: $(BUILD)/global.odb
 	@$(OPENROAD) -log $(BUILD)/logs/case_bad_layout.log tests/cases/bad_layout.tcl > /dev/null
 	@if ODB=$(BUILD)/cases/bad_layout.odb $(OPENROAD) -log $(BUILD)/logs/case_check_layout.log \
 	    scripts/check_layout.tcl > /dev/null; then echo "check_layout passed tests/cases/bad_layout.tcl"; exit 1; fi
 	@grep -q "overlaps" $(BUILD)/logs/case_check_layout.log
 	@grep -q "supply pins are on no supply net" $(BUILD)/logs/case_check_layout.log
 	@echo "check-fails: check_layout fails on tests/cases/bad_layout.tcl"
+
+check-fails-floorplan: $(BUILD)/detail.odb
 	@if ODB=$(BUILD)/detail.odb FLOW_SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(OPENROAD) \
 	    -log $(BUILD)/logs/case_floorplan.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "check_floorplan passed tests/cases/floorplan_wrong_settings.tcl"; exit 1; fi
@@ -384,6 +400,8 @@ check-fails: $(BUILD)/stitch.odb $(BUILD)/global.odb $(BUILD)/detail.odb $(BUILD
 	@grep -q "u_buf1 is R0, not MX" $(BUILD)/logs/case_floorplan.log
 	@grep -q "lane 0's band holds" $(BUILD)/logs/case_floorplan.log
 	@echo "check-fails: check_floorplan fails on tests/cases/floorplan_wrong_settings.tcl"
+
+check-fails-clock-tree: $(BUILD)/cts.odb
 	@bash scripts/check_clock_tree.sh --odb $(BUILD)/cts.odb --out $(BUILD)/clock_tree_cases --expect-fail > /dev/null \
 	  || { echo "check_clock_tree passed a bad case in tests/cases"; exit 1; }
 	@echo "check-fails: check_clock_tree fails on tests/cases/clock_targets_tight.tcl, clock_slew_limit.sdc and clock_weak_buffers.tcl"

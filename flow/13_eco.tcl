@@ -38,7 +38,7 @@ dict for {prefix port} $controller_pins {
 
 # balance each trunk's groups on the extraction
 dict for {clock fanouts} $clock_trunks {
-  lassign [balance_trunk_routed $clock [tcl::mathop::* {*}$fanouts]] taken put
+  lassign [balance_trunk_routed $clock [trunk_groups $clock]] taken put
   puts "eco: $clock trunk balanced with $taken buffers taken out and $put put in"
 }
 

@@ -3,6 +3,8 @@
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/bisect.tcl
+source flow/lib/reset.tcl
 open_stage grid
 read_mode func
 
@@ -23,6 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# build the reset trees
+# Left to the repairs, clk_cmp's synchronized reset reached the lanes
+# through two buf_8 and a chain of seven buf_1, 4.1 ns and 0.4 ns slews
+# in the clean rebuild of release 1.0. The tree's nets and buffers are
+# kept from the repairs.
+foreach instance $reset_trees {
+  build_reset_tree $instance
 }
 
 # repair setup on the placed wires of the functional mode

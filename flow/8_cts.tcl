@@ -45,6 +45,16 @@ dict for {mux clock} $clock_roots {
   }
 }
 
+# give the register-file gates left in the tap groups leaves of their own
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [lindex [split [$inst getName] .] 0] in $controller_instances} continue
+  if {[llength [gate_sinks $inst]] > [domain_gate_least]} continue
+  set leaves [gate_leaves $inst]
+  if {$leaves} {
+    puts "trunk: [$inst getName] in a tap group, on $leaves leaf buffers"
+  }
+}
+
 # build each tree below its root or tap, keeping the kit's fanout limit of
 # 8 down to the leaves
 set balance [expr {$clock_macros_early ? {} : {-no_insertion_delay}}]
@@ -104,7 +114,7 @@ read_mode func
 # latest registers come out up to two buffer stages apart.
 dict for {mux clock} $clock_roots {
   if {[dict exists $clock_trunks $clock]} {
-    balance_trunk $clock [tcl::mathop::* {*}[dict get $clock_trunks $clock]]
+    balance_trunk $clock [trunk_heads $clock]
   }
 }
 check_placement -verbose

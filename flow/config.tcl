@@ -19,10 +19,14 @@ set abc_load_ff 10.0
 # ripple chains of their prefix networks, and ABC misses the target on the
 # whole design and recovers area up to its slowest path, which left them at
 # 5.4 to 5.9 ns without wires. The target is what a 40-bit addition alone
-# maps to (run P15, probe S1).
+# maps to (run P15, probe S1). The square root's digit loop (root and
+# root_rest) is mapped the same way: the generic script left it a chain of
+# about forty nand3_1 cells, 5.67 ns alone at any target, against 3.47 ns
+# this way (probe L1), and probe H read it off the worst paths.
 set adder_registers {
   u_cmp.gd_n_* u_cmp.gd_d_* u_cmp.acc0_* u_cmp.acc1_*
   u_cmp.g_lane*.u_lane.base_* u_cmp.g_lane*.u_lane.sum_* u_cmp.g_lane*.u_lane.diff_*
+  u_cmp.u_scalar.root*
 }
 set adder_abc_script "+strash;&get,-n;&st;&if,-g,-K,6;&st;&put;ifraig;dch,-f;map,{D};cleanup;buffer,-p;upsize,{D};dnsize,{D}"
 set adder_period_ps 3500
@@ -120,6 +124,12 @@ set macro_strap_pitch 15.0
 
 # placement
 set place_density 0.60
+# reset trees of the synchronizers' outputs, buffers by level from the root
+set reset_trees {u_rst_cmp u_rst_cap}
+set reset_fanout 8
+set reset_buffers {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set reset_repeater sg13g2_buf_16
+set reset_span 600
 
 # routing
 set min_routing_layer Metal2

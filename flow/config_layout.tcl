@@ -32,12 +32,14 @@ set clock_branch_distance 50
 # the same time from the writes into it and count in the skew, so the SRAM
 # clock pins are balanced with the registers'.
 set clock_macros_early 0
-# clk_cmp spans the core from a pin on the north edge. Its trunk splits the
-# sinks into 8 regions of 8 parts of 4 groups, about 44 sinks a group, and
-# clk_cap's into 8 regions of 4 groups, about 39 sinks a group, so that no
-# trunk buffer drives more than the fanout limit. The trunk wires keep the
-# default width and spacing (see flow/8_cts.tcl).
-set clock_trunks {clk_cmp {8 8 4} clk_cap {8 4}}
+# clk_cmp spans the core from a pin on the north edge. Its ungated sinks
+# and register-file gates, about 1,900 and 96, go to 3 regions of 6 parts
+# of 4 groups, and its seven domain gates hang on the root and branch
+# buffers with trunks of their own (flow/lib/clock.tcl, build_trunk).
+# clk_cap's trunk splits its sinks into 8 regions of 4 groups, about 39
+# sinks a group. No trunk buffer drives more than the fanout limit. The
+# trunk wires keep the default width and spacing (see flow/8_cts.tcl).
+set clock_trunks {clk_cmp {3 6 4} clk_cap {8 4}}
 set clock_tap_buffer sg13g2_buf_16
 # Below their taps, the groups get leaf buffers of at most 8 sinks each,
 # at the centroid of their clock pins, in place of the tree builder's
@@ -50,6 +52,17 @@ set clock_leaf_buffer sg13g2_buf_8
 # row, rather than at the balanced count (flow/lib/clock.tcl,
 # bisect_sinks).
 set clock_group_capacity 64
+# the kit's fanout limit, which each trunk and leaf buffer keeps
+set clock_fanout 8
+# A domain's taps are filled to this share of a group's capacity, so that
+# the cuts can follow the gaps between its sinks.
+set clock_domain_fill 0.75
+# A register-file gate drives this many registers itself, and more through
+# leaf buffers of this many each.
+set clock_gate_direct 8
+set clock_gate_buffer sg13g2_buf_16
+# A register-file gate weighs this many sinks in the trunk's cuts.
+set clock_gate_weight 8
 set clock_cut_gap 40
 # Register loops whose every path is near the period share one tap, so
 # that the derate on the clock paths below their common point counts on
@@ -64,7 +77,7 @@ set clock_loops {
 # Trunk nets keep to Metal4 and Metal5, so a net whose vertical run would
 # cross an SRAM goes round it through repeaters at the detour's corners,
 # and a leg longer than this gets repeaters along it (clock_feed).
-set clock_trunk_span 600
+set clock_trunk_span 900
 # the buffer that splits a leaf clock net in the routed ECO (flow/13_eco.tcl)
 set clock_split_buffer sg13g2_buf_16
 # A group whose latest register is more than half a buffer stage early gets

@@ -65,7 +65,10 @@ step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh 
 
 # The sign-off of the function needs no layout, so it runs beside the flow.
 background "signoff lock, design, bench, mutants, coverage" make signoff-function
-step "flow through placement with its checks" make ci-flow
+background "lockstep against release 1.0, then a late gate enable" make lockstep lockstep-fails
+# With -j the constraint checks of the three modes run beside the detailed
+# placement, which needs none of them.
+step "flow through placement with its checks" make -j3 ci-flow
 collect
 
 # The good and the broken chain share one simulation folder, so they run in turn.
@@ -74,7 +77,7 @@ scan_shift_both() {
 }
 
 # The checks on the placed design read it and write logs of their own.
-background "own checks fail on bad inputs" make check-fails
+background "own checks fail on bad inputs" make -j4 check-fails
 background "scan shift simulation, then its broken chain" scan_shift_both
 background "signoff early on the placed design" make signoff-early
 collect

@@ -3,7 +3,8 @@
 # Usage: openroad -python -exit scripts/layout_picture.py ODB PNG [UM_PER_PIXEL]
 # Flops are coloured by the unit that their names give; other cells are grey,
 # SRAMs dark, routed clock wires black, and the power straps and the other
-# signal wires are not drawn.
+# signal wires are not drawn. Functional clock gates are red squares on top,
+# the domain gates larger than the register-file gates.
 import struct
 import sys
 import zlib
@@ -88,6 +89,23 @@ for net in block.getNets():
         while paths.getNextShape(segment):
             if not segment.shape.isVia():
                 paint(segment.shape.getBox(), (0, 0, 0))
+
+# mark the functional clock gates
+def mark(inst, half_um, colour):
+    x, y = inst.getLocation()
+    half = int(half_um * scale)
+    paint(odb.Rect(x - half, y - half, x + half, y + half), colour)
+
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("sg13g2_slgcp") or inst.getName().startswith("u_occ_"):
+        continue
+    output = inst.findITerm("GCLK").getNet()
+    loads = [term.getInst().getName() for term in output.getITerms()] if output else []
+    if any("domainbuf" in name for name in loads):
+        mark(inst, 12, (0, 0, 0))
+        mark(inst, 9, (230, 0, 0))
+    else:
+        mark(inst, 5, (230, 0, 0))
 
 # write the PNG
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)

@@ -163,3 +163,8 @@ reason = "the far half holds the read data while its acknowledge is high; the ho
 scheme = "static"
 from = ["test_occ_en*"]
 reason = "the capture enables are set before a pattern and held through it"
+
+# Release 1.1 target: workload power at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 85.0

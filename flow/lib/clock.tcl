@@ -1,5 +1,7 @@
 # Clock tree procedures
 
+source flow/lib/bisect.tcl
+
 # Insertion delay from the pin and spread at the registers of each tree,
 # from the latencies that the constraints' arrival helper measures. The
 # controllers' own flops sit on the pin clocks, ahead of the trees, and are
@@ -26,7 +28,10 @@ proc clock_tree_figures {} {
 # SRAM's clock pin alone, as its cuts fall in gaps between sinks.
 proc tree_sinks {root_inst {macros 0}} {
   set block [ord::get_db_block]
-  set nets [list [[[$block findInst $root_inst] findITerm X] getNet]]
+  set nets {}
+  foreach pin [[$block findInst $root_inst] getITerms] {
+    if {[$pin isOutputSignal]} { lappend nets [$pin getNet] }
+  }
   set sinks {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -80,65 +85,6 @@ proc root_sinks {net} {
     lappend sinks [list $pin $x $y]
   }
   return $sinks
-}
-
-# Split sinks into count groups of about equal size, cutting each set
-# across its longer side. With a capacity, a group may hold up to that many
-# sinks, and a cut moves to the widest gap between sinks that this leaves
-# room for, on either axis, where that gap is at least clock_cut_gap wide.
-# Balanced cuts put sinks from both sides of an SRAM on one net: in probe
-# X9c clk_cmp_group184_leafbuf0 drove bank_dout[31] below u_bank0 and lane
-# 0's base_q[27] and base_q[28] above it, and its split copy reached
-# bank_dout[31] at 160 ps against the clock-path slew limit of 150 ps.
-proc bisect_sinks {sinks count {capacity 0}} {
-  global clock_cut_gap
-  if {$count <= 1} {
-    return [list $sinks]
-  }
-  set total [llength $sinks]
-  set first [expr {$count / 2}]
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set cut [expr {round(double($total) * $first / $count)}]
-
-  # look for a wide gap within the room the capacity gives
-  set best 0
-  # Each group keeps an eighth of the capacity at least: a cut at the
-  # widest gap put u_buf1's clock pin in a group of its own.
-  set least_size [expr {max(1, $capacity / 8)}]
-  if {$capacity > 0 && $capacity * $count >= $total && $least_size * $count <= $total} {
-    set low [expr {max($first * $least_size, $total - ($count - $first) * $capacity)}]
-    set high [expr {min($total - ($count - $first) * $least_size, $first * $capacity)}]
-    set least [expr {round($clock_cut_gap * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    foreach side {1 2} {
-      set along [lsort -integer [lmap sink $sinks {lindex $sink $side}]]
-      for {set index $low} {$index <= $high} {incr index} {
-        set gap [expr {[lindex $along $index] - [lindex $along [expr {$index - 1}]]}]
-        if {$gap >= $least && $gap > $best} {
-          set best $gap
-          set axis $side
-          set cut $index
-        }
-      }
-    }
-  }
-  set sorted [lsort -integer -index $axis $sinks]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first $capacity] \
-    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}] $capacity]]
-}
-
-proc sink_centroid {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
-  }
-  set count [llength $sinks]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 # Each macro's box grown by its halo, in DBU
@@ -366,11 +312,42 @@ proc branch_points {x y parts {fractions {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 1.
 # level's buffers are the taps, one net a group for the leaves. Appends
 # the group nets to the caller's list through nets_var.
 proc trunk_level {clock input x y sinks fanouts level path nets_var} {
-  global clock_tap_buffer clock_group_capacity
+  global clock_tap_buffer clock_group_capacity clock_fanout clock_gate_direct
   upvar 1 $nets_var nets
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set fanouts [lassign $fanouts fanout]
+  # Register-file gates take a tap's place on the last level's driver, as
+  # many as its fanout leaves room for, and the rest join the tap groups.
+  if {![llength $fanouts]} {
+    set gates {}
+    set registers {}
+    foreach sink $sinks {
+      set inst [[lindex $sink 0] getInst]
+      if {![is_clock_gate $inst]} {
+        lappend registers $sink
+      } elseif {![dict exists $::clock_placed_gates [$inst getName]]} {
+        dict set ::clock_placed_gates [$inst getName] 1
+        lappend gates $sink
+      }
+    }
+    set needed [expr {max(1, int(ceil(double([llength $registers]) / $clock_group_capacity)))}]
+    set room [expr {$clock_fanout - min($fanout, $needed)}]
+    if {[llength $gates] && $room > 0} {
+      set taken [lrange $gates 0 [expr {$room - 1}]]
+      set gates [lrange $gates $room end]
+      foreach sink $taken {
+        hang_register_file_gate $clock [[lindex $sink 0] getInst] $input $x $y
+      }
+    }
+    # The gates left over hang on the taps, each in a leaf's place, so each
+    # counts as a leaf's worth of sinks in the cut.
+    set sinks $registers
+    foreach sink $gates {
+      lappend sinks {*}[lrepeat $clock_gate_direct $sink]
+    }
+    set fanout [expr {min($fanout, max(1, int(ceil(double([llength $sinks]) / $clock_group_capacity))))}]
+  }
   set parts [bisect_sinks $sinks $fanout [expr {$clock_group_capacity * [tcl::mathop::* {*}$fanouts]}]]
   # A tap drives its group's leaf buffers, which lie all round the group's
   # centroid, so it sits at the centroid. Halfway from its driver, as the
@@ -429,9 +406,12 @@ proc trunk_level {clock input x y sinks fanouts level path nets_var} {
 # buffer beside the mux drives one branch buffer a region, each branch
 # buffer the buffers of its region's parts, and so on for each fanout in
 # the list; the last level's buffers are the taps, one a group, numbered
-# from 0. Returns the group nets, each with its group's sinks.
+# from 0. A clock gate with more sinks than a group holds is a domain
+# gate: it hangs on the root buffer, drives a buffer of its own and a
+# trunk of its domain's sinks below it, whose taps continue the numbering.
+# Returns the group nets, each with its group's sinks.
 proc build_trunk {mux clock fanouts} {
-  global clock_root_buffer
+  global clock_root_buffer clock_fanout
   set block [ord::get_db_block]
   set driver [$block findInst $mux]
   set root_net [[$driver findITerm X] getNet]
@@ -440,13 +420,188 @@ proc build_trunk {mux clock fanouts} {
   lassign [$driver getLocation] root_x root_y
   set trunk [odb::dbNet_create $block ${clock}_trunk]
   $trunk setSigType CLOCK
-  set sinks [root_sinks $root_net]
+  # A register-file gate counts in the cuts as clock_gate_weight sinks, so
+  # that the gates of one register file spread over several parts.
+  global clock_gate_weight
+  set ::clock_placed_gates {}
+  set sinks {}
+  set domains {}
+  foreach sink [root_sinks $root_net] {
+    set inst [[lindex $sink 0] getInst]
+    if {![is_clock_gate $inst]} {
+      lappend sinks $sink
+    } elseif {[llength [gate_sinks $inst]] > [domain_gate_least]} {
+      lappend domains $inst
+    } else {
+      lappend sinks {*}[lrepeat $clock_gate_weight $sink]
+    }
+  }
   add_clock_buffer $clock_root_buffer [lindex [split $mux .] 0].u_root $root_x $root_y $root_net $trunk
-  puts [format "trunk %s: %d sinks, fanouts %s, %d groups" $clock [llength $sinks] [join $fanouts { x }] \
-    [tcl::mathop::* {*}$fanouts]]
+  puts [format "trunk %s: %d sinks, fanouts %s, %d groups, %d domain gates" $clock [llength $sinks] \
+    [join $fanouts { x }] [tcl::mathop::* {*}$fanouts] [llength $domains]]
   set nets {}
   trunk_level $clock $trunk $root_x $root_y $sinks $fanouts 1 {} nets
+
+  # The largest domains hang on the root buffer beside the branches, and
+  # the rest on the branch buffer nearest their sinks, as fanout allows.
+  set domains [lsort -decreasing -integer -index 1 [lmap gate $domains {list $gate [llength [gate_sinks $gate]]}]]
+  set room [expr {$clock_fanout - [lindex $fanouts 0]}]
+  set loads {}
+  for {set branch 0} {$branch < [lindex $fanouts 0]} {incr branch} {
+    dict set loads $branch [expr {[llength $fanouts] > 1 ? [lindex $fanouts 1] : 0}]
+  }
+  set index 0
+  foreach entry $domains {
+    set gate [lindex $entry 0]
+    if {$index < $room} {
+      build_domain $clock $gate $trunk $root_x $root_y $index nets
+    } else {
+      lassign [sink_centroid [gate_sinks $gate]] center_x center_y
+      set best {}
+      dict for {branch count} $loads {
+        if {$count >= $clock_fanout} continue
+        lassign [[$block findInst ${clock}_branch$branch] getLocation] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $branch $x $y]
+        }
+      }
+      if {![llength $best]} {
+        error "trunk $clock: no root or branch buffer has room for [$gate getName]"
+      }
+      lassign $best distance branch x y
+      dict incr loads $branch
+      build_domain $clock $gate [$block findNet ${clock}_region$branch] $x $y $index nets
+    }
+    incr index
+  }
   return $nets
+}
+
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]
+}
+
+# Sink pins below a clock gate's output, with their positions in DBU
+proc gate_sinks {gate} {
+  return [root_sinks [[$gate findITerm GCLK] getNet]]
+}
+
+# A gate with more sinks than this heads a domain of its own
+proc domain_gate_least {} {
+  global clock_group_capacity
+  return $clock_group_capacity
+}
+
+# Fanouts of a domain's trunk below its gate's buffer: one level of taps,
+# or two levels, each at most the kit's fanout limit
+proc domain_fanouts {count} {
+  global clock_group_capacity clock_fanout clock_domain_fill
+  set taps [expr {max(1, int(ceil(double($count) / ($clock_group_capacity * $clock_domain_fill))))}]
+  if {$taps <= $clock_fanout} {
+    return [list $taps]
+  }
+  set first [expr {int(ceil(double($taps) / $clock_fanout))}]
+  if {$first > $clock_fanout} {
+    error "a domain of $count sinks needs more than two levels"
+  }
+  return [list $first [expr {int(ceil(double($taps) / $first))}]]
+}
+
+# Hang a domain gate on the trunk's root net: the gate sits at the first
+# branch point towards its sinks' centroid and drives a buffer beside it,
+# which drives the domain's own trunk
+proc build_domain {clock gate input x y index nets_var} {
+  global clock_tap_buffer
+  upvar 1 $nets_var nets
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sinks [gate_sinks $gate]
+  set fanouts [domain_fanouts [llength $sinks]]
+  lassign [lindex [branch_points $x $y [list $sinks]] 0] point_x point_y wire
+
+  # move the gate there and feed it
+  set feed [clock_feed $input $x $y $point_x $point_y ${clock}_domain$index]
+  $gate setLocation $point_x $point_y
+  $gate setPlacementStatus PLACED
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+
+  # the gate's buffer, then the domain's trunk
+  set gated [[$gate findITerm GCLK] getNet]
+  set domain [odb::dbNet_create $block ${clock}_domain${index}_root]
+  $domain setSigType CLOCK
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  add_clock_buffer $clock_tap_buffer ${clock}_domainbuf$index $point_x $point_y $gated $domain
+  set first [llength $nets]
+  trunk_level $clock $domain $point_x $point_y $sinks $fanouts 2 [list d$index] nets
+  puts [format "trunk %s: domain %d, %s, %d sinks, fanouts %s, groups %d to %d, gate at %.0f %.0f um" \
+    $clock $index [$gate getName] [llength $sinks] [join $fanouts { x }] $first [expr {[llength $nets] - 1}] \
+    [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+}
+
+# Hang a register-file gate on a trunk level's net in a tap's place, at
+# its registers' centroid. It drives up to clock_gate_direct registers
+# itself, and more through leaf buffers of at most that many each.
+proc hang_register_file_gate {clock gate input x y} {
+  set sinks [gate_sinks $gate]
+  lassign [sink_centroid $sinks] center_x center_y
+  $gate setLocation $center_x $center_y
+  $gate setPlacementStatus PLACED
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  dict lappend ::clock_register_file_gates $clock [$gate getName]
+  gate_leaves $gate
+}
+
+# Give a gate that drives more than clock_gate_direct registers leaf
+# buffers of at most that many each. Returns the number of leaves.
+proc gate_leaves {gate} {
+  global clock_leaf_buffer clock_gate_direct clock_gate_buffer
+  set block [ord::get_db_block]
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] <= $clock_gate_direct} {
+    return 0
+  }
+  # The gate drives one buffer beside it, and the buffer the leaves: the
+  # gate itself, an sg13g2_slgcp_1, drove four leaves of a word at a 0.79 ns
+  # slew in probe X11.
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  set gated [odb::dbNet_create $block ${name}_drive]
+  $gated setSigType CLOCK
+  lassign [$gate getLocation] gate_x gate_y
+  add_clock_buffer $clock_gate_buffer ${name}_buf $gate_x $gate_y [[$gate findITerm GCLK] getNet] $gated
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  set index 0
+  foreach part [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $clock_gate_direct))}]] {
+    lassign [sink_centroid $part] leaf_x leaf_y
+    set leaf [odb::dbNet_create $block ${name}_leaf$index]
+    $leaf setSigType CLOCK
+    foreach sink $part {
+      [lindex $sink 0] connect $leaf
+    }
+    add_clock_buffer $clock_leaf_buffer ${name}_leafbuf$index $leaf_x $leaf_y $gated $leaf
+    incr index
+  }
+  return $index
+}
+
+# Number of a trunk's groups, from its taps' names
+proc trunk_groups {clock} {
+  set count 0
+  while {[[ord::get_db_block] findNet ${clock}_group$count] ne "NULL"} {
+    incr count
+  }
+  if {!$count} {
+    error "trunk $clock has no taps"
+  }
+  return $count
 }
 
 # Move the sinks whose names (without escapes) match a register loop's
@@ -507,13 +662,36 @@ proc join_loop_sinks {nets pattern capacity} {
 # levels of the kit's fanout limit serve 64 sinks. Returns the number of
 # leaves.
 proc build_leaves {clock nets size} {
-  global clock_leaf_buffer
+  global clock_leaf_buffer clock_fanout
   set block [ord::get_db_block]
   set count 0
   foreach name $nets {
     # a group net holds no controller flop, so root_sinks keeps every sink
     set net [$block findNet $name]
-    set sinks [root_sinks $net]
+    # A register-file gate in the group hangs on the tap beside the
+    # leaves, as fanout allows, and drives leaves of its own.
+    set sinks {}
+    set gates {}
+    foreach sink [root_sinks $net] {
+      if {[is_clock_gate [[lindex $sink 0] getInst]]} {
+        lappend gates $sink
+      } else {
+        lappend sinks $sink
+      }
+    }
+    set room [expr {$clock_fanout - int(ceil(double([llength $sinks]) / $size))}]
+    if {[llength $gates] > $room} {
+      lappend sinks {*}[lrange $gates $room end]
+      set gates [lrange $gates 0 [expr {$room - 1}]]
+    }
+    foreach gate $gates {
+      set inst [[lindex $gate 0] getInst]
+      lassign [sink_centroid [gate_sinks $inst]] gate_x gate_y
+      $inst setLocation $gate_x $gate_y
+      $inst setPlacementStatus PLACED
+      gate_leaves $inst
+    }
+    if {![llength $sinks]} continue
     set parts [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $size))}] $size]
     if {[llength $parts] > $size} {
       error "trunk $clock: $name has [llength $sinks] sinks, more than $size leaves of $size"
@@ -565,53 +743,70 @@ proc tree_levels {root_inst} {
   return [list $least $most]
 }
 
-# Latest late arrival in ns of the registers below each tap of a trunk
-proc tap_latest {clock groups} {
+# The cells that head a trunk's groups: its taps, and the register-file
+# gates that this session hung in a tap's place
+proc trunk_heads {clock} {
+  set heads {}
+  for {set index 0} {$index < [trunk_groups $clock]} {incr index} {
+    lappend heads ${clock}_tap$index
+  }
+  if {[info exists ::clock_register_file_gates] && [dict exists $::clock_register_file_gates $clock]} {
+    lappend heads {*}[dict get $::clock_register_file_gates $clock]
+  }
+  return $heads
+}
+
+# Latest late arrival in ns of the registers below each head of a trunk
+proc tap_latest {clock heads} {
   set latest {}
   set names {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     dict set names [string map {\\ {}} [get_full_name [$pin instance]]] [tcl::mathfunc::max {*}[dict values $corners]]
   }
-  for {set index 0} {$index < $groups} {incr index} {
+  foreach head $heads {
     set times {}
-    foreach name [dict keys [tree_sinks ${clock}_tap$index 1]] {
+    foreach name [dict keys [tree_sinks $head 1]] {
       set name [string map {\\ {}} $name]
       if {[dict exists $names $name]} {
         lappend times [dict get $names $name]
       }
     }
     if {![llength $times]} {
-      error "no register found below ${clock}_tap$index, of [dict keys [tree_sinks ${clock}_tap$index 1]]"
+      error "no register found below $head, of [dict keys [tree_sinks $head 1]]"
     }
     lappend latest [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
   }
   return $latest
 }
 
-# Delay the taps of early groups, one buffer in front of a tap at a time,
+# Delay the early groups, one buffer in front of a group's head at a time,
 # until every group's latest register is within tolerance of the latest
 # group's before balancing. The target stays fixed, because a buffer can
 # overshoot by up to half a stage and a moving target then climbs.
-proc balance_trunk {clock groups} {
+proc balance_trunk {clock heads} {
   global clock_delay_buffer clock_balance_tolerance clock_balance_rounds
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set latest [tap_latest $clock $groups]
+    set latest [tap_latest $clock $heads]
     if {$round == 1} {
       set target [tcl::mathfunc::max {*}$latest]
     }
     puts "trunk $clock: round $round, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
     set added 0
-    for {set index 0} {$index < $groups} {incr index} {
-      if {$target - [lindex $latest $index] <= $clock_balance_tolerance} continue
-      set tap [$block findInst ${clock}_tap$index]
-      lassign [$tap getLocation] x y
-      insert_buffer -buffer_cell $clock_delay_buffer -net [[[$tap findITerm A] getNet] getName] \
-        -load_pins [list [get_pins ${clock}_tap$index/A]] -buffer_name ${clock}_delay${index}_$round \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr added
+    set index 0
+    foreach head $heads time $latest {
+      if {$target - $time > $clock_balance_tolerance} {
+        set inst [$block findInst $head]
+        set input [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $clock_delay_buffer -net [[[$inst findITerm $input] getNet] getName] \
+          -load_pins [list [get_pins $head/$input]] -buffer_name ${clock}_delay${index}_$round \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
+      }
+      incr index
     }
     if {!$added} {
       return
@@ -619,7 +814,7 @@ proc balance_trunk {clock groups} {
     detailed_placement
   }
   estimate_parasitics -placement
-  set latest [tap_latest $clock $groups]
+  set latest [tap_latest $clock $heads]
   puts "trunk $clock: after $clock_balance_rounds rounds, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
 }
 
