@@ -33,13 +33,13 @@ set clock_branch_distance 50
 # clock pins are balanced with the registers'.
 set clock_macros_early 0
 # clk_cmp spans the core from a pin on the north edge. Its ungated sinks
-# and register-file gates, about 1,900 and 96, go to 3 regions of 6 parts
-# of 4 groups, and its seven domain gates hang on the root and branch
+# and register-file gates, about 1,900 and 97, go to 3 regions of 7 parts
+# of 3 groups, and its seven domain gates hang on the root and branch
 # buffers with trunks of their own (flow/lib/clock.tcl, build_trunk).
 # clk_cap's trunk splits its sinks into 8 regions of 4 groups, about 39
 # sinks a group. No trunk buffer drives more than the fanout limit. The
 # trunk wires keep the default width and spacing (see flow/8_cts.tcl).
-set clock_trunks {clk_cmp {3 6 4} clk_cap {8 4}}
+set clock_trunks {clk_cmp {3 7 3} clk_cap {8 4}}
 set clock_tap_buffer sg13g2_buf_16
 # Below their taps, the groups get leaf buffers of at most 8 sinks each,
 # at the centroid of their clock pins, in place of the tree builder's
@@ -56,13 +56,16 @@ set clock_group_capacity 64
 set clock_fanout 8
 # A domain's taps are filled to this share of a group's capacity, so that
 # the cuts can follow the gaps between its sinks.
-set clock_domain_fill 0.75
+set clock_domain_fill 0.5
 # A register-file gate drives this many registers itself, and more through
 # leaf buffers of this many each.
 set clock_gate_direct 8
 set clock_gate_buffer sg13g2_buf_16
-# A register-file gate weighs this many sinks in the trunk's cuts.
-set clock_gate_weight 8
+# A register-file gate weighs as many sinks as it clocks in the trunk's
+# cuts, so that the gates of one register file spread over several parts:
+# at a weight of 8, 26 gates were left over for the taps in probe X11, and
+# each such tap's own registers came 0.4 to 0.5 ns before its gates'.
+set clock_gate_weight 32
 set clock_cut_gap 40
 # Register loops whose every path is near the period share one tap, so
 # that the derate on the clock paths below their common point counts on

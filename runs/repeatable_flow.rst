@@ -107,9 +107,54 @@ its own, mirrors, checks the placement and saves the stage's database; the
 Makefile runs it as the second step of each of the two stages, and the
 stages' stamps hash it.
 
-Probe M2 ran ``make gds`` of the fixed flow twice from empty build
-folders that held copies of run G's databases up to ``hold_shift.odb``
-(with their stamps), side by side on cores 0 to 5 and 6 to 11, at the
-flow's four threads (eight in detailed routing). Both repairs wrote
-``repair.odb`` 11b65153f3a825ca, which is run G's, from the same
-``repair_legal.odb`` (36036103eb0b756c).
+Probe M2 ran ``make gds`` of the fixed flow (commit 723e922's repair
+stage) from build folders that held copies of run G's databases up to
+``hold_shift.odb`` with their stamps, at the flow's four threads (eight in
+detailed routing). Two copies started side by side on cores 0 to 5 and 6
+to 11. Both wrote ``repair.odb`` 11b65153f3a825ca from the same
+``repair_legal.odb`` (36036103eb0b756c), and both global routes wrote
+run G's ``groute.odb``; the second copy was then stopped to free its
+cores, since run G's own build folder is the second run to compare with.
+The first ran to the GDS, and every database that it wrote is run G's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Probe M2 and run G (SHA-256, first 16 hex digits)
+   * - ``repair.odb``
+     - 11b65153f3a825ca
+   * - ``groute.odb``
+     - f887ed63dd3a9cb6
+   * - ``route.odb``
+     - 80d1ade310814a1d
+   * - ``eco_shift.odb``
+     - 2b9a438f33295982
+   * - ``eco.odb``
+     - 71477ae97dffb73b
+   * - ``eco2.odb``
+     - 2de8b8e3f3855cf7
+   * - ``eco_hold.odb``
+     - 3e8b48e67011c435
+   * - ``eco3.odb``
+     - dcffb13b98abe299
+   * - ``eco_hold3.odb``
+     - 907ad1b21451568c
+   * - ``final.odb``
+     - 3f219685f113039f
+   * - ``final.v``
+     - 30a5ef688157ecdf
+   * - ``final.def``
+     - 041d312525bd3ce9
+
+The five extractions (``route``, ``eco``, ``eco2``, ``eco_hold`` and
+``eco3`` SPEF) are equal too once their ``*DATE`` line, which holds the
+time of day, is left out; with it every SPEF differs.
+
+Run K's stages up to ``hold_shift.odb`` have run G's hashes, and from that
+database the fixed repair and every stage after it wrote run G's files.
+So a clean rebuild of release 1.0's design with the fixed flow should give
+run G's final database. That is inferred from K and M2; no clean run of
+release 1.0's design with the fix was made, and its views were not built.
+The two clean runs of release 1.1's flow, N1A and N1B, show the repeat from
+synthesis on (section below).

@@ -441,6 +441,44 @@ set stopped [catch {
       dict set summary $clock [lreplace [dict get $summary $clock] 4 4 FAIL]
     }
   }
+
+  # count the functional clock gates as nodes of their trees, and time
+  # their enables for setup and hold as the data pins they are
+  set gate_count {}
+  set gate_setup {}
+  set gate_hold {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} continue
+    if {[lindex [split [$inst getName] .] 0] in $controller_instances} continue
+    set name [$inst getName]
+    set clocks [lmap object [get_property [get_pins $name/CLK] clocks] {get_name $object}]
+    foreach clock $clocks {
+      dict incr gate_count $clock
+      foreach {side store} {max gate_setup min gate_hold} {
+        set slack [get_property [get_pins $name/GATE] slack_$side]
+        if {![string is double -strict $slack]} {
+          fail "$clock gate $name has no $side slack at its enable"
+          continue
+        }
+        if {![dict exists [set $store] $clock] || $slack < [lindex [dict get [set $store] $clock] 0]} {
+          dict set $store $clock [list $slack $name]
+        }
+      }
+    }
+  }
+  foreach clock $tree_clocks {
+    if {![dict exists $gate_count $clock]} {
+      say "$clock has no functional clock gate"
+      continue
+    }
+    lassign [dict get $gate_setup $clock] setup setup_gate
+    lassign [dict get $gate_hold $clock] hold hold_gate
+    say [format "%s: %d functional clock gates; enable setup slack %.3f ns at %s, hold slack %.3f ns at %s" $clock \
+      [dict get $gate_count $clock] $setup $setup_gate $hold $hold_gate]
+    if {$setup < 0 || $hold < 0} {
+      fail [format "%s gate enable misses timing: setup %.3f ns, hold %.3f ns" $clock $setup $hold]
+    }
+  }
 } message]
 
 if {$stopped} {

@@ -332,21 +332,23 @@ proc trunk_level {clock input x y sinks fanouts level path nets_var} {
       }
     }
     set needed [expr {max(1, int(ceil(double([llength $registers]) / $clock_group_capacity)))}]
-    set room [expr {$clock_fanout - min($fanout, $needed)}]
-    if {[llength $gates] && $room > 0} {
-      set taken [lrange $gates 0 [expr {$room - 1}]]
-      set gates [lrange $gates $room end]
-      foreach sink $taken {
-        hang_register_file_gate $clock [[lindex $sink 0] getInst] $input $x $y
-      }
+    set room [expr {max(0, $clock_fanout - $needed)}]
+    set taken [lrange $gates 0 [expr {$room - 1}]]
+    set gates [lrange $gates $room end]
+    foreach sink $taken {
+      hang_register_file_gate $clock [[lindex $sink 0] getInst] $input $x $y
     }
     # The gates left over hang on the taps, each in a leaf's place, so each
-    # counts as a leaf's worth of sinks in the cut.
+    # counts as a leaf's worth of sinks in the cut. The last level takes as
+    # many taps as its sinks need, within the driver's fanout.
     set sinks $registers
     foreach sink $gates {
       lappend sinks {*}[lrepeat $clock_gate_direct $sink]
     }
-    set fanout [expr {min($fanout, max(1, int(ceil(double([llength $sinks]) / $clock_group_capacity))))}]
+    if {![llength $sinks]} {
+      return
+    }
+    set fanout [expr {min($clock_fanout - [llength $taken], max($fanout, int(ceil(double([llength $sinks]) / $clock_group_capacity))))}]
   }
   set parts [bisect_sinks $sinks $fanout [expr {$clock_group_capacity * [tcl::mathop::* {*}$fanouts]}]]
   # A tap drives its group's leaf buffers, which lie all round the group's
@@ -497,9 +499,11 @@ proc domain_gate_least {} {
 # or two levels, each at most the kit's fanout limit
 proc domain_fanouts {count} {
   global clock_group_capacity clock_fanout clock_domain_fill
+  # A domain that fits on one level at most of a group's capacity keeps one
+  # level, with as many taps as the fill asks within the fanout limit.
   set taps [expr {max(1, int(ceil(double($count) / ($clock_group_capacity * $clock_domain_fill))))}]
-  if {$taps <= $clock_fanout} {
-    return [list $taps]
+  if {$taps <= $clock_fanout || $count <= $clock_fanout * $clock_group_capacity * 0.85} {
+    return [list [expr {min($taps, $clock_fanout)}]]
   }
   set first [expr {int(ceil(double($taps) / $clock_fanout))}]
   if {$first > $clock_fanout} {
