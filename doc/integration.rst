@@ -664,3 +664,12 @@ These hand-off points are known weaknesses:
   are optimistic by up to 0.34 ns and their input hold by up to 0.24 ns
   (run G's models, record V3).
 - The IR-drop share of 0.5% is not enforced by a check.
+
+Release 1.1, which gates clk_cmp inside the compute core, is not released,
+and every view and figure on this page is release 1.0's. At the ports
+release 1.1 is cycle-exact to release 1.0, and its test protocol is the
+same: every gate takes ``scan_en`` on its test enable, so a shift clocks
+every scan flop, and in capture the functional enables decide, as they do
+in the function. Its views will change with its layout (clock latency and
+the models' arcs), and a chip that moves to release 1.1 takes its views
+with it.

@@ -366,10 +366,13 @@ cycles for each of its 24 RSQRT, 2 LOG2 and 16 RECIP operations. The factor
 row is clocked through the Cholesky step and the 25 cycles in which it comes
 to rest. The other register-file words are clocked only in the cycles that
 write them: a numerator row ``i`` in ``i`` cycles, a tap, an ``R`` and its
-exponent once a burst. The gates add at most 358 ``sg13g2_slgcp_1`` cells
-(one for each eight register-file flops, and seven domain gates) at the
-4.1 uW of run G's clk_cmp controller gate, and seven ``sg13g2_buf_16`` at the
-mean power of a run G tap (30.2 uW).
+exponent once a burst. The estimate was made before the RTL and counts at
+most 358 ``sg13g2_slgcp_1`` cells (one for each eight register-file flops,
+and seven domain gates) at the 4.1 uW of run G's clk_cmp controller gate,
+and seven ``sg13g2_buf_16`` at the mean power of a run G tap (30.2 uW). The
+RTL has 104 gates, and the tree gives each its ``sg13g2_buf_16``. A
+register-file gate's buffer switches only while its gate is open, so the
+figures below leave the 97 of them out.
 
 .. list-table::
    :header-rows: 1

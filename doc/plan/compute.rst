@@ -681,9 +681,9 @@ registers behind each gate form its gating domain:
      - A report is being written, either in the report step or for a
        retired descriptor, until its last write into ``u_rpt``
    * - Register files
-     - ``factor_row``, ``numerators``, ``recips`` with ``back_amount``, and
-       ``taps`` (2,808 flops at three lanes), one gate for each written word
-       or group of words
+     - ``factor_row``, ``numerators``, ``recips`` with ``back_amount``,
+       ``taps`` and ``corner`` (2,840 flops at three lanes), one gate for
+       each written word, 97 gates
      - The word's own write enable. ``factor_row`` has none, because it
        shifts in every cycle of the Cholesky step and comes to rest within
        about 25 cycles after it, so its gate is open for that time.

@@ -512,9 +512,11 @@ proc domain_fanouts {count} {
   return [list $first [expr {int(ceil(double($taps) / $first))}]]
 }
 
-# Hang a domain gate on the trunk's root net: the gate sits at the first
-# branch point towards its sinks' centroid and drives a buffer beside it,
-# which drives the domain's own trunk
+# Hang a domain gate on a trunk net beside its driver at x y: the gate
+# drives a buffer beside it, which drives the domain's own trunk. At the
+# first branch point towards its sinks, each gate of probe N1 hung 300 to
+# 750 um from the root buffer, and the routed ECO gave every one a clock
+# buffer of its own in front of it.
 proc build_domain {clock gate input x y index nets_var} {
   global clock_tap_buffer
   upvar 1 $nets_var nets
@@ -522,15 +524,15 @@ proc build_domain {clock gate input x y index nets_var} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set sinks [gate_sinks $gate]
   set fanouts [domain_fanouts [llength $sinks]]
-  lassign [lindex [branch_points $x $y [list $sinks]] 0] point_x point_y wire
+  set point_x $x
+  set point_y $y
 
-  # move the gate there and feed it
-  set feed [clock_feed $input $x $y $point_x $point_y ${clock}_domain$index]
+  # move the gate beside its driver and feed it
   $gate setLocation $point_x $point_y
   $gate setPlacementStatus PLACED
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $feed
+  $clock_pin connect $input
 
   # the gate's buffer, then the domain's trunk
   set gated [[$gate findITerm GCLK] getNet]
@@ -547,13 +549,13 @@ proc build_domain {clock gate input x y index nets_var} {
     [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
 }
 
-# Hang a register-file gate on a trunk level's net in a tap's place, at
-# its registers' centroid. It drives up to clock_gate_direct registers
-# itself, and more through leaf buffers of at most that many each.
+# Hang a register-file gate on a trunk level's net in a tap's place,
+# beside the net's driver at x y. It drives up to clock_gate_direct
+# registers itself, and more through a buffer beside it and leaf buffers
+# of at most that many each.
 proc hang_register_file_gate {clock gate input x y} {
   set sinks [gate_sinks $gate]
-  lassign [sink_centroid $sinks] center_x center_y
-  $gate setLocation $center_x $center_y
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
@@ -688,10 +690,10 @@ proc build_leaves {clock nets size} {
       lappend sinks {*}[lrange $gates $room end]
       set gates [lrange $gates 0 [expr {$room - 1}]]
     }
+    lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
     foreach gate $gates {
       set inst [[lindex $gate 0] getInst]
-      lassign [sink_centroid [gate_sinks $inst]] gate_x gate_y
-      $inst setLocation $gate_x $gate_y
+      $inst setLocation $tap_x $tap_y
       $inst setPlacementStatus PLACED
       gate_leaves $inst
     }
@@ -700,7 +702,6 @@ proc build_leaves {clock nets size} {
     if {[llength $parts] > $size} {
       error "trunk $clock: $name has [llength $sinks] sinks, more than $size leaves of $size"
     }
-    lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
     set index 0
     foreach part $parts {
       lassign [sink_centroid $part] x y

@@ -511,9 +511,10 @@ proc move_far_clock_sinks {far_um near_um} {
       set load [$pin getInst]
       # only a buffer's net can take a register: an inverter's carries the
       # inverted clock (run A stopped here reading an inverter's pin X)
+      # A clock gate is a node of the tree, placed beside its driver.
       if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
         lappend buffers $load
-      } elseif {[[$load getMaster] isSequential]} {
+      } elseif {[[$load getMaster] isSequential] && ![regexp {^sg13g2_s?lgcp} [[$load getMaster] getName]]} {
         lappend registers $pin
       }
     }

@@ -176,7 +176,9 @@ proc build_reset_tree {instance} {
   reset_buffer [lindex $reset_buffers 0] ${instance}_reset_root $x $y $net $root
   set added [expr {1 + [reset_level $root $x $y $sinks ${instance}_reset 1]}]
 
-  # keep the tree from the repairs
+  # connect the new buffers' supplies, then keep the tree from the repairs
+  # A dont_touch instance takes no new connection, global_connect's neither.
+  global_connect
   $net setDoNotTouch 1
   foreach buffer [lindex [buffered_loads $net] 1] {
     $buffer setDoNotTouch 1

@@ -19,6 +19,24 @@ explains the colours.
 
 ## State
 
+Release 1.0 (commit 42d18dc) is signed off on run G's build. Release 1.1
+adds functional clock gates on clk_cmp and is not released. Its RTL, the
+lockstep check against release 1.0, the gated clock trunk, the reset
+trees, the delay mapping of the square root's digit loop and the 85 mW
+power goal have landed. RUN_N1_SUMMARY
+
+| Release | Commit | State | Rebuild |
+|---|---|---|---|
+| 1.0 | 42d18dc (tag `release-1.0`) | signed off: `--release` on run G's build ended in SIGNOFF PASS (run R) | `git checkout 42d18dc`, then `make signoff`. A clean rebuild (run K) passed every check of the design and failed `rebuilt` and `record`, because that flow's cell mirroring does not repeat (section Release 1.0). `views/` at that commit holds run G's build. |
+| 1.1 | not yet | in progress: clock gating on clk_cmp | |
+
+The open items are the rows of `signoff/pending`: the lane bands, the
+power goal, which no gated sign-off run has measured yet, and the
+mutants of release 1.1 at the release bars (the default draw catches 13 of
+20 in control logic against 14; `tb/README.rst`).
+
+### Release 1.0, run G
+
 RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result.
@@ -67,15 +85,15 @@ the floorplan check notes but does not fail, stay open in
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
 | Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | G, `scripts/bus_latency_sim.sh` |
 
-Open items are the rows of `signoff/pending`: only the lane bands. The
-cell count is 2.9 times the planned 32,000 and 3% under the size check's
-ceiling. The bench's survivors and what it does not check are listed in
+At release 1.0 the only open item was the lane bands. The cell count is
+2.9 times the planned 32,000 and 3% under the size check's ceiling. The bench's survivors and what it does not check are listed in
 `tb/README.rst`.
 
 Probe H ran the same flow with the square root's digit loop mapped for
 delay with the additions (record "Mapping the accumulations apart (S3)", section "The square root's digit loop (L1)"):
 setup +0.057 ns at sign-off's timing, with the loop no longer among the
-worst paths. It is not in the release, and its drc was not run.
+worst paths. It is not in release 1.0, and its drc was not run; the flow
+takes it from commit a978b59 on, for release 1.1.
 
 ## Release 1.0
 
@@ -179,11 +197,19 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, floorplan and scan targets), builds the clock tree and shows that
 each own check fails on its bad input, runs the scan shift simulation on the
 placed netlist with its bad input, and runs `signoff run --early` on the
-placed database. It ends with a line `N passed, N failed`.
+placed database. Beside the flow it runs the lockstep check against release
+1.0 (`make lockstep`, `scripts/lockstep_sim.sh`, `tests/lockstep/README.rst`)
+and shows that it fails with one gate's enable a cycle late (`make
+lockstep-fails`); the lockstep check needs a clone with the history back to
+commit 42d18dc. It ends with a line `N passed, N failed`.
 
 CI aims at 20 minutes and takes 17 to 25, depending on the cores that it
-gets; the last two runs took about 25, over the aim, and no step was cut
-to bring it back. The function sign-off runs beside the flow, and the checks on the
+gets. The flow step's growth from 584 s at 48613f8 to 880 s at 76f8799
+came from the load on the machine, not from the flow: probe Q1 ran both
+commits' flow steps side by side under one load, and they took 1,203 s and
+1,194 s (record "CI time: Q1"). From a77d45e make runs the constraint
+checks beside the detailed placement and the own checks' bad inputs side by
+side; no check was cut. The function sign-off runs beside the flow, and the checks on the
 placed design run side by side. `.ci/run` in a fresh clone with an empty
 `HOME`, pinned to the cores that the table gives (four where it names
 none) while flow runs used others, gave:
