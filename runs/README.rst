@@ -739,6 +739,17 @@ The die column gives the die outline.
      - not measured
      - 93,198
      - 2,657.28 x 1,659.42
+   * - N1A, N1B
+     - a978b59
+     - release 1.1's first clean runs, side by side: byte-identical to the final database
+     - routed (GDS, views)
+     - clk_cmp -0.274 (flow's estimate after the third ECO)
+     - not recorded
+     - 0.031 (flow's estimate)
+     - 0
+     - not measured
+     - 93,768
+     - 2,657.28 x 1,659.42
    * - Q1
      - 48613f8 and 76f8799
      - CI's flow through placement of both commits side by side, four cores each
@@ -800,7 +811,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``gated_tree.rst`` (X10 and X11: reset trees and the gated clk_cmp trunk) and ``ci_time.rst`` (Q1: CI's flow step at two commits) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``gated_tree.rst`` (X10 and X11: reset trees and the gated clk_cmp trunk) and ``run_n1.rst`` (N1A and N1B: release 1.1's first clean runs, and their repeat) and ``ci_time.rst`` (Q1: CI's flow step at two commits) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their

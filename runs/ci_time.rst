@@ -50,3 +50,21 @@ constraints beside the detailed placement, and ``make -j4 check-fails``,
 whose constraint, layout and floorplan cases run while the clock tree is
 built. No check was taken out. The lockstep check against release 1.0
 (about two minutes on two cores) runs beside the flow step.
+
+CI at the release 1.1 commits, each ``.ci/run`` in a fresh clone with an
+empty ``HOME`` at low priority beside the N1 runs:
+
+- a77d45e failed the flow step: ``check_layout`` found 1,136 supply pins of
+  the reset trees' buffers on no net (fixed in 87d75f8).
+- 87d75f8, first run, on cores 0 to 5: 12 passed, 1 failed in 67 min 46 s.
+  ``signoff --early`` stopped at once, because its output folder held
+  files of the a77d45e run, which had been stopped but whose background
+  steps went on writing into the build folder made afresh for this run.
+  The own checks' bad inputs took 1,266 s there.
+- 87d75f8, second run, in another folder on cores 0 to 6: 13 passed in
+  34 min 21 s (flow step 1,737 s, function sign-off 1,016 s, lockstep
+  461 s, own checks' bad inputs 306 s, scan shift 141 s, ``signoff
+  --early`` 96 s).
+
+Neither run had the machine to itself, so they show that CI passes, not
+how long it takes alone; that was not measured at these commits.

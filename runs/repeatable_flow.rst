@@ -157,4 +157,4 @@ So a clean rebuild of release 1.0's design with the fixed flow should give
 run G's final database. That is inferred from K and M2; no clean run of
 release 1.0's design with the fix was made, and its views were not built.
 The two clean runs of release 1.1's flow, N1A and N1B, show the repeat from
-synthesis on (section below).
+synthesis on (record "Runs N1A and N1B: release 1.1's first clean runs").

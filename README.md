@@ -23,7 +23,13 @@ Release 1.0 (commit 42d18dc) is signed off on run G's build. Release 1.1
 adds functional clock gates on clk_cmp and is not released. Its RTL, the
 lockstep check against release 1.0, the gated clock trunk, the reset
 trees, the delay mapping of the square root's digit loop and the 85 mW
-power goal have landed. RUN_N1_SUMMARY
+power goal have landed. Its first two clean runs, N1A and N1B at commit
+a978b59, built byte-identical databases from synthesis to the final
+database side by side (record "Runs N1A and N1B"). They missed the clock
+insertion limit on their extraction, left the reset trees' buffers
+without supplies, and went through no sign-off; the trunk and the reset
+trees were mended after them (commit 87d75f8), and no sign-off run of
+release 1.1 has been made.
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
@@ -118,7 +124,11 @@ repair after the clock tree, whose cell mirroring gave another result in
 each run (record "Repeatable flow: K, M1 and M2"). The release stands on
 run G's build, whose views are in `views/` and which passes `--release`
 (run R below); release 1.0's flow does not rebuild those views byte for
-byte, and the fix is in the flow after it.
+byte. The fix is in the flow after it (commit 723e922): mirroring in a
+session of its own. From run G's `hold_shift.odb`, which K also built,
+the fixed repair and every stage after it wrote run G's files, its final
+database included (probe M2); a clean rebuild of release 1.0's design with
+the fixed flow was not run.
 
 The release commit is 42d18dc. It holds run G's rebuilt views in `views/`
 and run G's recorded figures in `runs/signoff.csv`, and its flow is that of
@@ -226,6 +236,7 @@ none) while flow runs used others, gave:
 | eec185b | 12 passed | 22 min 33 s, on six cores beside a probe's detailed route | 802 s | 346 s | 544 s | 180 s in turn, beside the rest | 183 s |
 | 42d18dc | 12 passed | 25 min 17 s, on six cores beside run G's own checks and run R | 922 s | 410 s | 587 s | 217 s in turn, beside the rest | 230 s |
 | 76f8799 | 12 passed | 24 min 47 s, on eight cores with nothing beside it | 880 s | 316 s | 600 s | 199 s in turn, beside the rest | 123 s |
+| 87d75f8 | 13 passed (the lockstep check, 461 s, beside the flow) | 34 min 21 s, on seven cores at low priority beside the ECO rounds of N1A and N1B | 1,737 s | 1,016 s | 306 s, the parts side by side | 141 s in turn, beside the rest | 96 s |
 
 At 7e9107d the broken chain no longer waits for the own checks, which
 saves its 93 s; the flow step took 96 s longer there because the flow run
