@@ -25,9 +25,10 @@ lockstep check against release 1.0, the gated clock trunk, the reset
 trees, the delay mapping of the square root's digit loop and the 85 mW
 power goal have landed. Its first two clean runs, N1A and N1B at commit
 a978b59, built byte-identical databases from synthesis to the final
-database side by side (record "Runs N1A and N1B"). They missed the clock
-insertion limit on their extraction, left the reset trees' buffers
-without supplies, and went through no sign-off; the trunk and the reset
+database side by side (record "Runs N1A and N1B"). Their clk_cmp groups'
+mean arrivals on the flow's extraction reached 2.76 ns, over the insertion
+limit of 2.7 ns, their reset trees' buffers had no supplies, and they went
+through no sign-off; the trunk and the reset
 trees were mended after them (commit 87d75f8), and no sign-off run of
 release 1.1 has been made.
 
