@@ -28,7 +28,9 @@ MODES := func shift capture
 SDC := $(MODES:%=constraints/%.sdc) constraints/scan_chains.tcl
 
 # stage inputs, whose checksums decide whether a stage runs again
-synth_inputs := flow/1_synth.tcl $(filter-out flow/lib/layer_rc.tcl,$(SETUP)) design.json $(RTL_FILES)
+# Synthesis takes only the file list from design.json, and its stamp holds
+# those names, so a change to the bench's runs there rebuilds nothing.
+synth_inputs := flow/1_synth.tcl $(filter-out flow/lib/layer_rc.tcl,$(SETUP)) $(RTL_FILES)
 floorplan_inputs := flow/2_floorplan.tcl $(SETUP) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BUILD)/synth.v
 scan_inputs := flow/3_scan.tcl $(SETUP) flow/lib/scan.tcl $(BUILD)/floorplan.odb
 grid_inputs := flow/4_grid.tcl $(SETUP) $(BUILD)/scan.odb
