@@ -307,14 +307,12 @@ TNS and hold WNS and TNS are equal.
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The standalone SDCs keep this as a ``-reference_pin``, the clock
-pin of the register nearest the mean, chosen at the slow corner:
-``bufa_addr[1]$_DFF_P_/CLK`` for clk_cap, ``bank_dout[13]$_DFF_P_/CLK``
-for clk_cmp, ``cfg_h_addr[3]$_DFFE_PP_/CLK`` for hclk (and for scan_clk
-in capture), and ``u_cmp.g_lane[0].u_lane.term_q[30]$_DFF_P_/CLK`` for
-scan_clk in shift. These pins exist only in the flat netlist. Around the
-models, count your budgets from the clock edge at the block's pin. Every
-minimum input and output delay is 0. Every port is driven by a sg13g2_buf_4
-and loaded with 10 fF.
+pin of the register nearest the mean, chosen at the slow corner for each
+clock of the mode. Each SDC names its own reference pins, which can change
+when the views are rebuilt from a new layout. These pins exist only in the
+flat netlist. Around the models, count your budgets from the clock edge at
+the block's pin. Every minimum input and output delay is 0. Every port is
+driven by a sg13g2_buf_4 and loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1

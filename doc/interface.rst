@@ -190,7 +190,8 @@ domain is in reset also gets an ERROR response, without waiting.
      - Preamble store window, 256 words, data in [15:0]
    * - 0x800 - 0xBFC
      - clk_cmp
-     - Report window, four slots of 64 words
+     - Report window, four slots of 64 words. Read-only. A write is answered
+       OKAY and ignored.
 
 Registers
 ---------
@@ -252,9 +253,10 @@ Report
 ------
 
 The report buffer holds four slots of 64 words. Slot ``s`` is at
-``0x800 + 256 s``. The compute side fills the slots in the order 0, 1, 2, 3, 0
-and raises the slot's ready bit. Software reads the slot and then releases it,
-and the slot is reused only after its release.
+``0x800 + 256 s``. The compute side fills the slots in the order 0, 1, 2, 3, 0,
+starting at slot 0 after a compute reset, and raises the slot's ready bit.
+Software reads the slot and then releases it, and the slot is reused only
+after its release.
 
 .. list-table::
    :header-rows: 1

@@ -231,7 +231,9 @@ The compute side takes one full buffer at a time. When it finds both
 buffers full, it takes the one it did not take last, and buffer 0 first
 after a compute reset. Reports therefore come in the order in which the
 buffers are taken, which is the order of the bursts' ends as long as the
-compute side keeps up.
+compute side keeps up. The compute side releases a buffer (lowers its
+``buf_held``) at the end of the equalization step, before it writes the
+report.
 
 Retired descriptors have a crossing of their own into the report writer. The
 report writer serves it during an analysis as well as between analyses, so a

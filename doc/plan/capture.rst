@@ -49,8 +49,10 @@ Time counter
 The time counter counts symbol periods of 16 clk_cap cycles in 16 bits. A
 pulse on ``desc_time_sync`` clears it and marks the time valid. A sample or a
 descriptor taken k cycles after the cycle of the pulse (k = 0 in that cycle)
-has the time floor(k / 16) mod 65,536. Every comparison of two times below is
-the 16-bit difference read as a signed number.
+has the time floor(k / 16) mod 65,536. Every rule below on a time compares
+the 16-bit difference of that time and the descriptor's start time S, read
+as a signed number, with a constant. A time later than S + 8, for example,
+is one whose difference from S is over +8.
 
 Descriptors
 ~~~~~~~~~~~
@@ -86,8 +88,10 @@ Capture of a burst
 A burst goes through these steps. S is the descriptor's start time, T the
 time of the matching flag, and P the first preamble sample.
 
-1. When the time reaches S - 18, the pre-roll opens. The entry claims a free
-   buffer and its writer, and the writer starts to write every sample of the
+1. When the time reaches S - 18, the pre-roll opens. The entry claims a
+   buffer and its writer. It gets a buffer that is free when its writer
+   starts (see `Sizes and margins`_), also one that a retirement freed
+   earlier in that symbol period. The writer writes every sample of the
    entry's channel into the buffer as a 512-word ring. The ring starts at
    address 0 and advances by one for every sample.
 2. A burst-start flag on the channel at a time T with \|T - S\| <= 8 matches
@@ -175,11 +179,12 @@ Special cases
 Matching
 ~~~~~~~~
 
-Only an entry whose pre-roll has opened can match. Of two entries of the
-same channel that both match a flag, the older one takes it and the younger
-one stays queued. A flag that matches no entry is ignored. A flag on a
-channel whose burst is already being captured is compared with the queue
-only and does not disturb the capture.
+Only an entry whose pre-roll has opened can match. A flag matches only
+entries whose descriptors were taken in an earlier cycle than its sample.
+Of two entries of the same channel that both match a flag, the older one
+takes it and the younger one stays queued. A flag that matches no entry is
+ignored. A flag on a channel whose burst is already being captured is
+compared with the queue only and does not disturb the capture.
 
 No-show
 ~~~~~~~
@@ -200,11 +205,11 @@ A matched burst is not captured, and its entry is retired with status 1
   matched.
 
 The correlator is busy from a match until it has reported P, about 40
-symbols later. A buffer that becomes free after an entry's pre-roll has
-opened is not given to that entry, because its pre-roll would be incomplete.
-A descriptor taken at a time later than S - 19 is too late for the pre-roll
-(see `Sizes and margins`_). It gets no buffer, and it is retired as busy if
-its flag comes and as a no-show if not.
+symbols later. A buffer that becomes free after the entry's writer would
+have started is not given to that entry, because its pre-roll would be
+incomplete. A descriptor taken at a time later than S - 19 is too late for
+the pre-roll (see `Sizes and margins`_). It gets no buffer, and it is
+retired as busy if its flag comes and as a no-show if not.
 
 Bad fields
 ~~~~~~~~~~
@@ -217,7 +222,8 @@ field) if any of these holds:
 - offset plus preamble length is over 2,048,
 - modulation is 6 or 7.
 
-The bad descriptor occupies a queue entry until its retirement is sent.
+A descriptor with a bad field gets status 3 whatever its start time. It
+occupies a queue entry until its retirement is sent.
 
 Retirements
 ~~~~~~~~~~~
@@ -228,9 +234,11 @@ the synchronized ``retire_ack`` is low. Its record is then copied into the
 retire register, ``retire_req`` rises and the slot is freed. ``retire_req``
 falls when the synchronized ``retire_ack`` is seen high. ``retire_ack``
 passes through a ``sync_2ff`` that resets to 1, so after a capture reset no
-retirement is sent until the acknowledge has been read low. A slow report
-writer therefore holds retirements back in the queue, and a full queue lowers
-``desc_ready``, but no retirement is lost.
+retirement is sent until the acknowledge has been read low. The report
+writer acknowledges a retirement once its report is written, so while every
+report slot is full one retirement waits in the retire register. A slow
+report writer therefore holds the later retirements back in the queue, and a
+full queue lowers ``desc_ready``, but no retirement is lost.
 
 =========  ==========================================================
 Bits       ``retire_record`` field
@@ -299,7 +307,9 @@ effects:
 
 Every capture register with a reset is cleared as soon as the reset is
 asserted, so a pulse of one clk_cap cycle is enough for the capture domain.
-The first configuration access after the reset ends is served normally.
+A configuration access on the first two hclk edges after ``rst_cap_n`` rises
+gets an ERROR response (see `Register and configuration bridges`_), and later
+ones are served normally.
 
 Host and hardware on the preamble store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +338,9 @@ the cycle after its grant, and a store read two cycles after its grant.
 =======  ==============  ======  ==================================================
 haddr    Name            Access  Fields
 =======  ==============  ======  ==================================================
-0x200    CAP_CTRL        RW      [0] enable, reset 0
+0x200    CAP_CTRL        RW      [0] enable, reset 0. Clearing it only stops the
+                                 taking of descriptors. Queued descriptors and a
+                                 capture in progress go on and get their reports.
 0x204    CAP_STATUS      RO      see below
 0x208    CAP_TIME        RO      [15:0] time counter
 0x20C    CAP_ACCEPTED    RO      [15:0] descriptors taken

@@ -620,10 +620,10 @@ Compute registers
      - ``CMP_STATUS``
      - RO
      - [0] analysis in progress, [1] buffer of the current or last analysis,
-       [2] last analysis failed its fit, [7:4] step (0 idle, 1 normal
-       equations, 2 normalization, 3 Cholesky, 4 back substitution, 5
-       equalization, 6 MER, 7 group delay, 8 report), [11:8] ``slot_ready``,
-       [14:12] LANES
+       [2] last analysis failed its fit ([2:1] reset 0), [7:4] step (0 idle,
+       1 normal equations, 2 normalization, 3 Cholesky, 4 back substitution,
+       5 equalization, 6 MER, 7 group delay, 8 report), [11:8]
+       ``slot_ready``, [14:12] LANES
    * - 0x104
      - ``CMP_CONFIG``
      - RW
@@ -631,7 +631,7 @@ Compute registers
    * - 0x108
      - ``CMP_CYCLES``
      - RO
-     - [15:0] cycle count of the last analysis
+     - [15:0] cycle count of the last analysis, reset 0
    * - 0x10C
      - ``CMP_REPORTS``
      - RO
