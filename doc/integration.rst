@@ -665,8 +665,11 @@ These hand-off points are known weaknesses:
 
 Release 1.1, which gates clk_cmp inside the compute core, is not released,
 and every view and figure on this page is release 1.0's. At the ports
-release 1.1 is cycle-exact to release 1.0, and its test protocol is the
-same: every gate takes ``scan_en`` on its test enable, so a shift clocks
+release 1.1 is cycle-exact to release 1.0 but for one case: after a host
+reset that meets a transfer that a bridge's far half has taken, release 1.0
+can finish that transfer with the address or data of a later access and
+answer the later access with it. Release 1.1 finishes the old transfer with
+its own fields and holds the later access (``hreadyout`` low) until then. Its test protocol is the same: every gate takes ``scan_en`` on its test enable, so a shift clocks
 every scan flop, and in capture the functional enables decide, as they do
 in the function. Its views will change with its layout (clock latency and
 the models' arcs), and a chip that moves to release 1.1 takes its views

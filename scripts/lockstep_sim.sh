@@ -4,12 +4,14 @@
 set -u
 
 usage() {
-  echo "usage: scripts/lockstep_sim.sh [--bad-enable [--gate [MODULE.]INSTANCE]] [--case NAME]... [--out DIR] [--jobs N]"
+  echo "usage: scripts/lockstep_sim.sh [--bad-enable [--gate [MODULE.]INSTANCE]] [--release-bridge] [--case NAME]... [--out DIR] [--jobs N]"
   echo "  --bad-enable     delay one clock gate's enable by a cycle in a copy of the working RTL"
   echo "                   and pass only if the outputs then differ from release 1.0"
   echo "  --gate GATE      clock_gate instance to delay, optionally after its module's name"
   echo "                   (default: the first u_clock_gate* in file order, else u_gate of the"
   echo "                   clock controllers)"
+  echo "  --release-bridge compare with release 1.0's own bridge, whose answers after a host"
+  echo "                   reset that meets a far transfer differ from the working tree's"
   echo "  --case NAME      run only this case (a bench run such as test=workload, or an own run"
   echo "                   such as own:release_idle), may be repeated"
   echo "  --out DIR        folder for sources, builds and logs (default build/lockstep)"
@@ -18,6 +20,7 @@ usage() {
 
 release=42d18dc
 bad_enable=0
+release_bridge=0
 gate=
 cases=()
 out=build/lockstep
@@ -26,6 +29,7 @@ jobs=2
 while [ $# -gt 0 ]; do
   case "$1" in
     --bad-enable) bad_enable=1; shift ;;
+    --release-bridge) release_bridge=1; shift ;;
     --gate)       gate=$2; shift 2 ;;
     --case)       cases+=("$2"); shift 2 ;;
     --out)        out=$2; shift 2 ;;
@@ -127,6 +131,18 @@ mkdir -p "$out/release" "$out/working" "$out/logs" || exit 2
 if ! git archive "$release" rtl design.json | tar -x -C "$out/release"; then
   echo "lockstep_sim: FAIL, git archive of $release did not unpack"
   exit 2
+fi
+
+# give release 1.0 the working tree's bridge
+# The bridge's host-reset mend changes what the ports answer after a host
+# reset that meets a far transfer, and it has no clock gate, so the
+# reference takes it and the comparison still judges the gates alone.
+if [ "$release_bridge" -eq 0 ]; then
+  if ! cp rtl/reg_bridge.sv "$out/release/rtl/reg_bridge.sv"; then
+    echo "lockstep_sim: FAIL, cannot copy rtl/reg_bridge.sv into the release copy"
+    exit 2
+  fi
+  echo "lockstep_sim: release 1.0 RTL with the working tree's rtl/reg_bridge.sv"
 fi
 if ! working_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); then
   echo "lockstep_sim: FAIL, cannot read the file list of design.json"

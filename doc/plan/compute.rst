@@ -646,9 +646,12 @@ Clock gating
 
 From release 1.1 on, clk_cmp is gated inside ``cmp_core``, so that a unit
 of the compute side is clocked only while it works. The gates change nothing
-of the function. At its ports release 1.1 is cycle-exact to release 1.0:
-every output equals release 1.0's in every cycle for the same inputs, so an
-analysis takes exactly the cycles of the schedule above.
+of the function. At its ports release 1.1 is cycle-exact to release 1.0
+with the bridges' host-reset mend (see the host section, "Register and
+configuration bridges"): every output equals that design's in every cycle
+for the same inputs, so an analysis takes exactly the cycles of the schedule
+above. Release 1.0 itself answers differently only after a host reset that
+meets a transfer that a far half has taken.
 
 Every gate is a ``clock_gate`` wrapper on ``sg13g2_slgcp_1``. The gate
 instances are named ``u_clock_gate*`` and their enables ``*_clock_en``. The
@@ -756,9 +759,9 @@ bridges run on clk_cap and hclk, which release 1.1 does not gate.
 
 You verify the gating with the released bench, its data and its twelve runs,
 which stay exactly as released, and with the lockstep check
-(``scripts/lockstep_sim.sh``). The check runs release 1.0's RTL and release
-1.1's side by side on the same inputs and compares every output in every
-cycle, on the bench's cases and on cases that the bench lacks: a report slot
+(``scripts/lockstep_sim.sh``). The check runs release 1.0's RTL, with the
+working tree's bridge, and release 1.1's side by side on the same inputs and
+compares every output in every cycle, on the bench's cases and on cases that the bench lacks: a report slot
 released while the compute side idles, a slot freed while all four are full
 and a report waits, and a compute reset in each step. It must fail on a gate
 whose enable is one cycle late. With ``--bad-enable`` the script delays
