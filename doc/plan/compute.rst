@@ -757,8 +757,8 @@ These parts of the compute side stay ungated:
 The capture side, the bus stages, the AHB slave and the host halves of the
 bridges run on clk_cap and hclk, which release 1.1 does not gate.
 
-You verify the gating with the released bench, its data and its twelve runs,
-which stay exactly as released, and with the lockstep check
+You verify the gating with the bench, its data and its twelve runs, and with
+the lockstep check
 (``scripts/lockstep_sim.sh``). The check runs release 1.0's RTL, with the
 working tree's bridge, and release 1.1's side by side on the same inputs and
 compares every output in every cycle, on the bench's cases and on cases that the bench lacks: a report slot
