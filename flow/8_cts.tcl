@@ -117,6 +117,11 @@ dict for {mux clock} $clock_roots {
     balance_trunk $clock [trunk_heads $clock]
   }
 }
+dict for {mux clock} $clock_roots {
+  if {[dict exists $clock_leaf_margins $clock]} {
+    balance_leaves $clock [dict get $clock_leaf_margins $clock] $clock_balance_rounds
+  }
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -88,6 +88,11 @@ set clock_split_buffer sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_4
 set clock_balance_tolerance 0.07
 set clock_balance_rounds 6
+set clock_balance_overshoot 0.02
+
+# Leaves more than this below the clock's latest register get delay
+# buffers after the trunk's balancing, about one buf_4 stage.
+set clock_leaf_margins {clk_cmp 0.12}
 
 # scan_clk's delay into the hclk tree (see 9_hold_shift.tcl)
 set hclk_delay_cell sg13g2_dlygate4sd3_1

@@ -336,8 +336,14 @@ the nearest such point towards its driver. Each tap drives leaf buffers
 (``sg13g2_buf_8``) of at most 8 sinks each, at the centroid of their clock
 pins, so that no clock buffer drives more than Liberty's fanout limit of 8.
 A group whose latest register is more than 0.07 ns early gets an
-``sg13g2_buf_4`` in front of its tap, in up to four rounds, and the routed
-ECO balances the groups again on the extraction. The trunk wires keep the
+``sg13g2_buf_4`` in front of its tap, in up to six rounds, and a buffer that
+takes its group more than 0.02 ns past the latest group is taken out again.
+clk_cmp's leaves are then balanced the same way: a leaf buffer, or a gate
+that drives its registers directly, whose latest register is more than
+0.12 ns below the tree's latest gets an ``sg13g2_buf_4`` in front of it. A
+group can hold both ungated registers and register-file gates, whose
+registers come a gate and a leaf buffer later, and only the leaf step sees
+that. The routed ECO balances the groups again on the extraction. The trunk wires keep the
 default width and spacing: in P12 a rule of twice the width and spacing
 left a branch net open at routing. hclk's tree is built by the tree builder
 from the mux's root net (``hclk_root``).

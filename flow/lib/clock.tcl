@@ -784,31 +784,79 @@ proc tap_latest {clock heads} {
   return $latest
 }
 
+# The cell that drives an instance's input pin
+proc input_driver {inst input} {
+  foreach pin [[[$inst findITerm $input] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  error "no driver on [$inst getName]/$input"
+}
+
+# Take a delay buffer out of the tree again, joining its loads to its input
+# net. The resizer's remove_buffers is not used, because with a name that
+# matches nothing it strips every buffer of the design.
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    $pin disconnect
+    $pin connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Delay the early groups, one buffer in front of a group's head at a time,
 # until every group's latest register is within tolerance of the latest
 # group's before balancing. The target stays fixed, because a buffer can
-# overshoot by up to half a stage and a moving target then climbs.
+# overshoot by up to half a stage and a moving target then climbs. A buffer
+# that takes its group more than clock_balance_overshoot past the target is
+# taken out again and the group left as it was: in run W1 such buffers set
+# the tree's latest register 0.07 ns past the latest group's.
 proc balance_trunk {clock heads} {
-  global clock_delay_buffer clock_balance_tolerance clock_balance_rounds
+  global clock_delay_buffer clock_balance_tolerance clock_balance_rounds clock_balance_overshoot
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set done {}
+  set last {}
+  for {set round 1} {$round <= $clock_balance_rounds + 1} {incr round} {
     estimate_parasitics -placement
     set latest [tap_latest $clock $heads]
     if {$round == 1} {
       set target [tcl::mathfunc::max {*}$latest]
     }
+    set undone 0
+    foreach head $heads time $latest {
+      if {[dict exists $last $head] && $time > $target + $clock_balance_overshoot} {
+        remove_delay_buffer [dict get $last $head]
+        dict set done $head 1
+        incr undone
+      }
+    }
+    if {$undone} {
+      puts "trunk $clock: round $round, $undone delay buffers past the target taken out"
+      estimate_parasitics -placement
+      set latest [tap_latest $clock $heads]
+    }
+    set last {}
     puts "trunk $clock: round $round, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
+    if {$round > $clock_balance_rounds} {
+      return
+    }
     set added 0
     set index 0
     foreach head $heads time $latest {
-      if {$target - $time > $clock_balance_tolerance} {
+      if {![dict exists $done $head] && $target - $time > $clock_balance_tolerance} {
         set inst [$block findInst $head]
         set input [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $clock_delay_buffer -net [[[$inst findITerm $input] getNet] getName] \
           -load_pins [list [get_pins $head/$input]] -buffer_name ${clock}_delay${index}_$round \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        dict set last $head [input_driver $inst $input]
         incr added
       }
       incr index
@@ -818,9 +866,112 @@ proc balance_trunk {clock heads} {
     }
     detailed_placement
   }
-  estimate_parasitics -placement
-  set latest [tap_latest $clock $heads]
-  puts "trunk $clock: after $clock_balance_rounds rounds, latest register by group [join [lmap time $latest {format %.3f $time}] { }] ns"
+}
+
+# Delay the early leaves of a balanced trunk, one buffer in front of a
+# leaf driver at a time, until no leaf's latest register lies more than
+# margin below the clock's latest. In run W1's tree the ungated registers
+# of a group that also held register-file gates came a gate and a leaf
+# buffer earlier than the gated ones (u_cmp.recip_write at 1.618 ns against
+# 2.110 for its group), which the group balancing cannot see. A leaf driver
+# is a buffer or a gate whose net holds registers and SRAM clock pins
+# alone, since the SRAMs are balanced with their read registers. Leaves of
+# clock gates are left as they are.
+proc balance_leaves {clock margin rounds} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set gate [is_clock_gate $inst]
+    if {!$gate && ![string match sg13g2_buf_* $master]} continue
+    if {[lindex [split [$inst getName] .] 0] in $::controller_instances} continue
+    set output [$inst findITerm [expr {$gate ? "GCLK" : "X"}]]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]]} continue
+    set sinks {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      if {[string match clkload* [$load getName]]} continue
+      if {[[$load getMaster] isBlock] || ([[$pin getMTerm] getName] eq "CLK" && [[$load getMaster] isSequential]
+                                          && ![is_clock_gate $load])} {
+        lappend sinks [string map {\\ {}} [$load getName]]
+      } else {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf && [llength $sinks]} {
+      lappend leaves [list $inst [expr {$gate ? "CLK" : "A"}] $sinks]
+    }
+  }
+  set added_total 0
+  set done {}
+  set last {}
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    set names {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      dict set names [string map {\\ {}} [get_full_name [$pin instance]]] [tcl::mathfunc::max {*}[dict values $corners]]
+    }
+    set latest {}
+    foreach entry $leaves {
+      set times [lmap name [lindex $entry 2] {
+        if {![dict exists $names $name]} continue
+        dict get $names $name
+      }]
+      lappend latest [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] * 1e9 : ""}]
+    }
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}[dict values $names]]
+      set target [expr {$target * 1e9}]
+    }
+    set undone 0
+    set index 0
+    foreach entry $leaves time $latest {
+      incr index
+      if {[dict exists $last $index] && $time ne "" && $time > $target + $::clock_balance_overshoot} {
+        remove_delay_buffer [dict get $last $index]
+        dict set done $index 1
+        incr undone
+        incr added_total -1
+      }
+    }
+    set last {}
+    if {$undone} {
+      puts "trunk $clock: leaf round $round, $undone delay buffers past the target taken out"
+    }
+    if {$round > $rounds} {
+      break
+    }
+    set added 0
+    set index 0
+    foreach entry $leaves time $latest {
+      incr index
+      if {[dict exists $done $index]} continue
+      if {$time eq "" || $target - $time <= $margin} continue
+      lassign $entry inst input
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $clock_delay_buffer -net [[[$inst findITerm $input] getNet] getName] \
+        -load_pins [list [get_pins [$inst getName]/$input]] -buffer_name ${clock}_leafdelay${index}_$round \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict set last $index [input_driver $inst $input]
+      incr added
+    }
+    set early [llength [lsearch -all -regexp [lmap t $latest {expr {$t eq "" ? 0 : ($target - $t > $margin)}}] {^1$}]]
+    puts [format "trunk %s: leaf round %d, %d leaves, %d more than %.3f ns below %.3f ns, %d buffers added" \
+      $clock $round [llength $leaves] $early $margin $target $added]
+    incr added_total $added
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+  return $added_total
 }
 
 # Move each leaf buffer of a built tree that lies more than limit_um from
