@@ -353,6 +353,23 @@ lockstep:
 lockstep-fails:
 	$(PIN) bash scripts/lockstep_sim.sh --bad-enable --out build/lockstep_fails
 
+# bench at five lanes, then with release 1.0's bridge, which must fail
+# The script exits with 1 when a bench run fails and with 2 when the check
+# cannot run, so only 1 with a window-read error counts as the expected miss.
+.PHONY: lanes lanes-fails
+lanes:
+	$(PIN) bash scripts/lanes_sim.sh --lanes 5
+
+lanes-fails:
+	@$(PIN) bash scripts/lanes_sim.sh --lanes 5 --bridge-from 42d18dc --case test=reset_bridge --out build/lanes_fails; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "ERROR host reset .* into a window read" build/lanes_fails/logs/test=reset_bridge.log; then \
+	    echo "lanes-fails: PASS, release 1.0's bridge fails the window reads of reset_bridge at LANES 5"; \
+	  else \
+	    echo "lanes-fails: FAIL, expected the window reads of reset_bridge to fail (exit status $$status)"; \
+	    exit 1; \
+	  fi
+
 scan-shift: $(BUILD)/detail.odb
 	bash scripts/scan_shift_sim.sh --odb $(BUILD)/detail.odb --chains $(BUILD)/reports/scan_chains.txt
 

@@ -212,7 +212,10 @@ placed database. Beside the flow it runs the lockstep check against release
 1.0 (`make lockstep`, `scripts/lockstep_sim.sh`, `tests/lockstep/README.rst`)
 and shows that it fails with one gate's enable a cycle late (`make
 lockstep-fails`); the lockstep check needs a clone with the history back to
-commit 42d18dc. It ends with a line `N passed, N failed`.
+commit 42d18dc. It also runs the bench at five lanes beside the flow (`make
+lanes`, `scripts/lanes_sim.sh`, `tb/README.rst`) and shows that it fails with
+release 1.0's bridge (`make lanes-fails`, which needs the same history). It
+ends with a line `N passed, N failed`.
 
 CI aims at 20 minutes and takes 17 to 25, depending on the cores that it
 gets. The flow step's growth from 584 s at 48613f8 to 880 s at 76f8799
