@@ -10,6 +10,7 @@ source flow/config.tcl
 source flow/config_layout.tcl
 source flow/lib/clock.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_trim.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "eco"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco2"}]
 if {[list $eco_from $eco_to] ni {{eco eco2} {eco_hold eco3}}} {
@@ -28,6 +29,9 @@ set net_pins_before [net_pins]
 
 # repair inside an incremental route window, and route the changes
 global_route -start_incremental
+foreach clock {clk_cmp clk_cap} {
+  trim_late_groups $clock [trunk_groups $clock] 0.03
+}
 # split leaf clock nets over 150 fF or the fanout limit (flow/13_eco.tcl)
 puts "eco: [split_clock_leaves 150 8 $clock_split_buffer $eco_to] leaf clock nets split"
 # A leaf clock buffer's delay buffer on a short net takes about 0.13 ns at

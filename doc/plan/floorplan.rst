@@ -343,7 +343,10 @@ that drives its registers directly, whose latest register is more than
 0.12 ns below the tree's latest gets an ``sg13g2_buf_4`` in front of it. A
 group can hold both ungated registers and register-file gates, whose
 registers come a gate and a leaf buffer later, and only the leaf step sees
-that. The routed ECO balances the groups again on the extraction. The trunk wires keep the
+that. The routed ECO balances the groups again on the extraction, and the
+next ECO round takes a delay buffer out of any group that it left more
+than 0.03 ns past the latest group without one, where that brings the
+group nearer. The trunk wires keep the
 default width and spacing: in P12 a rule of twice the width and spacing
 left a branch net open at routing. hclk's tree is built by the tree builder
 from the mux's root net (``hclk_root``).
