@@ -29,8 +29,18 @@ set net_pins_before [net_pins]
 
 # repair inside an incremental route window, and route the changes
 global_route -start_incremental
+set trimmed 0
 foreach clock {clk_cmp clk_cap} {
-  trim_late_groups $clock [trunk_groups $clock] 0.03
+  incr trimmed [trim_late_groups $clock [trunk_groups $clock] 0.03]
+}
+# read the extraction again after a trim
+# Taking buffers out left the parasitics of the round's extraction in a
+# state that repair_design refused (EST-0104) in run W2's second round.
+if {$trimmed} {
+  estimate_parasitics -placement
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner [corner_spef $build/$eco_from.spef $corner]
+  }
 }
 # split leaf clock nets over 150 fF or the fanout limit (flow/13_eco.tcl)
 puts "eco: [split_clock_leaves 150 8 $clock_split_buffer $eco_to] leaf clock nets split"
