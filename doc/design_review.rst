@@ -62,10 +62,14 @@ First review
      - medium
      - Reset state of each far domain synchronized into hclk and asserted at
        once; ERROR response while the target is in reset; the far half
-       accepts a request only after seeing it low since its own reset.
+       accepts a request only after seeing it low since its own reset;
+       after a host reset the host half raises no request until the far
+       half's busy level shows that a transfer taken before it has ended.
      - ``test=reset_alone`` and ``test=reset_bridge``: an access during each
-       reset, a reset in each cycle of a bridge transfer, and an access in
-       the first cycle after each reset ends
+       reset, a reset in each cycle of a bridge transfer, an access in the
+       first cycle after each reset ends, and a host reset 50, 70 and 90 ns
+       into a report window read that waits behind the report writer, with
+       a register read or write in the first cycle after it
    * - R5
      - With the clock mux on raw ``scan_en`` and the gate behind a two-flop
        synchronizer, a 40 ns capture window cuts clk_cap's pulses short.

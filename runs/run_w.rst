@@ -1,0 +1,134 @@
+Runs W1 and W2: the bridge mend laid out, and the balanced gated tree
+=====================================================================
+
+W1 and W2 are clean runs of the RTL with the bridges' host-reset mend
+(commit 18c6fc5), each ``make gds`` in a fresh clone with an empty build
+folder, at the flow's fixed thread counts (four, eight in detailed
+routing). W1 ran commit 7c401d2, whose flow is release 1.1's flow as it
+stood (commit 87d75f8's trunk), on cores 8 to 14. W2 ran commit dd2d2f4,
+which balances the tree's leaves after its groups, on cores 0 to 7, and
+took the ECO trim of commits 594216f and 9ffafcd from its second ECO round
+on. Both built the same files up to the detailed placement (``synth.v``
+bd83504e7d87ec09, ``floorplan.odb`` 2acf263762ab5c67), as the stamps
+predict.
+
+Synthesis gives 109,213 cells in all (2,126,087 um2). The mend adds to each
+bridge its ``far_busy`` level, that level's synchronizer and a pending copy
+of the request's 43 bits.
+
+The tree stage
+--------------
+
+The tree stage's own figures, on the placement's wire estimate at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run or probe
+     - clk_cmp (ns)
+     - spread (ns)
+     - clk_cap (ns)
+   * - W1 (commit 7c401d2)
+     - 1.618 to 2.204
+     - 0.586
+     - 1.230 to 1.364
+   * - X12, W1's placement, leaves balanced at 0.12 ns
+     - 2.047 to 2.218
+     - 0.172
+     - 1.230 to 1.364
+   * - X13 and W2, as X12 with no delay buffer past the target
+     - 2.025 to 2.168
+     - 0.143
+     - 1.200 to 1.309
+
+W1's earliest registers were ``u_cmp.recip_write`` at 1.618 ns, on a leaf
+of tap group 20 whose latest register read 2.110 ns. Such a group holds
+both ungated registers and register-file gates, and the gated registers
+come a gate and a leaf buffer later; balancing by group, on each group's
+latest register, cannot see it. W1's latest register, 2.204 ns in lane 0's
+group 78, sat behind a delay buffer that the group balancing had put in
+0.073 ns below its target of 2.132 ns, and that carried it 0.072 ns past.
+The clock path of that register on the estimate::
+
+    0.407 ^ u_occ_cmp.u_mux.u_mux/X (sg13g2_mux2_2)
+    0.618 ^ u_occ_cmp.u_root/X (sg13g2_buf_16)
+    0.887 ^ u_cmp.g_lane[0].u_clock_gate_lane.u_icg/GCLK (sg13g2_slgcp_1)
+    1.088 ^ clk_cmp_domainbuf0/X (sg13g2_buf_16)
+    1.371 ^ clk_cmp_midd0_3_rep0/X (sg13g2_buf_16)
+    ...
+    2.146 ^ clk_cmp_tap72/X (sg13g2_buf_16)
+    2.272 ^ clk_cmp_group72_leafbuf3/X (sg13g2_buf_8)
+
+X12 added the leaf step (418, 56, 12 and 8 delay buffers in four rounds).
+Its first version took SRAM leaves out and left ``bank_dout`` at 1.835 ns;
+counting the SRAM clock pins as sinks, as the tree does, gave the figures
+above. X13 also takes a delay buffer out again when it carries its group
+or leaf more than 0.02 ns past the target (79 in the group rounds), and
+the leaf step then needed 220 buffers.
+
+Routed
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - W1
+     - W2
+   * - global route
+     - WNS -0.201 ns, hold -0.090 ns, no overflow
+     - WNS -0.225 ns, hold -0.331 ns, no overflow
+   * - first ECO, clk_cmp groups' mean arrivals on the extraction
+     - 1.936 to 2.487 ns, balanced to 2.384 to 2.554 ns with 428 delay
+       buffers (target 2.456 ns)
+     - 2.043 to 2.542 ns, balanced to 2.454 to 2.650 ns with 603 delay
+       buffers (target 2.525 ns)
+   * - first ECO, setup on the extraction before its repair
+     - -0.604 ns
+     - -0.712 ns
+   * - second ECO, setup on the first ECO's extraction
+     - -0.380 ns
+     - -0.315 ns
+   * - third ECO, setup on the hold ECO's extraction
+     - +0.052 ns, hold +0.054 ns
+     -
+
+The routed extraction spread the groups that the estimate had balanced:
+in W2 the lanes' far groups (80, 168 and 179 among them) came 0.3 to 0.43
+ns later than their latest registers had read at the tree stage, and the
+measurement unit's groups near the root about as the estimate said. The
+routed balancing then overshot its target by up to 0.125 ns, because it
+counts 0.13 ns a delay buffer and a buffer in front of a tap that drives
+leaf buffers takes more. The trim in the second ECO round takes such
+buffers out again; on W1's first-round database it took 22 of them (group
+254 from 2.527 to 2.387 ns against a target of 2.439 ns), and in W2's
+second round 29 (target 2.506 ns).
+
+W1's clock tree at its hold ECO (``eco_hold.odb``), measured by
+``scripts/check_clock_tree.sh`` on the flow's own extraction of that stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - clk_cmp insertion
+     - clk_cmp skew
+     - clk_cap insertion
+     - clk_cap skew
+   * - func and capture, slow
+     - 3.025 ns (over 2.7)
+     - 0.949 ns (over 0.6)
+     - 1.401 ns
+     - 0.168 ns
+   * - func and capture, fast
+     - 1.430 ns
+     - 0.490 ns
+     - 0.649 ns
+     - 0.100 ns
+
+The latest register was ``bank_dout[43]`` and the earliest
+``u_cmp.recip_write[9]`` (2.076 ns), one of the early ungated registers of
+a mixed group that W2's leaf step delays.
