@@ -94,7 +94,7 @@ Routed
      - -0.315 ns
    * - third ECO, setup on the hold ECO's extraction
      - +0.052 ns, hold +0.054 ns
-     -
+     - +0.049 ns, hold +0.065 ns
 
 The routed extraction spread the groups that the estimate had balanced:
 in W2 the lanes' far groups (80, 168 and 179 among them) came 0.3 to 0.43
@@ -132,3 +132,57 @@ W1's clock tree at its hold ECO (``eco_hold.odb``), measured by
 The latest register was ``bank_dout[43]`` and the earliest
 ``u_cmp.recip_write[9]`` (2.076 ns), one of the early ungated registers of
 a mixed group that W2's leaf step delays.
+
+W2's tree at its hold ECO, by the same check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - clk_cmp insertion
+     - clk_cmp skew
+     - clk_cap insertion
+     - clk_cap skew
+   * - func and capture, slow
+     - 3.362 ns (over 2.7)
+     - 1.248 ns (over 0.6)
+     - 1.394 ns
+     - 0.248 ns
+   * - func and capture, fast
+     - 1.565 ns
+     - 0.616 ns (over 0.6)
+     - 0.653 ns
+     - 0.109 ns
+
+Both runs' latest register is ``bank_dout[43]``, an SRAM read register.
+The arrivals of W2's 11,335 clk_cmp registers at the same stage, read in
+the flow's timer on that extraction at the slow corner without the
+derate, show where the excess lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ns)
+     - Registers
+   * - 2.00 to 2.25
+     - 2,758
+   * - 2.25 to 2.50
+     - 8,549
+   * - 2.50 to 2.55
+     - 13
+   * - 2.60 to 2.75
+     - 12
+   * - 3.15 to 3.20
+     - 3
+
+The 15 latest, from 2.618 ns on, are all ``bank_dout`` registers. ``bank_dout[36]``,
+``[42]`` and ``[43]`` (3.197 ns) hang on the copy of a leaf buffer that the
+first ECO put 453 um from ``clk_cmp_group2_leafbuf4``, whose 7 loads lay
+on both sides of a bank (231 fF), and five more leaves were split that way
+(187 to 453 um). Without those 15 registers the latest arrival is 2.519
+ns (``u_cmp.g_lane[2].u_lane.snap_q[15]``), which with the late derate
+comes to about 2.65 ns. The other part of
+the skew is the two bands 0.3 ns apart: the routed balancing raised the
+groups to about 2.4 ns and left about a quarter of the registers near 2.1
+ns. Neither has been mended, so neither run is a release candidate.
+
