@@ -186,3 +186,53 @@ the skew is the two bands 0.3 ns apart: the routed balancing raised the
 groups to about 2.4 ns and left about a quarter of the registers near 2.1
 ns. Neither has been mended, so neither run is a release candidate.
 
+
+Sign-off of W1
+--------------
+
+``make handoff`` in W1's clone built the views, and ``scripts/signoff.sh``
+ran at commit 9ffafcd on W1's build folder, pinned to cores 8 to 14, from
+04:47 on the machine's clock. The command took 5,144 s for its drc, and
+the other checks ran beside it. It ended in
+
+``SIGNOFF FAIL parsley_uba (not signed off): 26 passed; failed: clocks,
+rebuilt, goals, record; open: mutants; not applicable: frozen, levels,
+faults``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +0.052 ns (func and capture, slow corner), hold +0.022 ns
+       (capture, fast corner)
+   * - ``clocks``
+     - fails: 10 of 12,784 clock pins over the 150 ps clock-path slew
+       limit at the typical corner (214.5 ps at ``bank_dout[64]``), and
+       scan_clk's port skew in shift 1.827 ns against 1.2 ns
+   * - ``power``, ``goals``
+     - 75.17 mW in the workload at the typical corner: clock network 27.6
+       mW (clk_cmp 23.3, clk_cap 3.1, hclk 0.7), registers and clock gates
+       32.3, combinational 12.7, SRAMs 2.6 (``make power-units``). The goal
+       of 85 mW is met, and ``goals`` failed only on its pending row
+   * - ``rebuilt``, ``record``
+     - fail, because ``views/`` and ``runs/signoff.csv`` hold release
+       1.0's build (power 75.171 against 118.25 mW recorded)
+   * - ``mutants``
+     - open on its pending row: 13 of 20 in control logic (70% needed)
+   * - ``drc``, ``lvs``, ``ir``, ``gatesim``, ``equiv``, ``rtl``,
+       ``crossings``
+     - 0 markers, 13 of 13, 0.207%, 24 of 24, 6 of 6, 7 of 7, 14 of 14
+
+The own checks were also run beside the command on the same build and
+extraction, each with its script's default options: scan shift, four-state,
+controller pulses (RTL and routed), bus latency, standalone SDCs and
+utilization passed, and the clock tree check failed (clk_cmp 3.025 ns and
+0.949 ns at the slow corner, 1.430 ns and 0.490 ns at the fast). The
+routed controller cases with bad inputs were not run there, and the run
+of the own checks by ``scripts/signoff.sh`` after the command had not
+ended when this record was written.
+
+``routed_w1.png`` is W1's final layout, drawn by
+``scripts/layout_picture.py``, with the gates as red squares.

@@ -19,28 +19,64 @@ explains the colours.
 
 ## State
 
-Release 1.0 (commit 42d18dc) is signed off on run G's build. Release 1.1
-adds functional clock gates on clk_cmp and is not released. Its RTL, the
-lockstep check against release 1.0, the gated clock trunk, the reset
-trees, the delay mapping of the square root's digit loop and the 85 mW
-power goal have landed. Its first two clean runs, N1A and N1B at commit
-a978b59, built byte-identical databases from synthesis to the final
-database side by side (record "Runs N1A and N1B"). Their clk_cmp groups'
-mean arrivals on the flow's extraction reached 2.76 ns, over the insertion
-limit of 2.7 ns, their reset trees' buffers had no supplies, and they went
-through no sign-off; the trunk and the reset
-trees were mended after them (commit 87d75f8), and no sign-off run of
-release 1.1 has been made.
+Release 1.0 (commit 42d18dc) is signed off on run G's build. The main line
+holds release 1.1's clock gates on clk_cmp, which are not released, and a
+mend of both bridges for a host reset that meets a transfer that a far half
+has taken. Before it, the far half finished that transfer with the address
+and data of the first access after the reset and answered that access with
+it, so a read returned the wrong word and a write was lost. Now the host
+half raises no request until the far half's `far_busy` level shows that the
+old transfer has ended, and the held fields change only as a request rises.
+The last step of the bench's `test=reset_bridge` fails on release 1.0's
+bridge and passes on the mended one, at three lanes and at five
+(`make lanes`). Release 1.1 stays cycle-exact to release 1.0 with the
+mended bridge (`make lockstep`), and differs from release 1.0 itself only
+after such a reset.
+
+Run W1 laid the mended RTL out with release 1.1's flow as it stood (commit
+7c401d2), from an empty build folder, and went through the whole
+sign-off, the signoff command and the own checks (`scripts/signoff.sh`),
+at commit 9ffafcd, whose RTL, bench and constraints it was built from.
+Later commits changed the flow, as run R's commit did for release 1.0. The
+signoff command ended in
+
+    SIGNOFF FAIL parsley_uba (not signed off): 26 passed; failed: clocks, rebuilt, goals, record; open: mutants; not applicable: frozen, levels, faults
+
+Setup (+0.052 ns) and hold (+0.022 ns) are met in every mode at every
+corner, and the crossings check takes the bridges' new level (14 of 14).
+The bench passes 18 of 18 items, the gate-level bench 24 of 24, DRC shows 0
+markers, and LVS (13 of 13), IR drop (0.207%), equivalence and the RTL
+comparison pass, at 93,952 logic cells. Workload power is 75.17 mW at the
+typical corner, against release 1.0's 118.2 mW, of which the clock network
+takes 27.6 mW (clk_cmp 23.3). It meets the 85 mW goal, and `goals` failed
+only because its pending row had nothing left under it, which is now
+dropped. `mutants` is open on its pending row (13 of 20 in control logic,
+as before). W1 is not a release candidate. Its clk_cmp tree
+misses both targets at the slow corner (own check on sign-off's
+extraction: 3.025 ns insertion against 2.7, 0.949 ns skew against 0.6,
+with clk_cap at 1.401 and 0.169 ns), and `clocks` fails on 10 clock pins of
+SRAM read registers at 214.5 ps against the 150 ps clock-path slew limit
+at the typical corner and on scan_clk's port skew in shift (1.827 ns
+against 1.2). `rebuilt` fails because `views/` holds release 1.0's views,
+and `record` because `runs/signoff.csv` holds run G's figures; neither was
+renewed for a build that is not a release. Run W2, with the leaves
+balanced after the trunk and the routed balancing trimmed (commits dd2d2f4
+to 9ffafcd), met setup at its third ECO (+0.049 ns on its extraction) and
+missed the tree targets the same way at its hold ECO (3.362 ns and 1.248
+ns on the flow's extraction of that stage).
+In both, the latest sinks are SRAM read registers that the first ECO hung
+on leaf copies up to 453 um away (record "Runs W1 and W2").
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
 | 1.0 | 42d18dc (tag `release-1.0`) | signed off: `--release` on run G's build ended in SIGNOFF PASS (run R) | `git checkout 42d18dc`, then `make signoff`. A clean rebuild (run K) passed every check of the design and failed `rebuilt` and `record`, because that flow's cell mirroring does not repeat (section Release 1.0). `views/` at that commit holds run G's build. |
-| 1.1 | not yet | in progress: clock gating on clk_cmp | |
+| 1.1 | not yet | in progress: clock gating on clk_cmp and the bridges' host-reset mend; no build meets the clock tree targets yet | |
 
-The open items are the rows of `signoff/pending`: the lane bands, the
-power goal, which no gated sign-off run has measured yet, and the
-mutants of release 1.1 at the release bars (the default draw catches 13 of
-20 in control logic against 14; `tb/README.rst`).
+The open items are the rows of `signoff/pending` and the clock tree
+targets above: the lane bands and the mutants of release 1.1 at the
+release bars (the default draw catches 13 of 20 in control
+logic against 14; `tb/README.rst`). `views/` still holds release 1.0's
+views.
 
 ### Release 1.0, run G
 
