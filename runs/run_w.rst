@@ -225,14 +225,12 @@ faults``
        ``crossings``
      - 0 markers, 13 of 13, 0.207%, 24 of 24, 6 of 6, 7 of 7, 14 of 14
 
-The own checks were also run beside the command on the same build and
-extraction, each with its script's default options: scan shift, four-state,
-controller pulses (RTL and routed), bus latency, standalone SDCs and
-utilization passed, and the clock tree check failed (clk_cmp 3.025 ns and
-0.949 ns at the slow corner, 1.430 ns and 0.490 ns at the fast). The
-routed controller cases with bad inputs were not run there, and the run
-of the own checks by ``scripts/signoff.sh`` after the command had not
-ended when this record was written.
+The own checks of ``scripts/signoff.sh`` then passed but one, and the
+script ended in ``signoff: NOT SIGNED OFF (1 own checks failed outside
+pending)``: scan shift, four-state, controller pulses, the routed
+controller and its bad cases, bus latency, standalone SDCs and utilization
+passed, and the clock tree check failed (clk_cmp 3.025 ns and 0.949 ns at
+the slow corner, 1.430 ns and 0.490 ns at the fast).
 
 ``routed_w1.png`` is W1's final layout, drawn by
 ``scripts/layout_picture.py``, with the gates as red squares.

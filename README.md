@@ -42,6 +42,8 @@ signoff command ended in
 
     SIGNOFF FAIL parsley_uba (not signed off): 26 passed; failed: clocks, rebuilt, goals, record; open: mutants; not applicable: frozen, levels, faults
 
+and of the own checks all but the clock tree check passed.
+
 Setup (+0.052 ns) and hold (+0.022 ns) are met in every mode at every
 corner, and the crossings check takes the bridges' new level (14 of 14).
 The bench passes 18 of 18 items, the gate-level bench 24 of 24, DRC shows 0
