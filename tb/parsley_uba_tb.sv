@@ -562,6 +562,7 @@ module parsley_uba_tb;
   int          desc_base   [DESC_MAX];
   logic [63:0] desc_fields [DESC_MAX];
   int          desc_taken  [DESC_MAX];
+  int          tag_flag    [256];
   bit          desc_ready_seen = 1'b0;
   bit          cap_reset_seen  = 1'b0;
 
@@ -655,6 +656,7 @@ module parsley_uba_tb;
     desc_fields[position] = fields;
     desc_taken[position] = -1;
     desc_total++;
+    tag_flag[int'(fields[23:16])] = flag;
     return position;
   endfunction
 
@@ -845,6 +847,11 @@ module parsley_uba_tb;
   bit last_fit_failed  = 1'b0;
   int cmp_reset_count  = 0;
 
+  // time of the last release of each slot, and of the release before the
+  // report being checked
+  real slot_release_ns [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  real previous_release_ns = -1.0e9;
+
   initial begin
     /*verilator unroll_disable*/
     for (int t = 0; t < 256; t++) begin
@@ -898,6 +905,25 @@ module parsley_uba_tb;
     endcase
   endfunction
 
+  // An analysis whose report finds its slot still held waits for the release,
+  // and the wait adds to word 4. Its count starts after the burst's last
+  // sample and ends 68 cycles after the release of the slot's previous report
+  // has crossed to compute and back, which five hclk and six clk_cmp cycles
+  // cover. Where that limit lies below the model's count, no wait can have
+  // happened and word 4 must match exactly.
+  localparam int REPORT_CYCLES = 68;
+
+  function automatic int slot_wait_limit(input int tag);
+    int lag;
+    int last_period;
+    real last_ns;
+    lag = int'(tag_words[64 * tag + 1][28:24]);
+    if (lag > 15) lag -= 32;
+    last_period = tag_flag[tag] + lag + int'(tag_words[64 * tag + 2][9:0]) - 1;
+    last_ns = $realtime - $itor(cap_cycle - 16 * last_period + 1) * CAP_PERIOD_NS;
+    return int'((previous_release_ns - last_ns + 5.0 * HCLK_PERIOD_NS) / cmp_period_ns) + 6 + REPORT_CYCLES;
+  endfunction
+
   task automatic check_report(input int slot, input logic [31:0] words [64]);
     int tag;
     int status;
@@ -935,6 +961,15 @@ module parsley_uba_tb;
     for (int w = 0; w < 64; w++) begin
       mask = (w == 0) ? 32'h00FF_FFFF : 32'hFFFF_FFFF;
       expected = tag_words[64 * tag + w];
+
+      // allow a wait for the slot in the cycle count
+      if (w == 4 && (status == ANALYZED || status == FIT_FAILED) && words[4][31:16] == 16'd0 &&
+          words[4][15:0] > expected[15:0] && int'(words[4][15:0]) <= slot_wait_limit(tag)) begin
+        note($sformatf("report tag %0d (%s): %0d cycles, %0d of them waiting for slot %0d, limit %0d", tag,
+                       tag_label[tag], words[4][15:0], words[4][15:0] - expected[15:0], slot,
+                       slot_wait_limit(tag)));
+        expected = words[4];
+      end
       if ((words[w] & mask) !== (expected & mask)) begin
         differences++;
         if (differences <= 6)
@@ -998,12 +1033,14 @@ module parsley_uba_tb;
         return;
       end
     end
+    previous_release_ns = slot_release_ns[slot];
     ahb_transfer(1'b1, SLOT_RELEASE, 32'(1 << slot), 3'd2, rdata, error, waits, aborted);
     if (aborted) return;
     if (error) begin
       fail("SLOT_RELEASE: ERROR response");
       return;
     end
+    slot_release_ns[slot] = $realtime;
     if (cmp_reset_count != resets_before) return;
     reader_slot = (slot + 1) % 4;
     reader_slot_known = 1'b1;
@@ -1030,6 +1067,7 @@ module parsley_uba_tb;
     reader_sequence = 0;
     reader_sequence_known = 1'b1;
     reader_slot_known = 1'b0;
+    for (int s = 0; s < 4; s++) slot_release_ns[s] = -1.0e9;
   endtask
 
   function automatic int tags_in_state(input int state);
@@ -1413,8 +1451,9 @@ module parsley_uba_tb;
     add_retired(base + case_flag(0, 5) + 12, base + case_flag(0, 5), case_fields(0, 5), NO_SHOW,
                 "taken at S + 12");
 
-    // Space the no-shows and bad fields so that the reader keeps up and some
-    // arrive while a burst is analyzed.
+    // Space the no-shows and bad fields so that some arrive while a burst is
+    // analyzed. The reader falls behind before the end of burst 2, whose
+    // report can then wait for its slot.
     add_retired(base + 260, base + 400, make_descriptor(110, 0, 0, 0, 0, 32, 0), BAD_FIELD, "length 0");
     add_retired(base + 270, base + 321, make_descriptor(100, 4, 1, 2, 100, 40, 10), NO_SHOW, "idle channel");
     add_retired(base + 380, base + 400, make_descriptor(111, 1, 1, 1, 513, 48, 0), BAD_FIELD, "length 513");
@@ -2147,7 +2186,8 @@ module parsley_uba_tb;
     int base;
     int tag;
     int present [64];
-    int changes;
+    int first_late;
+    int last_early;
     real edge_ns;
     logic [31:0] status;
     /*verilator unroll_disable*/
@@ -2169,10 +2209,21 @@ module parsley_uba_tb;
       tag_state[tag] = present[i] ? REQUIRED : UNEXPECTED;
       if (present[i]) wait_reports(100.0, $sformatf("%s step %0d", what, i));
     end
-    changes = 0;
+
+    // Check that the sweep crosses the handoff. Each step is a new burst at
+    // its own clk_cmp phase, and capture sees buf_held only at a clk_cap edge,
+    // so in the compute sweep the crossing point can move by up to one clk_cap
+    // period from step to step. Outcomes may swap only within that distance,
+    // which leaves the capture sweep exactly one change.
+    first_late = steps;
+    last_early = -1;
     /*verilator unroll_disable*/
-    for (int i = 1; i < steps; i++) if (present[i] != present[i - 1]) changes++;
-    if (changes != 1 || present[0] != (compute ? 1 : 0))
+    for (int i = 0; i < steps; i++) begin
+      if (present[i] == (compute ? 1 : 0)) last_early = i;
+      else if (first_late == steps) first_late = i;
+    end
+    if (present[0] != (compute ? 1 : 0) || present[steps - 1] == (compute ? 1 : 0) ||
+        $itor(last_early - first_late) * step_ns >= CAP_PERIOD_NS)
       fail($sformatf("%s: analysis after the reset by step %s", what, present_list(present, steps)));
     note($sformatf("%s: %0d steps of %0.3f ns, analysis after the reset by step %s", what, steps, step_ns,
                    present_list(present, steps)));
