@@ -353,12 +353,15 @@ lockstep:
 lockstep-fails:
 	$(PIN) bash scripts/lockstep_sim.sh --bad-enable --out build/lockstep_fails
 
-# bench at five lanes, then with release 1.0's bridge, which must fail
+# bench at four and five lanes, then with release 1.0's bridge, which must fail
 # The script exits with 1 when a bench run fails and with 2 when the check
 # cannot run, so only 1 with a window-read error counts as the expected miss.
 .PHONY: lanes lanes-fails
 lanes:
-	$(PIN) bash scripts/lanes_sim.sh --lanes 5
+	@status=0; \
+	  $(PIN) bash scripts/lanes_sim.sh --lanes 4 --out build/lanes4 || status=1; \
+	  $(PIN) bash scripts/lanes_sim.sh --lanes 5 || status=1; \
+	  exit $$status
 
 lanes-fails:
 	@$(PIN) bash scripts/lanes_sim.sh --lanes 5 --bridge-from 42d18dc --case test=reset_bridge --out build/lanes_fails; \

@@ -66,7 +66,7 @@ step "four-state simulation fails on a bad input" bash scripts/fourstate_sim.sh 
 # The sign-off of the function needs no layout, so it runs beside the flow.
 background "signoff lock, design, bench, mutants, coverage" make signoff-function
 background "lockstep against release 1.0, then a late gate enable" make lockstep lockstep-fails
-background "bench at five lanes, then release 1.0's bridge" make lanes lanes-fails
+background "bench at four and five lanes, then release 1.0's bridge" make lanes lanes-fails
 # With -j the constraint checks of the three modes run beside the detailed
 # placement, which needs none of them.
 step "flow through placement with its checks" make -j3 ci-flow

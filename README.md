@@ -28,7 +28,7 @@ it, so a read returned the wrong word and a write was lost. Now the host
 half raises no request until the far half's `far_busy` level shows that the
 old transfer has ended, and the held fields change only as a request rises.
 The last step of the bench's `test=reset_bridge` fails on release 1.0's
-bridge and passes on the mended one, at three lanes and at five
+bridge and passes on the mended one, at three, four and five lanes
 (`make lanes`). Release 1.1 stays cycle-exact to release 1.0 with the
 mended bridge (`make lockstep`), and differs from release 1.0 itself only
 after such a reset.
@@ -250,10 +250,10 @@ placed database. Beside the flow it runs the lockstep check against release
 1.0 (`make lockstep`, `scripts/lockstep_sim.sh`, `tests/lockstep/README.rst`)
 and shows that it fails with one gate's enable a cycle late (`make
 lockstep-fails`); the lockstep check needs a clone with the history back to
-commit 42d18dc. It also runs the bench at five lanes beside the flow (`make
-lanes`, `scripts/lanes_sim.sh`, `tb/README.rst`) and shows that it fails with
-release 1.0's bridge (`make lanes-fails`, which needs the same history). It
-ends with a line `N passed, N failed`.
+commit 42d18dc. It also runs the bench at four and five lanes beside the
+flow (`make lanes`, `scripts/lanes_sim.sh`, `tb/README.rst`) and shows that
+it fails with release 1.0's bridge (`make lanes-fails`, which needs the same
+history). It ends with a line `N passed, N failed`.
 
 CI aims at 20 minutes and takes 17 to 25, depending on the cores that it
 gets. The flow step's growth from 584 s at 48613f8 to 880 s at 76f8799
