@@ -1703,6 +1703,105 @@ module parsley_uba_tb;
     wait_reports(300.0, "both buffers full at a compute reset");
     check_counters(4, 3, 1, 0, 0, 2, "after both buffers");
     check_idle("both buffers full at a compute reset");
+    handoff_in_test_mode();
+  endtask
+
+  // analyze a buffer while the capture side stands still
+  // Both buffers fill while compute is held in reset. The reset is released
+  // in test mode, and only clk_cmp gets capture pulses, so the capture side
+  // never sees buf_held and keeps both buf_full levels high. The compute side
+  // takes buffer 0, analyzes it and releases it, but buffer 0 stays held
+  // until its buf_full falls. The next buffer taken must be buffer 1: a
+  // buffer is taken only when it is full and not held, so the burst in
+  // buffer 0 is not analyzed twice.
+  task automatic handoff_in_test_mode();
+    int base;
+    int first_tag;
+    int cycles;
+    int captures;
+    int reads;
+    logic [31:0] status;
+
+    base = period + 2;
+    play_channel(1, 1, base, 40, 280);
+    play_channel(3, 1, base - 560, 640, 880);
+    name_burst(1, 0, base, 8'hC0, -1, ANALYZED, -1, "analyzed in test mode, capture side still");
+    name_burst(1, 2, base - 560, 8'hC0, -1, ANALYZED, -1, "analyzed in test mode, capture side still");
+    wait_period(base + 20);
+    at_hclk();
+    rst_cmp_n = 1'b0;
+    compute_reset_seen();
+    wait_period(base + 90);
+    read_reg(CAP_STATUS, status);
+    first_tag = 3 ^ 8'hC0;
+    if (status[8] == status[12]) begin
+      fail($sformatf("handoff in test mode: CAP_STATUS 0x%04h shows no single capture", status[15:0]));
+    end else begin
+      tag_sequence[3 ^ 8'hC0] = status[8] ? 0 : 1;
+      tag_sequence[8'h25 ^ 8'hC0] = status[8] ? 1 : 0;
+      if (!status[8]) first_tag = 8'h25 ^ 8'hC0;
+    end
+    do begin
+      repeat (100) at_hclk();
+      read_reg(CAP_STATUS, status);
+    end while (!(status[9] && status[13]) && period < base + 500);
+    if (!(status[9] && status[13]) || status[10] || status[14])
+      fail($sformatf("handoff in test mode: CAP_STATUS 0x%04h shows no two full buffers", status[15:0]));
+
+    // enter test mode with compute still in reset
+    reader_on = 1'b0;
+    while (reader_active) @(posedge hclk);
+    port_checks = 1'b0;
+    @(negedge hclk);
+    hclk_run = 1'b0;
+    @(negedge scan_clk);
+    #2.0;
+    test_mode = 1'b1;
+    test_bus_checks = 1'b1;
+    @(negedge scan_clk);
+    #2.0;
+    rst_cmp_n = 1'b1;
+    note("handoff in test mode: compute reset released with both buffers full");
+
+    // run the analysis of buffer 0 on clk_cmp captures alone
+    // It takes the model's cycle count from the edge that raises buf_held,
+    // two synchronizer edges after the reset. The margin leaves the next
+    // analysis in its first step.
+    cycles = int'(case_cycles[1 * 3 * CASE_BURSTS + 3 * (first_tag == (3 ^ 8'hC0) ? 0 : 2) + lanes - 3]);
+    captures = (cycles + 40) / 2;
+    repeat (captures) begin
+      @(negedge scan_clk);
+      test_capture(2'b01);
+    end
+    test_read(CMP_STATUS, 2'b01, status, reads);
+    note($sformatf("handoff in test mode: CMP_STATUS 0x%08h after %0d clk_cmp captures", status, captures));
+    if (!status[0] || status[7:4] != 4'd1)
+      fail($sformatf("handoff in test mode: CMP_STATUS 0x%08h, the next analysis in step 1 expected", status));
+    else if (!status[1])
+      fail($sformatf("handoff in test mode: CMP_STATUS 0x%08h, buffer 0 taken again while it is still held", status));
+    if (status[11:8] != 4'b0001)
+      fail($sformatf("handoff in test mode: CMP_STATUS 0x%08h, one report in slot 0 expected", status));
+    // The far half still ends the last read, so this one may take more
+    // captures than a read from an idle bridge.
+    test_read(CMP_REPORTS, 2'b01, status, reads);
+    if (status !== 32'd1)
+      fail($sformatf("handoff in test mode: CMP_REPORTS reads %0d, one report expected", status));
+
+    // leave test mode and let both reports arrive
+    @(negedge scan_clk);
+    #2.0;
+    test_bus_checks = 1'b0;
+    test_mode = 1'b0;
+    test_occ_en = 2'b00;
+    #5.0;
+    hclk_run = 1'b1;
+    note($sformatf("handoff in test mode: left after %0d captures in all", test_captures));
+    repeat (6) @(posedge clk_cap);
+    port_checks = 1'b1;
+    reader_on = 1'b1;
+    wait_reports(300.0, "handoff in test mode");
+    check_counters(6, 5, 1, 0, 0, 2, "after the handoff in test mode");
+    check_idle("handoff in test mode");
   endtask
 
   task automatic random_host_traffic(input real duration_ns);
@@ -2675,7 +2774,7 @@ module parsley_uba_tb;
       "long_preamble":  begin watchdog_us = 1200.0; play_cases("overflow", "multipath", ""); end
       "descriptors":    begin watchdog_us = 1000.0; test_descriptors(); end
       "busy":           begin watchdog_us = 1000.0; test_busy(); end
-      "reset_alone":    begin watchdog_us = 1500.0; test_reset_alone(); end
+      "reset_alone":    begin watchdog_us = 2500.0; test_reset_alone(); end
       "reset_together": begin watchdog_us = 1500.0; test_reset_together(); end
       "reset_bridge":   begin watchdog_us = 1500.0; test_reset_bridge(); end
       "reset_handoff":  begin watchdog_us = 2500.0; test_reset_handoff(); end
