@@ -197,6 +197,13 @@ def build_cases():
     case.channels[5, :] = 0
     case.add_burst(5, LEAD_SYMBOLS, 64, 32, 0, zero=True)
     cases.append(case)
+
+    # a flat channel at 50 dB SNR, whose taps beyond the first are near zero,
+    # so that the group delay's N at frequency 15 has its larger part exactly
+    # 18 bits long, where the rounding shift of the pair is 3
+    case = Case('flat', 101, LEAD_SYMBOLS + 200 + 60)
+    case.add_burst(1, LEAD_SYMBOLS, 160, 48, 4, snr_db=50)
+    cases.append(case)
     return cases
 
 

@@ -2770,7 +2770,7 @@ module parsley_uba_tb;
     case (test_name)
       "workload":       begin watchdog_us = 1500.0; test_workload(); end
       "modulations":    begin watchdog_us = 1200.0; play_cases("modulations", "fitfail", "lowlevel"); end
-      "lags":           begin watchdog_us = 1000.0; play_cases("lags", "", ""); end
+      "lags":           begin watchdog_us = 1000.0; play_cases("lags", "flat", ""); end
       "long_preamble":  begin watchdog_us = 1200.0; play_cases("overflow", "multipath", ""); end
       "descriptors":    begin watchdog_us = 1000.0; test_descriptors(); end
       "busy":           begin watchdog_us = 1000.0; test_busy(); end
