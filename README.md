@@ -75,10 +75,11 @@ on leaf copies up to 453 um away (record "Runs W1 and W2").
 | 1.1 | not yet | in progress: clock gating on clk_cmp and the bridges' host-reset mend; no build meets the clock tree targets yet | |
 
 The open items are the rows of `signoff/pending` and the clock tree
-targets above: the lane bands and the mutants of release 1.1 at the
-release bars (the default draw catches 13 of 20 in control
-logic against 14; `tb/README.rst`). `views/` still holds release 1.0's
-views.
+targets above: the lane bands. The mutants of release 1.1 meet the release
+bars with the design's bench alone since two tests were added to it (runs
+M13 and M14: 27 of 30 and 14 of 20 in the default draw, 27 of 30 and 16 of
+20 with `--seed 2`; `tb/README.rst`), so their pending row is dropped.
+`views/` still holds release 1.0's views.
 
 ### Release 1.0, run G
 
