@@ -66,6 +66,9 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 set_propagated_clock [all_clocks]
 global_connect
 
+# move the outliers of wide leaves to a near leaf with room
+puts "clock: [pull_far_sinks $clock_fanout $clock_leaf_reach $clock_tap_reach] sinks moved to a nearer leaf"
+
 # bring each leaf buffer to its sinks
 lassign [center_leaf_drivers $clock_leaf_distance] moved leaves
 puts "clock: $moved of $leaves leaf buffers moved to their sinks' centroid"
@@ -93,6 +96,10 @@ dict for {mux clock} $clock_roots {
   }
   puts "clock root [[[lindex $loads 0] getInst] getName] on $clock"
 }
+
+# feed scan_clk to the controllers' muxes
+lassign [feed_scan_clock scan_clk] removed muxes
+puts "clock: scan_clk fed to $muxes muxes, $removed placement buffers removed"
 
 # The trunk wires keep the default width and spacing.
 # In P12 they took a rule of twice the width and spacing on Metal4 and

@@ -47,11 +47,22 @@ set clock_tap_buffer sg13g2_buf_16
 # on nets of 40 to 80 fF, below each tap of clk_cmp's first trunk).
 set clock_trunk_leaves {clk_cmp 8 clk_cap 8}
 set clock_leaf_buffer sg13g2_buf_8
-# A group may grow to 64 sinks, eight leaves of eight, so that the trunk's
-# cuts can fall in a gap of 40 um or more between sinks, such as an SRAM
-# row, rather than at the balanced count (flow/lib/clock.tcl,
-# bisect_sinks).
-set clock_group_capacity 64
+# A group takes more leaves, as the tap's fanout allows, while one of its
+# leaves spans more than this (half-perimeter of its clock pins' box).
+set clock_leaf_span 200
+# An outlier of a wider leaf moves to a leaf of its domain with room whose
+# sinks' centroid lies within this distance.
+set clock_leaf_reach 150
+# With none, it takes a new leaf on the tap of the nearest leaf of its
+# domain within this distance whose tap has room.
+set clock_tap_reach 300
+# A group may grow to 56 sinks, so that the trunk's cuts can fall in a
+# gap of 40 um or more between sinks, such as an SRAM row, rather than at
+# the balanced count (flow/lib/bisect.tcl, bisect_sinks). Seven leaves of
+# eight leave its tap room for an eighth leaf where one would span across a
+# bank. At 64, W2's full groups 37 and 38 each held a leaf over both sides
+# of u_bank0.
+set clock_group_capacity 56
 # the kit's fanout limit, which each trunk and leaf buffer keeps
 set clock_fanout 8
 # A domain's taps are filled to this share of a group's capacity, so that

@@ -58,3 +58,31 @@ proc sink_centroid {sinks} {
   set count [llength $sinks]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+# Half-perimeter of the box round a set of sinks
+proc sink_spread {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Cut sinks into leaves of at most size each, taking more leaves, up to
+# most, while the widest leaf spans more than clock_leaf_span. A leaf of
+# run W2 whose eight sinks spanned 584 um, on both sides of a bank, had
+# 231 fF after routing, and the routed ECO split it onto a copy 453 um off,
+# which made bank_dout[36] clk_cmp's latest register (3.197 ns).
+proc leaf_parts {sinks size most} {
+  global clock_leaf_span
+  set span [expr {round($clock_leaf_span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set count [expr {int(ceil(double([llength $sinks]) / $size))}]
+  set best {}
+  for {} {$count <= max($most, 1) && $count <= [llength $sinks]} {incr count} {
+    set parts [bisect_sinks $sinks $count $size]
+    set widest [tcl::mathfunc::max {*}[lmap part $parts {sink_spread $part}]]
+    if {![llength $best] || $widest < [lindex $best 0]} {
+      set best [list $widest $parts]
+    }
+    if {$widest <= $span} break
+  }
+  return [lindex $best 1]
+}

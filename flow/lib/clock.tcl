@@ -567,7 +567,7 @@ proc hang_register_file_gate {clock gate input x y} {
 # Give a gate that drives more than clock_gate_direct registers leaf
 # buffers of at most that many each. Returns the number of leaves.
 proc gate_leaves {gate} {
-  global clock_leaf_buffer clock_gate_direct clock_gate_buffer
+  global clock_leaf_buffer clock_gate_direct clock_gate_buffer clock_fanout
   set block [ord::get_db_block]
   set sinks [gate_sinks $gate]
   if {[llength $sinks] <= $clock_gate_direct} {
@@ -585,7 +585,7 @@ proc gate_leaves {gate} {
     [lindex $sink 0] disconnect
   }
   set index 0
-  foreach part [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $clock_gate_direct))}]] {
+  foreach part [leaf_parts $sinks $clock_gate_direct $clock_fanout] {
     lassign [sink_centroid $part] leaf_x leaf_y
     set leaf [odb::dbNet_create $block ${name}_leaf$index]
     $leaf setSigType CLOCK
@@ -698,7 +698,7 @@ proc build_leaves {clock nets size} {
       gate_leaves $inst
     }
     if {![llength $sinks]} continue
-    set parts [bisect_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $size))}] $size]
+    set parts [leaf_parts $sinks $size [expr {$clock_fanout - [llength $gates]}]]
     if {[llength $parts] > $size} {
       error "trunk $clock: $name has [llength $sinks] sinks, more than $size leaves of $size"
     }
@@ -1025,4 +1025,228 @@ proc center_leaf_drivers {limit_um} {
     incr moved
   }
   return [list $moved $leaves]
+}
+
+# Feed a scan clock port to its loads, the controllers' muxes, through a
+# root buffer beside the port and a chain of repeaters to each mux. The
+# repair at placement had hung both clk_cmp's and hclk's muxes on one
+# sg13g2_buf_2 with 0.277 pF of wire: in run W1 scan_clk left clk_cmp's
+# mux at 1.645 ns and clk_cap's at 0.634 ns, which put scan_clk's port
+# registers 1.827 ns from the clock's mean in shift (limit 1.2 ns).
+proc feed_scan_clock {port} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+
+  # collect the buffers below the port and the pins that they end on
+  set buffers {}
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach fed $nets {
+      foreach pin [$fed getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          lappend loads $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach pin $loads {
+    if {![string match sg13g2_mux2_* [[[$pin getInst] getMaster] getName]]} {
+      error "$port reaches [[$pin getInst] getName], not a clock mux"
+    }
+  }
+
+  # take the old buffers out
+  foreach pin $loads {
+    $pin disconnect
+  }
+  foreach inst $buffers {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+
+  # root buffer on the core's edge beside the port
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set root [odb::dbNet_create $block ${port}_root]
+  $root setSigType CLOCK
+  add_clock_buffer $clock_root_buffer ${port}_root_buf $x $y $net $root
+
+  # one chain to each mux
+  foreach pin $loads {
+    set inst [$pin getInst]
+    lassign [$inst getLocation] mux_x mux_y
+    set name ${port}_[string map {. _} [$inst getName]]
+    $pin connect [clock_feed $root $x $y $mux_x $mux_y $name]
+  }
+  return [list [llength $buffers] [llength $loads]]
+}
+
+# Nearest clock gate or mux above a clock buffer, the node below which its
+# sinks may move
+proc clock_domain_node {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst] || [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {[$inst findITerm A] eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Move the outlying sinks of leaves wider than clock_leaf_span to a
+# nearby leaf with room below the same gate or mux, or to a new leaf on a
+# nearby tap of the same domain. A group that is full,
+# eight leaves of eight, cannot take another leaf: run W2's
+# clk_cmp_group37_leafbuf4 held u_bank0's clock pin and seven registers
+# over 704 um. Returns the number of sinks moved.
+proc pull_far_sinks {size reach_um tap_reach_um} {
+  global clock_leaf_span
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($clock_leaf_span * $dbu)}]
+  set reach [expr {round($reach_um * $dbu)}]
+  set tap_reach [expr {round($tap_reach_um * $dbu)}]
+
+  # the leaves, their nets and their domains
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {_leafbuf[0-9]+$} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set plain 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+      if {![[[$pin getInst] getMaster] isSequential] && ![[[$pin getInst] getMaster] isBlock]} {
+        set plain 0
+      }
+    }
+    if {!$plain} continue
+    dict set leaves [$inst getName] [list $net [clock_domain_node $inst]]
+  }
+
+  set moved 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net domain
+    for {set round 0} {$round < $size} {incr round} {
+      set sinks [leaf_sinks $net]
+      if {[llength $sinks] < 2 || [sink_spread $sinks] <= $span} break
+
+      # the sink farthest from the others
+      lassign [sink_centroid $sinks] center_x center_y
+      set far {}
+      foreach sink $sinks {
+        lassign $sink pin x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {![llength $far] || $distance > [lindex $far 0]} {
+          set far [list $distance $sink]
+        }
+      }
+      lassign [lindex $far 1] pin x y
+
+      # the nearest leaf with room in the same domain
+      set best {}
+      dict for {other entry} $leaves {
+        lassign $entry other_net other_domain
+        if {$other eq $name || $other_domain ne $domain} continue
+        set other_sinks [leaf_sinks $other_net]
+        if {[llength $other_sinks] >= $size || ![llength $other_sinks]} continue
+        lassign [sink_centroid $other_sinks] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance > $reach || $distance >= [lindex $far 0]} continue
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $other_net $other]
+        }
+      }
+      # else a leaf of its own on the nearest tap of the domain with room
+      if {![llength $best]} {
+        set best [new_leaf_near $leaves $domain $x $y $tap_reach]
+        if {![llength $best]} break
+        lassign $best distance leaf_net leaf_name
+        dict set leaves $leaf_name [list $leaf_net $domain]
+      }
+      $pin disconnect
+      $pin connect [lindex $best 1]
+      puts [format "clock: %s moved from %s to %s (%.0f um)" [[$pin getInst] getName] $name [lindex $best 2] \
+        [expr {double([lindex $best 0]) / $dbu}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Leaf buffer at x y on the tap of the nearest leaf of a domain whose tap
+# has room, within reach, as {distance net name}, or nothing
+proc new_leaf_near {leaves domain x y reach} {
+  global clock_leaf_buffer clock_fanout
+  set block [ord::get_db_block]
+  set best {}
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_domain
+    if {$leaf_domain ne $domain || ![regexp {^(.*)_group([0-9]+)_leafbuf[0-9]+$} $name -> clock index]} continue
+    set tap [$block findInst ${clock}_tap$index]
+    if {$tap eq "NULL"} continue
+    lassign [[$block findInst $name] getLocation] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance > $reach || ([llength $best] && $distance >= [lindex $best 0])} continue
+    set tap_net [[$tap findITerm X] getNet]
+    set loads [llength [lmap pin [$tap_net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set pin
+    }]]
+    if {$loads >= $clock_fanout} continue
+    set best [list $distance $tap $tap_net ${clock}_group$index]
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  lassign $best distance tap tap_net group
+  set index 0
+  while {[$block findInst ${group}_leafbuf$index] ne "NULL"} {
+    incr index
+  }
+  set leaf [odb::dbNet_create $block ${group}_leaf$index]
+  $leaf setSigType CLOCK
+  lassign [$tap getLocation] tap_x tap_y
+  set feed [clock_feed $tap_net $tap_x $tap_y $x $y ${group}_leafbuf$index]
+  add_clock_buffer $clock_leaf_buffer ${group}_leafbuf$index $x $y $feed $leaf
+  puts [format "clock: %s_leafbuf%d on %s for an outlier" $group $index [$tap getName]]
+  return [list $distance $leaf ${group}_leafbuf$index]
+}
+
+# Sink pins of a leaf net, with their positions in DBU
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$pin getInst] getLocation] x y
+    }
+    lappend sinks [list $pin $x $y]
+  }
+  return $sinks
 }
