@@ -246,7 +246,7 @@ covers the longest handshake that it must clear:
    * - ``hresetn``
      - hclk
      - 400 ns (20 hclk cycles)
-     - 21 clk_cap cycles, 256 ns
+     - 3 clk_cmp cycles, 26 ns
 
 After every capture reset the MAP parser must send one ``desc_time_sync``
 pulse, because the block accepts no descriptor until it has one.

@@ -208,10 +208,13 @@ on one side never produces a false transfer.
      - pin to each controller
      - Two-flop synchronizer on the functional clock
 
-Two acceptance rules apply after a reset of one side. A bridge's far half
+Three acceptance rules apply after a reset of one side. A bridge's far half
 accepts a request only after it has seen the request low since its own
 reset, because the host half may have ended that request with an ERROR
-response while the far domain was in reset. In the buffer handoff, the
+response while the far domain was in reset. After a host reset, the host
+half raises no request until the far half has ended any transfer that it
+took before the reset, because the far logic cannot abandon it. In the
+buffer handoff, the
 retired-descriptor crossing and the report event, the receiver accepts a
 level that is already high after its reset. The sender holds such a level
 until it is acknowledged, and the data behind it is stable, so the transfer

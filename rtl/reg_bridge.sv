@@ -24,6 +24,7 @@ module reg_bridge (
   // levels between the halves
   logic        request;
   logic        acknowledge;
+  logic        far_busy;
   logic [31:0] far_rdata;
 
   // host half
@@ -35,6 +36,7 @@ module reg_bridge (
 
   host_state_t host_state;
   logic        ack_sync;
+  logic        busy_sync;
   logic [1:0]  alive_age;
   logic [1:0]  host_settle;
   logic        far_up;
@@ -47,6 +49,15 @@ module reg_bridge (
     .rst_n (hrst_n),
     .d     (acknowledge),
     .q     (ack_sync)
+  );
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_busy_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (far_busy),
+    .q     (busy_sync)
   );
 
   // register the far reset state
@@ -75,7 +86,10 @@ module reg_bridge (
     end
   end
 
-  assign far_open = ~ack_sync & host_settle[1] & alive_age[1] & alive_age[0];
+  // A host reset does not stop a far half that has taken a request, and its
+  // answer can take as long as the far logic holds f_ready low. The busy level
+  // keeps the next request back until that old transfer has ended.
+  assign far_open = ~ack_sync & ~busy_sync & host_settle[1] & alive_age[1] & alive_age[0];
 
   // issue one request at a time
   always_ff @(posedge hclk or negedge hrst_n) begin
@@ -132,16 +146,35 @@ module reg_bridge (
     end
   end
 
-  // hold the request from valid to acknowledge
+  // keep a waiting request
+  logic        pending_write;
+  logic [9:0]  pending_addr;
+  logic [31:0] pending_wdata;
+
+  always_ff @(posedge hclk) begin
+    if (host_state == HOST_IDLE && h_valid) begin
+      pending_write <= h_write;
+      pending_addr  <= h_addr;
+      pending_wdata <= h_wdata;
+    end
+  end
+
+  // hold the request from request to acknowledge
+  // The held fields load only as the request rises, so they never change
+  // while a far half serves an older transfer.
   logic        held_write;
   logic [9:0]  held_addr;
   logic [31:0] held_wdata;
 
   always_ff @(posedge hclk) begin
-    if (host_state == HOST_IDLE && h_valid) begin
+    if (host_state == HOST_IDLE && h_valid && far_up && far_open) begin
       held_write <= h_write;
       held_addr  <= h_addr;
       held_wdata <= h_wdata;
+    end else if (host_state == HOST_PENDING && far_up && far_open) begin
+      held_write <= pending_write;
+      held_addr  <= pending_addr;
+      held_wdata <= pending_wdata;
     end
   end
 
@@ -181,6 +214,7 @@ module reg_bridge (
       far_state   <= FAR_WAIT_LOW;
       far_settle  <= 2'b00;
       acknowledge <= 1'b0;
+      far_busy    <= 1'b0;
     end else begin
       far_settle <= {far_settle[0], 1'b1};
 
@@ -193,6 +227,7 @@ module reg_bridge (
 
         FAR_IDLE: begin
           if (request_sync) begin
+            far_busy  <= 1'b1;
             far_state <= FAR_BUSY;
           end
         end
@@ -207,6 +242,7 @@ module reg_bridge (
         FAR_ACK: begin
           if (!request_sync) begin
             acknowledge <= 1'b0;
+            far_busy    <= 1'b0;
             far_state   <= FAR_IDLE;
           end
         end

@@ -125,10 +125,10 @@ scheme = "static"
 from = ["scan_en"]
 reason = "case analysis holds scan_en in every mode that is searched; in a capture it falls once and each clock controller takes it through a two-flop synchronizer, which the controller pulse simulation covers"
 
-# four-phase levels: buffer full and held, retire request and acknowledge, bridge request and acknowledge, slot ready and release
+# four-phase levels: buffer full and held, retire request and acknowledge, bridge request, acknowledge and busy, slot ready and release
 [[crossing]]
 scheme = "synchroniser"
-from = ["retire_ack", "retire_req", "u_ahb.g_ready_sync[*].u_ready_sync.d", "u_cap.g_buffer[*].u_held_sync.d", "u_cap.g_buffer[*].u_writer.full", "u_cfg_bridge.acknowledge", "u_cfg_bridge.request", "u_cmp.g_release_sync[*].u_sync.d", "u_reg_bridge.acknowledge", "u_reg_bridge.request"]
+from = ["retire_ack", "retire_req", "u_ahb.g_ready_sync[*].u_ready_sync.d", "u_cap.g_buffer[*].u_held_sync.d", "u_cap.g_buffer[*].u_writer.full", "u_cfg_bridge.acknowledge", "u_cfg_bridge.far_busy", "u_cfg_bridge.request", "u_cmp.g_release_sync[*].u_sync.d", "u_reg_bridge.acknowledge", "u_reg_bridge.far_busy", "u_reg_bridge.request"]
 reason = "each level of a four-phase handshake enters a two-flop synchronizer in the receiving domain"
 
 # data held from request to acknowledge

@@ -148,12 +148,13 @@ Register and configuration bridges
 
 Both bridges are the same module. Its host half runs on hclk with the host
 reset, and its far half runs on the far clock with the far domain's
-synchronized reset. Between them are two levels, ``request`` and
-``acknowledge``, and the held data. The host half holds the address, the
-write data and the write flag in flops without reset from the request's
-``h_valid`` until the next one, and the far half holds the read data in flops
-without reset from ``f_ready`` until the next transfer. Each level enters the
-other domain through a ``sync_2ff`` that resets to 0.
+synchronized reset. Between them are three levels, ``request``,
+``acknowledge`` and ``far_busy``, and the held data. The host half keeps the
+address, the write data and the write flag of an access from its ``h_valid``,
+and loads them into the held fields, flops without reset, as the request
+rises. The far half holds the read data in flops without reset from
+``f_ready`` until the next transfer. Each level enters the other domain
+through a ``sync_2ff`` that resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -164,29 +165,40 @@ other domain through a ``sync_2ff`` that resets to 0.
      - Condition
    * - 1
      - ``request`` rises
-     - On ``h_valid``, once the synchronized acknowledge is low and the
-       waits after a reset (below) are over
+     - On ``h_valid``, once the synchronized acknowledge and ``far_busy``
+       are low and the waits after a reset (below) are over
    * - 2
-     - ``acknowledge`` rises
-     - The far half has seen the request, raised ``f_valid`` until
-       ``f_ready`` and stored ``f_rdata``
+     - ``far_busy`` rises
+     - The far half has seen the request
    * - 3
+     - ``acknowledge`` rises
+     - The far half has raised ``f_valid`` until ``f_ready`` and stored
+       ``f_rdata``
+   * - 4
      - ``request`` falls
      - The host half has seen the acknowledge. It loads ``h_rdata`` from the
        held read data and pulses ``h_done``
-   * - 4
-     - ``acknowledge`` falls
+   * - 5
+     - ``acknowledge`` and ``far_busy`` fall
      - The far half has seen the request low
 
 The far half presents the held address, data and write flag on ``f_addr``,
 ``f_wdata`` and ``f_write`` and keeps ``f_valid`` high until ``f_ready`` is
 high at a far clock edge. ``f_rdata`` is taken in that cycle. The far logic
-must raise ``f_ready`` within 16 far clock cycles of ``f_valid``, because the
-host reset length below is derived from that bound.
+may hold ``f_ready`` low as long as it needs. The longest answer is a report
+window read that meets the report writer's 64-cycle write, about 67 clk_cmp
+cycles.
 
-The held data cross without synchronizers. They change only while
-``request`` is low, and the far half reads them at least two far cycles after
-it rose. The read data are stable from phase 2 until the next transfer and are
+A host reset clears the host half but not a far half that has taken a
+request. That far half finishes the old transfer with the held fields of its
+own request, and the host half raises no new request until ``far_busy`` is
+low, so an access after the reset waits for the old transfer and is never
+answered with it. A write that the far half took before the host reset is
+performed, and a read's answer is dropped.
+
+The held data cross without synchronizers. They change only as ``request``
+rises, while the far half is idle, and the far half reads them at least two
+far cycles later. The read data are stable from phase 2 until the next transfer and are
 read at least two hclk cycles after the acknowledge rose. The constraints must
 therefore give these paths (``held_*`` into the far domain and ``far_rdata``
 into ``h_rdata``) a datapath-only maximum delay of one period of the
@@ -242,12 +254,10 @@ must clear:
      - Must clear
      - Worst case
    * - ``hresetn``
-     - A transfer that a far half took before the host reset. The far half
-       sees the request low (3 far cycles), the far logic answers (16), and
-       the acknowledge rises and falls (2) before the host half's first real
-       sample of it. The compute side also sees ``slot_release`` fall
-       (3 clk_cmp cycles).
-     - 21 clk_cap cycles, 256 ns
+     - The compute side sees ``slot_release`` fall. A transfer that a far
+       half took before the host reset needs no margin, because ``far_busy``
+       holds the next request back until it has ended.
+     - 3 clk_cmp cycles, 26 ns
    * - ``rst_cmp_n``
      - Every partner sees the reset level through its synchronizer and a
        handshake caught in any phase returns to idle: two crossings each
@@ -256,9 +266,6 @@ must clear:
    * - ``rst_cap_n``
      - The same with hclk as the slowest partner
      - 8 hclk + 8 clk_cap cycles, 258 ns
-
-A shorter host reset can let a far half finish an old transfer after the host
-half has issued a new one, which shifts every later read by one transfer.
 
 What each reset alone does on the host side:
 
