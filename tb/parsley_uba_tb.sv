@@ -1919,6 +1919,200 @@ module parsley_uba_tb;
                      "host reset over a store write");
     sweep_host_reset(1'b0, PREAMBLE_WINDOW + 12'h044, 32'h3C3C, 32'h0, 32'hFFFF, 14,
                      "host reset over a store read");
+    window_read_resets();
+  endtask
+
+  // host reset over a report window read
+
+  logic [31:0] retired_header [32];
+  int          retired_count = 0;
+
+  // offer one descriptor of length 0 and keep the header of its report
+  task automatic offer_length_zero();
+    logic [63:0] fields;
+    fields = make_descriptor(224 + retired_count, retired_count % 8, retired_count % 2, retired_count % 6, 0, 32, 0);
+    void'(add_descriptor(period + 1, 1000000, fields, -1));
+    retired_header[retired_count] = {8'(retired_count), fields[23:16], 5'd0, fields[26:24], 1'b0, fields[27],
+                                     fields[30:28], 3'(BAD_FIELD)};
+    retired_count++;
+  endtask
+
+  // wait until all four slots are ready and the newest retirement waits
+  task automatic wait_slots_full(input string what);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      repeat (10) at_hclk();
+      read_reg(CAP_BAD_FIELD, value);
+      tries++;
+    end while (value != 32'(retired_count) && tries < 100);
+    if (value != 32'(retired_count))
+      fail($sformatf("%s: CAP_BAD_FIELD stays %0d, %0d descriptors offered", what, value, retired_count));
+    expect_reg(SLOT_READY, 32'hF, 32'hF, {what, ", case not set up: a slot is free"});
+    expect_reg(CMP_REPORTS, 32'hFFFF_FFFF, 32'(retired_count - 1), {what, ", case not set up: no retirement waits"});
+    expect_reg(CAP_STATUS, 32'h4, 32'h4, {what, ", case not set up: no retirement request"});
+  endtask
+
+  // phase of clk_cmp at each rising hclk edge
+  longint cmp_edge_ps  = 0;
+  longint cmp_phase_ps = 0;
+
+  always @(posedge clk_cmp) cmp_edge_ps = now_ps();
+  always @(posedge hclk) cmp_phase_ps = now_ps() - cmp_edge_ps;
+
+  // Wait for an hclk edge where clk_cmp has the given phase within 150 ps,
+  // so that a pass repeats the crossings of an earlier one. At the rated
+  // periods such an edge comes every ten hclk cycles, 8 ps later each time.
+  task automatic align_cmp_phase(input longint phase_ps, input string what);
+    int edges;
+    edges = 0;
+    do begin
+      at_hclk();
+      edges++;
+    end while ((cmp_phase_ps > phase_ps + 150 || cmp_phase_ps < phase_ps - 150) && edges < 4000);
+    if (edges >= 4000) fail($sformatf("%s: no hclk edge with clk_cmp %0d ps before it", what, phase_ps));
+  endtask
+
+  // Two idle cycles between the release and the read let the writer start
+  // the waiting retirement just before the read reaches compute. With one or
+  // none the read can reach compute first and is served at once. With four
+  // or more the far half can answer before the first request that the
+  // bridge raises after a reset 90 ns into the read.
+  localparam int READ_GAP = 2;
+
+  // release the slot that the writer fills next, then read word 1 of the next slot
+  task automatic release_and_read(input real offset_ns, inout longint phase_ps, input string what,
+                                  output logic [31:0] rdata, output bit error, output bit aborted,
+                                  output int waits);
+    int slot;
+    logic [11:0] address;
+    slot = (retired_count - 1) % 4;
+    address = REPORT_WINDOW + 12'(256 * ((slot + 1) % 4) + 4);
+    wait_slots_full(what);
+
+    // start at the phase of the first pass
+    if (phase_ps < 0) begin
+      at_hclk();
+      phase_ps = cmp_phase_ps;
+    end else begin
+      align_cmp_phase(phase_ps, what);
+    end
+
+    // release the slot and wait out the gap
+    ahb_transfer(1'b1, SLOT_RELEASE, 32'(1 << slot), 3'd2, rdata, error, waits, aborted);
+    if (error || aborted) fail($sformatf("%s: release of slot %0d not taken", what, slot));
+    repeat (READ_GAP) at_hclk();
+
+    // read, with the host reset unless the offset is negative
+    fork
+      ahb_transfer(1'b0, address, '0, 3'd2, rdata, error, waits, aborted);
+      if (offset_ns >= 0.0) begin
+        at_hclk();
+        #(offset_ns);
+        pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      end
+    join
+  endtask
+
+  // The far half must still wait for the report buffer when the host half
+  // raises its first request after the reset, on the fourth hclk edge after
+  // the first one that follows the end of the reset. The far half's answer
+  // reaches the host three to four edges before the data phase ends, so the
+  // read alone must end nine or more edges after that first edge.
+  function automatic int waits_needed(input real offset_ns);
+    return int'($ceil((1.0 + offset_ns + RESET_NS) / HCLK_PERIOD_NS)) + 8;
+  endfunction
+
+  task automatic host_reset_over_window_read(input real offset_ns, input bit write_config);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits;
+    longint phase_ps;
+    string what;
+
+    if (write_config) what = $sformatf("host reset %0.0f ns into a window read, then CMP_CONFIG written", offset_ns);
+    else what = $sformatf("host reset %0.0f ns into a window read, then CMP_STATUS read", offset_ns);
+    write_reg(CMP_CONFIG, 32'd2);
+
+    // time the read alone
+    phase_ps = -1;
+    release_and_read(-1.0, phase_ps, {what, ", read alone"}, rdata, error, aborted, waits);
+    if (aborted)
+      fail($sformatf("%s, read alone: no response", what));
+    else if (error || rdata !== 32'h0)
+      fail($sformatf("%s, read alone: %0s 0x%08h, expected OKAY 0x00000000", what, error ? "ERROR" : "OKAY", rdata));
+    else if (waits < waits_needed(offset_ns))
+      fail($sformatf("%s, case not set up: the read alone ends after %0d wait states, %0d needed", what, waits,
+                     waits_needed(offset_ns)));
+    else
+      note($sformatf("%s: read alone after %0d wait states, %0d needed", what, waits, waits_needed(offset_ns)));
+    offer_length_zero();
+
+    // repeat it with the host reset
+    release_and_read(offset_ns, phase_ps, what, rdata, error, aborted, waits);
+    if (!aborted) fail($sformatf("%s, case not set up: the read ended before the reset", what));
+
+    // access in the first cycle after the reset
+    if (write_config) begin
+      ahb_transfer(1'b1, CMP_CONFIG, 32'd3, 3'd2, rdata, error, waits, aborted);
+      if (aborted) fail($sformatf("%s: the write got no response", what));
+      else if (error) fail($sformatf("%s: the write got ERROR", what));
+      read_reg(CMP_CONFIG, value);
+      if (value[3:0] != 4'd3)
+        fail($sformatf("%s: CMP_CONFIG reads back %0d after the write's %0d wait states, 3 written", what,
+                       value[3:0], waits));
+    end else begin
+      ahb_transfer(1'b0, CMP_STATUS, '0, 3'd2, rdata, error, waits, aborted);
+      if (aborted)
+        fail($sformatf("%s: no response", what));
+      else if (error)
+        fail($sformatf("%s: ERROR response", what));
+      else if ((rdata & 32'hFFFF_F000) != 32'(lanes << 12))
+        fail($sformatf("%s: 0x%08h after %0d wait states, LANES %0d, expected LANES %0d", what, rdata, waits,
+                       rdata[14:12], lanes));
+    end
+    note($sformatf("%s: access after the reset done, %0d wait states", what, waits));
+    expect_reg(CMP_STATUS, 32'h0000_7000, 32'(lanes << 12), {what, ", next access"});
+    offer_length_zero();
+  endtask
+
+  // Each case uses two retirements, one for the read alone and one for the
+  // pass with the reset. The reports fill the slots in order, so slot k % 4
+  // holds report k.
+  task automatic window_read_resets();
+    real offsets [3] = '{50.0, 70.0, 90.0};
+    expect_reg(SLOT_READY, 32'hF, 32'h0, "host reset over window reads, start");
+    expect_reg(CMP_REPORTS, 32'hFFFF_FFFF, 32'h0, "host reset over window reads, start");
+    expect_reg(CAP_BAD_FIELD, 32'hFFFF_FFFF, 32'h0, "host reset over window reads, start");
+    write_reg(CAP_CTRL, 32'd1);
+    sync_request = 1'b1;
+    while (sync_request) @(posedge clk_cap);
+    desc_enable = 1'b1;
+    repeat (5) offer_length_zero();
+    note("host reset over window reads: five descriptors of length 0 offered");
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      host_reset_over_window_read(offsets[i], 1'b0);
+      host_reset_over_window_read(offsets[i], 1'b1);
+    end
+
+    // check the reports left in the slots
+    wait_slots_full("host reset over window reads, end");
+    /*verilator unroll_disable*/
+    for (int k = retired_count - 5; k < retired_count - 1; k++)
+      expect_reg(REPORT_WINDOW + 12'(256 * (k % 4)), 32'hFFFF_FFFF, retired_header[k],
+                 $sformatf("report %0d word 0", k));
+    write_reg(CMP_CONFIG, LOAD_SHIFT_RESET);
+    note($sformatf("host reset over window reads: %0d reports written", retired_count - 1));
+  endtask
+
+  task automatic test_reset_window();
+    bring_up();
+    window_read_resets();
   endtask
 
   // wait for the edge that takes one stream word
@@ -2486,6 +2680,7 @@ module parsley_uba_tb;
       "reset_bridge":   begin watchdog_us = 1500.0; test_reset_bridge(); end
       "reset_handoff":  begin watchdog_us = 2500.0; test_reset_handoff(); end
       "reset_release":  begin watchdog_us = 2500.0; test_reset_release(); end
+      "reset_window":   begin watchdog_us = 1000.0; test_reset_window(); end
       "registers":      begin watchdog_us = 1000.0; test_registers(); end
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
