@@ -69,6 +69,23 @@ ns on the flow's extraction of that stage).
 In both, the latest sinks are SRAM read registers that the first ECO hung
 on leaf copies up to 453 um away (record "Runs W1 and W2").
 
+Run T built the mended bridges on release 1.0's RTL and flow (branch
+`release-1.0.1`, commit 4c14404 with run T's views) and went through the
+whole sign-off: `SIGNOFF FAIL parsley_uba (not signed off): 29 passed;
+failed: slack`, one endpoint of the square root's remainder loop at -0.189
+ns at the slow corner, with every other check and every own check passed
+(record `runs/run_t.rst`). It is not repaired, so no build of the mended
+design is signed off yet.
+
+The tree stage of commit 4d8d466 cuts no leaf across a bank and feeds
+scan_clk to the controllers' muxes through its own repeaters. On W2's
+placement (probe X14) its routed tree before the ECOs read clk_cmp at 2.629
+ns insertion and 0.541 ns skew with no clock-path slew over the limit,
+against 2.645, 0.588 and u_bank0's clock pin at 0.877 ns for W2, and in
+shift the hclk tree came to 1.807 ns against clk_cap's 1.644 (W2: 2.989
+and 1.919). Its first ECO balanced to 2.423 ns (W2 2.525). It was not
+taken to sign-off.
+
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
 | 1.0 | 42d18dc (tag `release-1.0`) | signed off: `--release` on run G's build ended in SIGNOFF PASS (run R) | `git checkout 42d18dc`, then `make signoff`. A clean rebuild (run K) passed every check of the design and failed `rebuilt` and `record`, because that flow's cell mirroring does not repeat (section Release 1.0). `views/` at that commit holds run G's build. |
