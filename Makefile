@@ -52,10 +52,11 @@ extract_eco_hold_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold
 eco3_inputs := flow/13_eco2.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco_hold.odb $(BUILD)/eco_hold.spef
 extract_eco3_inputs := flow/13_extract.tcl $(LAYOUT_SETUP) $(BUILD)/eco3.odb
 eco_hold3_inputs := flow/13_eco_hold.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(SDC) $(BUILD)/eco3.odb $(BUILD)/eco3.spef
-final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold3.odb
+eco_loop_inputs := flow/13_eco_loop.tcl flow/lib/eco.tcl $(LAYOUT_SETUP) $(BUILD)/eco_hold3.odb
+final_inputs := flow/14_final.tcl $(LAYOUT_SETUP) $(BUILD)/eco_loop.odb
 gds_inputs := scripts/stream_gds.py $(BUILD)/final.odb
 
-STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 extract_eco2 eco_hold extract_eco_hold eco3 extract_eco3 eco_hold3 final gds
+STAGES := synth floorplan scan grid global stitch detail timing cts hold_shift repair groute route extract eco_shift eco extract_eco eco2 extract_eco2 eco_hold extract_eco_hold eco3 extract_eco3 eco_hold3 eco_loop final gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on a changed input and not on a new date.
@@ -151,6 +152,9 @@ $(BUILD)/eco3.spef: $(BUILD)/stamps/extract_eco3
 $(BUILD)/eco_hold3.odb: $(BUILD)/stamps/eco_hold3
 	HOLD_FROM=eco3 HOLD_TO=eco_hold3 $(PIN) $(OPENROAD) flow/13_eco_hold.tcl > $(BUILD)/logs/eco_hold3.log 2>&1 || { tail -20 $(BUILD)/logs/eco_hold3.log; exit 1; }
 
+$(BUILD)/eco_loop.odb: $(BUILD)/stamps/eco_loop
+	$(PIN) $(OPENROAD) flow/13_eco_loop.tcl > $(BUILD)/logs/eco_loop.log 2>&1 || { tail -20 $(BUILD)/logs/eco_loop.log; exit 1; }
+
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(PIN) $(OPENROAD) flow/14_final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
 
@@ -161,7 +165,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 $(BUILD)/reports/timing_detail_%.txt: $(BUILD)/stamps/timing
 	MODE=$* $(PIN) $(OPENROAD) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
-.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco eco2 eco-hold final gds place
+.PHONY: synth floorplan scan grid global stitch detail cts hold-shift repair groute route eco-shift eco eco2 eco-hold eco-loop final gds place
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
@@ -178,6 +182,7 @@ eco-shift: $(BUILD)/eco_shift.odb
 eco: $(BUILD)/eco.odb
 eco2: $(BUILD)/eco2.odb
 eco-hold: $(BUILD)/eco_hold.odb
+eco-loop: $(BUILD)/eco_loop.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 place: $(BUILD)/reports/timing_detail_func.txt $(BUILD)/reports/timing_detail_capture.txt check-floorplan

@@ -3,7 +3,7 @@
 source flow/lib/setup.tcl
 source flow/config.tcl
 source flow/config_layout.tcl
-open_stage eco_hold3
+open_stage eco_loop
 
 # fill the rows with plain fill cells
 # Decap cells break Metal1 spacing next to some cells, so only fill cells

@@ -37,3 +37,42 @@ run T is not signed off.
 
 The layout picture is ``runs/routed_t.png``, drawn by
 ``scripts/layout_picture.py`` from run T's final database.
+
+Run T's loop ECO
+----------------
+
+The probe ``scripts/probe_loop_eco.tcl`` (outside the build and CI) loaded
+what the signoff command's timing of run T loaded at the slow corner: the
+final database, the command's Liberty files and its extraction, and each
+mode's constraints. Run T's miss reads -0.18933 ns there, as in sign-off.
+The failing paths end in the carry chain of the remainder's compare:
+``_122429_`` (nor2_2) takes 0.45 ns to drive six loads, 65 fF in all, three
+of them buf_8 inputs about 90 um away, and the buf_2 behind it
+(``place32939``) 0.29 ns at the slow input slew. The rest of the path is
+mostly nand3_1 gates, which the kit has in one size only. Delaying
+``root_rest[0]``'s clock alone cannot mend it: the path from
+``root_rest[0]`` to itself reads -0.043 ns, and the paths that it starts
++0.06 ns and more.
+
+The probe then tried, in this order:
+
+- the greedy next-size-up search alone (each round takes the gate on the
+  worst path whose next size gives the most slack): three resizes, worst
+  slack -0.159 ns, then no resize gave more;
+- a copy of ``_122429_`` (nor2_1, same inputs) that drives ``place32939``
+  alone: worst slack +0.0227 ns (+0.0221 with a nor2_2 copy), the new net
+  read with no wire;
+- the copy and the greedy search after it: six resizes
+  (``_122325_`` nand2_1 to nand2_2, ``place33314`` and ``place32954`` buf_1
+  to buf_2, ``rebuffer42553`` buf_2 to buf_4, ``_140061_`` nand2b_1 to
+  nand2b_2, ``_122313_`` a21oi_1 to a21oi_2), worst setup slack +0.1002 ns
+  in func and in capture at the slow corner. Hold read the same as before
+  in every mode at both corners (+0.0618 ns at the fast corner, +0.1001 ns
+  in shift), and the electrical reports showed no new miss.
+
+``flow/13_eco_loop.tcl`` makes the last set of changes on the database that
+the third ECO round's shift-mode hold repair writes (``eco_hold3``), as the
+stage ``eco_loop`` between it and the final stage. It checks each cell that
+it names, and the copy's net, and stops on any other database. It held
+122,274 cells in place in legalization (largest move 3.8 um), rerouted 19
+nets, and the detailed router and the antenna check reported no violation.
