@@ -159,11 +159,11 @@ The static IR analysis of the block takes the feed points as ideal sources.
 The specification's limit is 3% of the supply on each rail for the chip's
 grid and the block's together, because their drops add. The block's share
 is 0.5% (6 mV), which leaves 2.5% (30 mV) for the chip's grid from its
-supply pins to the feed points. The block measured 0.126% (1.51 mV) on its
-worst rail (VDD) at 118.2 mW in run G's sign-off, the workload run at the
-typical corner. Of that power the clock network draws 44.0 mW, the
-registers and clock gates 58.9 mW, mostly at their clock pins,
-combinational logic 12.7 mW and the SRAMs 2.6 mW (``make power-units``). The block's own sign-off check
+supply pins to the feed points. The block measured 0.219% (2.63 mV) on its
+worst rail (VDD) at 118.4 mW in run Tb's sign-off (release 1.0.1), the
+workload run at the typical corner. Of that power the clock network draws
+44.4 mW, the registers and clock gates 59.1 mW, mostly at their clock pins,
+combinational logic 12.3 mW and the SRAMs 2.6 mW (``make power-units``). The block's own sign-off check
 still holds the block to the full 3%, so the share is kept by this page and
 the run records, not by a check.
 
@@ -174,9 +174,10 @@ The three functional clocks are asynchronous to each other and need no
 phase relation. Insertion delay is the latest arrival of the rising edge at
 a register's clock pin, from the block's clock pin, controller included,
 with the extracted routes and the 5% derate. The figures are from
-``scripts/check_clock_tree.sh`` on run G's database with the sign-off
-tool's extraction (record "Run G"), and the hclk and scan_clk rows from
-run G's models, the committed ones. The timing models hold the same trees as ``max_clock_tree_path``
+``scripts/check_clock_tree.sh`` on run Tb's database with the sign-off
+tool's extraction (record "Run T: release 1.0 with the bridge mend, on
+release 1.0's flow"), and the hclk and scan_clk rows from run Tb's models,
+the committed ones. The timing models hold the same trees as ``max_clock_tree_path``
 and ``min_clock_tree_path``, without derate.
 
 .. list-table::
@@ -190,27 +191,27 @@ and ``min_clock_tree_path``, without derate.
      - Note
    * - ``clk_cmp``
      - 8.695 ns
-     - 2.514 ns (target 2.7)
-     - 1.086 ns
-     - Enters the clk_cmp clock controller at the pin. Skew 0.518 ns slow,
-       0.203 ns fast (target 0.6). Some leaves and single registers are
+     - 2.587 ns (target 2.7)
+     - 1.138 ns
+     - Enters the clk_cmp clock controller at the pin. Skew 0.527 ns slow,
+       0.244 ns fast (target 0.6). Some leaves and single registers are
        delayed on purpose for setup (useful skew).
    * - ``clk_cap``
      - 12.207 ns
-     - 1.460 ns (target 2.7)
-     - 0.645 ns
+     - 1.384 ns (target 2.7)
+     - 0.614 ns
      - Eight times the 10.24 MHz DOCSIS master clock. Enters the clk_cap
-       clock controller at the pin. Skew 0.197 ns slow, 0.091 ns fast.
+       clock controller at the pin. Skew 0.158 ns slow, 0.073 ns fast.
    * - ``hclk``
      - 20 ns
-     - 1.02 to 1.16 ns
-     - 0.46 to 0.52 ns
+     - 1.02 to 1.14 ns
+     - 0.46 to 0.51 ns
      - The AHB fabric's clock. Its tree root is a mux that selects
        ``scan_clk`` in test mode.
    * - ``scan_clk``
      - 40 ns
-     - 1.37 to 2.62 ns in shift
-     - 0.64 to 1.17 ns in shift
+     - 1.54 to 2.66 ns in shift
+     - 0.71 to 1.19 ns in shift
      - Tester clock, used only in test mode. It reaches every register in
        shift.
 
@@ -219,7 +220,7 @@ to their ``max_clock_tree_path`` (rise and fall), which carry no derate.
 The clock controllers' own four flops sit at the pins and are clocked after
 about 0.1 ns at the slow corner, which is the models'
 ``min_clock_tree_path`` for clk_cmp and clk_cap. Every clock meets its
-insertion and skew targets in run G.
+insertion and skew targets in run Tb.
 
 Each reset is active low, asserts asynchronously and is released inside the
 block on its own clock. In test mode the reset pins drive the flops
@@ -282,12 +283,16 @@ that you time. When you use them, keep to these rules:
   the block's outputs against the model. The flat hold slacks of the outputs
   are in the port budget table below, and for a hold check of your own load
   on an output, time the flat netlist with its SPEF.
-- The input setup arcs are optimistic against the flat block, at the slow
-  corner by up to 0.34 ns in func and capture and 0.27 ns in shift,
-  because a derate does not reach a check arc. Keep that margin on the
-  inputs. Input hold reads up to 0.24 ns better in the model (0.13 ns in
-  func), so keep that margin too, and output setup agrees with the flat
-  block within 0.12 ns.
+- The input setup arcs are optimistic against the flat block, because a
+  derate does not reach a check arc. On run G's models they were so at the
+  slow corner by up to 0.34 ns in func and capture and 0.27 ns in shift,
+  input hold read up to 0.24 ns better in the model (0.13 ns in func), and
+  output setup agreed with the flat block within 0.12 ns. On run Tb's
+  models, the committed ones, the largest difference at any data input
+  port, setup or hold, was 0.36 ns in func and capture and 0.32 ns in
+  shift, and the worst output setup of each interface agreed within
+  0.09 ns (``make read-views``).
+  Keep 0.36 ns of margin on the inputs for both checks.
 
 The comparison behind these rules is in the records "V1: hand-off views
 from run P11's database", "V2: the views read back around a top level" (run
@@ -359,9 +364,11 @@ and loaded with 10 fF.
      - held at 1 and 1
 
 The flat block's worst port slacks with these budgets counted from the clock
-pin, at the slow corner and with the 5% derate, on run G's final database
-with its hand-off SPEF (``make read-views``, record "V3: the views read back
-around a top level"). Run G is the release run (see the README):
+pin, at the slow corner and with the 5% derate, on the final database of
+run Tb (run T with its loop ECO, the build of release 1.0.1) with its
+hand-off SPEF (``make read-views``; run T's database read the same figures
+to the picosecond). The method is that of the record "V3: the views read
+back around a top level":
 
 .. list-table::
    :header-rows: 1
@@ -373,40 +380,40 @@ around a top level"). Run G is the release run (see the README):
      - Shift setup
      - Shift hold
    * - ``s_axis_*``, ``desc_*``
-     - 2.072 ns
-     - -0.973 ns
-     - 24.577 ns
-     - -1.687 ns
+     - 1.756 ns
+     - -0.980 ns
+     - 24.238 ns
+     - -1.670 ns
    * - ``bus_in``
-     - 5.706 ns
-     - -1.023 ns
-     - 29.411 ns
-     - -1.736 ns
+     - 6.147 ns
+     - -0.947 ns
+     - 29.830 ns
+     - -1.636 ns
    * - ``bus_out``
-     - 1.511 ns
-     - 2.146 ns
-     - 23.856 ns
-     - 2.792 ns
+     - 1.643 ns
+     - 2.013 ns
+     - 24.012 ns
+     - 2.637 ns
    * - AHB-Lite inputs
-     - 7.736 ns
-     - -0.814 ns
-     - 28.876 ns
-     - -1.632 ns
+     - 7.542 ns
+     - -0.708 ns
+     - 28.978 ns
+     - -1.853 ns
    * - AHB-Lite outputs, ``irq``
-     - 3.674 ns
-     - 2.247 ns
-     - 21.256 ns
-     - 2.987 ns
+     - 4.137 ns
+     - 1.820 ns
+     - 21.393 ns
+     - 2.856 ns
    * - ``scan_in``
-     - 6.752 ns
-     - -1.305 ns
-     - 29.519 ns
-     - -2.095 ns
+     - 6.295 ns
+     - -1.386 ns
+     - 29.284 ns
+     - -1.882 ns
    * - ``scan_out``
-     - 2.869 ns
-     - 2.418 ns
-     - 24.619 ns
-     - 3.120 ns
+     - 3.152 ns
+     - 2.265 ns
+     - 24.904 ns
+     - 2.861 ns
 
 A negative input hold slack here comes from the block's clock insertion,
 which a budget counted from the pin does not include. Your data must change
@@ -417,7 +424,7 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed below. The endpoint counts
-were taken with the timer on run G's final database at the slow corner by
+were taken with the timer on run Tb's final database at the slow corner by
 ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``): the
 endpoints of the setup (and recovery) paths that the exception's ``-from`` and ``-to`` select. Each
 ``set_false_path -hold`` beside a bound cuts the hold (and removal) checks
@@ -447,37 +454,37 @@ of the same paths. No exception lies inside one clock.
    * - func
      - ``set_max_delay 8.695 -from test_occ_en[0]`` and ``12.207 -from
        test_occ_en[1]``, hold cut
-     - 2 and 1
+     - 1 and 1
      - The chip holds the capture enables static outside test, and each
        meets only its own controller.
    * - func
      - ``set_max_delay`` of the receiving period between each pair of
        clk_cmp, clk_cap and hclk, hold cut
-     - 231 in all, see below
+     - 233 in all, see below
      - Every crossing is a four-phase handshake on synchronized levels with
        the data held from request to acknowledge, so the data settles a
        receiving cycle before the synchronizer passes the request.
    * - shift
      - ``set_max_delay 40 -from`` the three resets and ``test_occ_en``,
        hold cut
-     - 3,075, 197, 75, 2 and 1
+     - 3,073, 198, 79, 1 and 1
      - In test mode the reset pins drive the flops directly, and the tester
        changes the resets and the capture enables only between patterns.
    * - capture
      - as in shift
-     - 3,075, 197, 75, 2 and 1
+     - 3,073, 198, 79, 1 and 1
      - As in shift.
    * - capture
      - ``set_max_delay`` of the receiving period between each pair of
        clk_cmp, clk_cap and scan_clk, hold cut
-     - 231 in all, see below
+     - 233 in all, see below
      - The functional handshakes, with scan_clk standing in for hclk.
 
 The crossing endpoints in func (capture in parentheses, with scan_clk for
-hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 37 (37), clk_cap to
-clk_cmp 75 (75), clk_cap to hclk 17 (17), hclk to clk_cmp 51 (51), hclk to
-clk_cap 48 (48). Over the three modes these are 7,178 endpoints: 247 in
-func, 3,350 in shift and 3,581 in capture.
+hclk): clk_cmp to clk_cap 3 (3), clk_cmp to hclk 38 (38), clk_cap to
+clk_cmp 75 (75), clk_cap to hclk 18 (18), hclk to clk_cmp 51 (51), hclk to
+clk_cap 48 (48). Over the three modes these are 7,185 endpoints: 248 in
+func, 3,352 in shift and 3,585 in capture.
 
 Test
 ----
@@ -500,11 +507,11 @@ paths:
      - Note
    * - 0, 1
      - clk_cap
-     - 621 each
+     - 621 and 622
      - capture strip, buffer channel and bus pipeline
    * - 2
      - hclk
-     - 152
+     - 198
      - host strip
    * - 3 to 15
      - clk_cmp
@@ -633,20 +640,27 @@ P11 are in the run record "Clock controllers on P11's routed netlist".
 What is open
 ------------
 
-Release 1.0 is signed off. Run G, ``make signoff`` from an empty build folder
-at commit 4661af5, met setup (+0.043 ns, slow corner, func and capture)
-and hold (0.054 ns) in every mode at every corner, with no pin over a
-slew, load, fanout or clock-path slew limit (the closest clock pin
-61.88 ps against 150 ps), and every clock meets its insertion and skew
-targets. Its only failures were two stale rows of ``signoff/pending``,
-which the release commit 42d18dc drops together with taking run G's views
-into ``views/``. On run G's build at that commit the signoff command's
-release run ended in SIGNOFF PASS (31 passed; see the README). The lane cells outside their bands
-stay open in ``signoff/pending``.
+Release 1.0.1 is signed off. It is release 1.0 with both register bridges
+mended for a host reset that meets a transfer that a far half has taken:
+at the ports it behaves as release 1.0 but in that case, where release 1.0
+could finish the old transfer with the address or data of a later access
+and answer the later access with it, and release 1.0.1 finishes the old
+transfer with its own fields and holds the later access (``hreadyout`` low)
+until then. Run T built it from an empty build folder on release 1.0's
+flow, and the ECO stage ``eco_loop`` on run T's routed database mended its
+one setup miss; the result, run Tb, met setup (+0.075 ns, slow corner,
+func and capture) and hold (0.062 ns) in every mode at every corner, with
+no pin over a slew, load, fanout or clock-path slew limit (the closest
+clock pin 62.96 ps against 150 ps), and every clock meets its insertion and
+skew targets. Its whole sign-off ended in SIGNOFF PASS (30 passed; see the
+README). The lane cells outside their bands stay open in
+``signoff/pending``.
 
-The committed views were built by ``make handoff`` in run G, and the
-figures on this page are run G's. A chip's tree must allow for the latency
-that the views give.
+Release 1.0 was signed off on run G's build (commit 42d18dc). The committed
+views are release 1.0.1's, built by ``make handoff`` in run Tb, and the
+figures on this page are run Tb's but where a passage names run G. A chip's
+tree must allow for the latency that the views give; against release 1.0's
+views, clk_cmp's insertion grew from 2.514 to 2.587 ns at the slow corner.
 
 These hand-off points are known weaknesses:
 
@@ -655,12 +669,16 @@ These hand-off points are known weaknesses:
   extraction does, scaled by corner as the sign-off tool scales its own.
   On run G's final database the flow's timer read the worst func setup on
   it at +0.043 ns, as the sign-off did; on P11, before the scale, the two
-  read -1.700 and -2.137 ns. Only that worst figure was compared.
+  read -1.700 and -2.137 ns. Only that worst figure was compared, and the
+  comparison was not repeated on run Tb.
 - The standalone SDCs fix the reference registers as chosen at the slow
   corner. The mode files let the helper choose them at each corner, so at
   the fast corner the two can differ by the spread of arrivals around the
   mean. Only the slow corner was compared.
 - The models hold no minimum clock-to-output delay, their input setup arcs
   are optimistic by up to 0.34 ns and their input hold by up to 0.24 ns
-  (run G's models, record V3).
+  (run G's models, record V3). On run Tb's views (``make read-views``) the
+  worst port of an interface read its input setup up to 0.35 ns better in
+  the model than in the flat block, and its input hold up to 0.20 ns
+  better.
 - The IR-drop share of 0.5% is not enforced by a check.

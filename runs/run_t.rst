@@ -76,3 +76,50 @@ stage ``eco_loop`` between it and the final stage. It checks each cell that
 it names, and the copy's net, and stops on any other database. It held
 122,274 cells in place in legalization (largest move 3.8 um), rerouted 19
 nets, and the detailed router and the antenna check reported no violation.
+
+Run Tb: run T with its loop ECO
+-------------------------------
+
+Run Tb is run T's build folder taken on from ``eco_hold3`` by the stage
+``eco_loop`` (commit 28a12e9), then ``make gds`` and ``make views``
+(commit 83988a4, which holds its views). A partial run of the signoff
+command (``--only parasitics,slack,clocks,electrical``, in a folder of its
+own) passed all four checks first, at setup +0.075222 ns and hold
++0.061839 ns. ``make signoff SIGNOFF_ARGS=--record`` at commit 83988a4,
+pinned to cores 0 to 7, took from 16:16 to 17:46 on the machine's
+clock (the signoff command 74 min, its drc 73 min of that with the other
+checks beside it, then the own checks 17 min) and ended in
+
+``SIGNOFF PASS parsley_uba: 30 passed; not applicable: frozen, levels,
+faults, record``
+
+with every own check passed (scan shift, four-state, controller pulses on
+the RTL and on the routed netlist with the bad inputs, clock tree, bus
+latency, standalone SDCs, utilization). Its figures:
+
+- setup +0.075222 ns, ``u_cmp.u_scalar.radicand[31]`` to ``root_rest[4]``,
+  func and capture at the slow corner; ``root_rest[0]`` is no longer among
+  the five worst paths;
+- hold +0.061839 ns, ``s_axis_tvalid`` to ``u_cap.sample_valid``, func and
+  capture at the fast corner (run T the same figure);
+- ``rebuilt`` 13 of 13 against the views of commit 83988a4, ``clocks`` 27
+  of 27 (scan_clk's port skew 0.607 ns against 1.2 in shift, the worst
+  clock pin 62.955 ps against 150 ps);
+- clock tree check: clk_cmp 2.587 ns insertion and 0.527 ns skew at the
+  slow corner, 1.138 and 0.244 ns at the fast one; clk_cap 1.384 and 0.158
+  ns, 0.614 and 0.073 ns;
+- 118.39 mW at the typical corner (clock network 44.4, registers and clock
+  gates 59.1, combinational 12.3, SRAMs 2.6, ``make power-units``), IR drop
+  0.219% on VDD and 0.118% on VSS;
+- 93,335 logic cells, 12,690 registers, 57.5% placed, 0 DRC markers
+  (density not checked), LVS 13 of 13 with the SRAMs as black boxes;
+- gatesim 24 of 24, mutants 28 of 30 and 15 of 20 by the design's bench
+  alone, coverage 98.6% of lines and 97.1% of branches;
+- recorded in ``runs/signoff.csv``: synth_cells 108,568, excepted_endpoints
+  14,370, timed_endpoints 87,800, wire length 6.646 m.
+
+``make read-views`` and ``make exception-endpoints`` on run Tb's hand-off
+printed the same lines as on run T's: the port slacks and exception
+endpoint counts in the integration notes are both runs'. The layout
+picture is ``runs/routed_tb.png``, drawn by ``scripts/layout_picture.py``
+from run Tb's final database.

@@ -10,12 +10,12 @@ burst and the group delay at 16 frequencies over an AHB-Lite slave. It also
 passes the front end's 97-bit sample bus through two pipeline stages. The
 design holds seven SRAMs and about 93,000 logic cells.
 
-![Routed design, run G](runs/routed_g.png)
+![Routed design, run Tb](runs/routed_tb.png)
 
-The picture is run G's final layout, the release's: SRAMs dark grey, flops coloured by
-unit (capture green, lanes blue, measurement purple, sequencer orange,
-sample window teal) and the routed clock wires black. `runs/README.rst`
-explains the colours.
+The picture is run Tb's final layout, release 1.0.1's: SRAMs dark grey,
+flops coloured by unit (capture green, lanes blue, measurement purple,
+sequencer orange, sample window teal) and the routed clock wires black.
+`runs/README.rst` explains the colours.
 
 ## State
 
@@ -23,59 +23,102 @@ RTL freeze is declared at commit 2f8f8e6. The flow runs from synthesis to
 GDS (`make gds`), and `make signoff` runs the signoff command with every
 check and the project's own checks on the result.
 
-Run G is the release run: `make signoff SIGNOFF_ARGS=--record` at commit
-4661af5 in a fresh clone with an empty build folder, pinned to eight
-cores. Its flow took 2 h 18 min, the hand-off views 10 min, the signoff
-command 86 min (its drc alone 86 min, the other checks beside it) and the
-own checks 18 min. It ended in
+This branch is release 1.0.1: release 1.0's RTL, constraints and flow with
+both register bridges mended for a host reset that meets a transfer that a
+far half has taken (section Release 1.0.1). Run T built it from an empty
+build folder and missed setup on one path by 0.189 ns; the ECO stage
+`eco_loop` (`flow/13_eco_loop.tcl`) on run T's routed database mended that
+path, and the result, run Tb, is signed off:
+`make signoff SIGNOFF_ARGS=--record` at commit 83988a4, on cores 0 to 7,
+ended in
 
-    SIGNOFF FAIL parsley_uba (not signed off): 28 passed; failed: slack; open: rebuilt; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS parsley_uba: 30 passed; not applicable: frozen, levels, faults, record
 
-Both entries are rows of `signoff/pending` as it stood at 4661af5, not
-misses of the design. Setup was met (+0.043 ns), and the command failed
-`slack` because its pending row had nothing left under it ("remove the
-row"). `rebuilt` was open because `views/` still held run E's views.
-Commit 42d18dc takes run G's rebuilt views into `views/` and its recorded
-figures into `runs/signoff.csv`, and drops both rows; the release run of
-the signoff command on run G's build at that commit is in the Release 1.0
-section. Every own check passed (record "Run G"); the lane bands, which
-the floorplan check notes but does not fail, stay open in
-`signoff/pending`.
+and every own check passed. The figures below are run Tb's (record
+`runs/run_t.rst`) unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Compute cycles, 512-symbol burst, 128-symbol preamble, 3 lanes | at most 10,000 | 7,678 | bench `test=workload` |
-| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,198 logic cells (buffers and ties aside), 12,642 registers | G signoff `size` |
-| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 52.1% start, 57.7% placed, 12,634 scan flops | G signoff `placement`, P14 |
-| Setup, func and capture, slow corner | met | met, worst +0.043 ns (`u_meas.tail_shift[1]` to `gd_tau[0]`); the square root's remainder loop +0.057 ns (run F -0.138 ns) | G signoff `slack` |
-| Hold, every mode | met | met in every mode at every corner, worst 0.054 ns (func and capture, fast corner) | G signoff `slack` |
-| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | G signoff `electrical` |
-| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 2.514 ns, clk_cap 1.460 ns; fast corner 1.086 and 0.645 ns | G, `scripts/check_clock_tree.sh` |
-| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.518 ns, clk_cap 0.197 ns; fast corner 0.203 and 0.091 ns | G, `scripts/check_clock_tree.sh` |
-| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cmp 0.087 ns and clk_cap 0.091 ns against 0.5 ns, scan_clk 0.766 ns against 1.2 ns in shift); no clock pin over the clock-path slew limit, worst 61.88 ps against 150 ps at the typical corner | G signoff `clocks` |
-| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS 13 of 13 with the SRAMs as black boxes; 0 antenna violations | G signoff `routing`, `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% a rail | 0.126% (1.51 mV) on VDD, 0.102% on VSS, at 118.2 mW | G signoff `ir`, `power` |
-| Power, workload at the typical corner | none given | 118.2 mW: clock network 44.0 mW, registers and clock gates 59.0, combinational 12.7, SRAMs 2.6 (run E 176.9 mW, of which the clock network 102.3) | G signoff `power`, `make power-units` |
-| Bench | twelve runs under 40 s | 12 of 12 pass | signoff `bench` |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | G signoff `gatesim` |
-| Mutants | 26 of 30 and 14 of 20 | top-level bench alone, which is what a release counts: default draw 28 of 30 and 16 of 20 (G signoff `mutants`), review draw (`--seed 2`) 26 of 30 and 19 of 20 (runs M7 to M9 in `tb/README.rst`) | signoff `mutants` |
-| Coverage | 90% lines and branches | 98.6% lines, 97.0% branches | G signoff `coverage` |
-| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's compare points rest on random runs of 20,000 cycles, not on a proof | G signoff `equiv`, `rtl` |
-| Crossings | every crossing listed with its scheme | 14 of 14 | G signoff `crossings` |
-| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | G, `scripts/scan_shift_sim.sh` |
-| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run G's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, G `--routed` |
+| Cells | about 32,000 planned; size check ceiling 96,000 logic cells | 93,335 logic cells (buffers and ties aside), 12,690 registers | Tb signoff `size` |
+| Outline | 1.6:1, long side east-west, 52% start | die 2,657.28 x 1,659.42 um, core 2,637.12 x 1,636.74 um, 57.5% placed | Tb signoff `placement` |
+| Setup, func and capture, slow corner | met | met, worst +0.075 ns (`u_cmp.u_scalar.radicand[31]` to `root_rest[4]`, the square root's remainder loop; run T -0.189 ns to `root_rest[0]`) | Tb signoff `slack` |
+| Hold, every mode | met | met in every mode at every corner, worst 0.062 ns (func and capture, fast corner) | Tb signoff `slack` |
+| Slew, load and fanout | Liberty's limits | no pin over a slew, load or fanout limit | Tb signoff `electrical` |
+| Clock insertion clk_cmp, clk_cap | 2.7 ns from the pin | extracted, slow corner: clk_cmp 2.587 ns, clk_cap 1.384 ns; fast corner 1.138 and 0.614 ns | Tb, `scripts/check_clock_tree.sh` |
+| Clock skew clk_cmp, clk_cap | 0.6 ns | extracted, slow corner: clk_cmp 0.527 ns, clk_cap 0.158 ns; fast corner 0.244 and 0.073 ns | Tb, `scripts/check_clock_tree.sh` |
+| Port skew and clock slew | signoff `clocks` | every port clock within its limit (clk_cmp 0.077 ns and clk_cap 0.082 ns against 0.5 ns, scan_clk 0.607 ns against 1.2 ns in shift); no clock pin over the clock-path slew limit, worst 62.96 ps against 150 ps at the typical corner | Tb signoff `clocks` |
+| Routing, DRC, LVS, antennas | none | 0 open nets and 0 router violations; 0 DRC markers (density not checked); LVS 13 of 13 with the SRAMs as black boxes; 0 antenna violations | Tb signoff `routing`, `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% a rail | 0.219% (2.63 mV) on VDD, 0.118% on VSS, at 118.4 mW | Tb signoff `ir`, `power` |
+| Power, workload at the typical corner | none given | 118.4 mW: clock network 44.4 mW, registers and clock gates 59.1, combinational 12.3, SRAMs 2.6 | Tb signoff `power`, `make power-units` |
+| Bench | twelve runs under 40 s | 18 of 18 items pass | Tb signoff `bench` |
+| Gate-level bench | every run on both netlists | 24 of 24 pass | Tb signoff `gatesim` |
+| Mutants | 26 of 30 and 14 of 20 | top-level bench alone, which is what a release counts: 28 of 30 and 15 of 20 (93.3% and 75.0%) | Tb signoff `mutants` |
+| Coverage | 90% lines and branches | 98.6% lines, 97.1% branches | Tb signoff `coverage` |
+| Equivalence with synthesis and with the RTL | proved | 6 of 6 and 7 of 7; 428 of the RTL comparison's 40,155 compare points rest on random runs of 20,000 cycles, not on a proof | Tb signoff `equiv`, `rtl` |
+| Crossings | every crossing listed with its scheme | 14 of 14 | Tb signoff `crossings` |
+| Scan shift | a pattern through every chain | 16 of 16 chains on the final netlist | Tb, `scripts/scan_shift_sim.sh` |
+| Clock controllers | two pulses per capture, none in shift | 0 misses on the RTL and on run Tb's routed cut at both corners, with the bad inputs failing | `scripts/occ_sim.sh`, Tb `--routed` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `scripts/fourstate_sim.sh` |
-| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | G, `scripts/bus_latency_sim.sh` |
+| Bus latency | exactly two clk_cap cycles | RTL and final netlist pass | Tb, `scripts/bus_latency_sim.sh` |
 
-Open items are the rows of `signoff/pending`: only the lane bands. The
-cell count is 2.9 times the planned 32,000 and 3% under the size check's
-ceiling. The bench's survivors and what it does not check are listed in
-`tb/README.rst`.
+Open items are the rows of `signoff/pending`: only the lane bands, a
+floorplan aim that no check fails. The cell count is 2.9 times the planned
+32,000 and 3% under the size check's ceiling. The bench's survivors and
+what it does not check are listed in `tb/README.rst`.
 
-Probe H ran the same flow with the square root's digit loop mapped for
-delay with the additions (record "Mapping the accumulations apart (S3)", section "The square root's digit loop (L1)"):
-setup +0.057 ns at sign-off's timing, with the loop no longer among the
-worst paths. It is not in the release, and its drc was not run.
+Probe H ran release 1.0's flow with the square root's digit loop mapped
+for delay with the additions (record "Mapping the accumulations apart
+(S3)", section "The square root's digit loop (L1)"): setup +0.057 ns at
+sign-off's timing, with the loop no longer among the worst paths. It is
+not in either release, and its drc was not run.
+
+## Release 1.0.1
+
+Release 1.0.1 mends both register bridges. Before it, a host reset that
+met a transfer that a bridge's far half had taken (a report window read
+that waits behind the report writer's 64-cycle write, for one) let the far
+half finish that transfer with the address and data of the first access
+after the reset and answer that access with it, so a read returned the
+wrong word and a write was lost. Now the far half raises a `far_busy`
+level while it serves a request, the host half raises no request until
+the synchronized `far_busy` and acknowledge are both low, and the held
+fields load only as a request rises (commit 8ed8e65; the specification's
+host section, "Register and configuration bridges" and "Resets"). The
+bench's `test=reset_bridge` ends with the six cases of that reset, a
+`CMP_STATUS` read or a `CMP_CONFIG` write and read-back in the first cycle
+after it (commit 0d69710); they fail on release 1.0's bridge and pass on
+the mended one. At its ports release 1.0.1 behaves as release 1.0 but for
+that case: release 1.0.1 finishes the old transfer with its own fields and
+holds the later access (`hreadyout` low) until then. The minimum host reset
+stays 400 ns.
+
+Run T built the release from an empty build folder at commit 0d69710,
+pinned to cores 0 to 7, in 3 h from synthesis to GDS, and its whole
+sign-off at commit 4c14404 failed `slack` alone: one endpoint of the square
+root's remainder loop, `root_rest[0]`, at -0.18933 ns at the slow corner
+(record `runs/run_t.rst`). The stage `eco_loop` (commit 28a12e9) is an ECO
+on run T's routed database, scripted between the last shift-mode hold
+repair and the final stage: a copy of the loop's last carry gate drives
+its critical load alone, and six gates on the next worst path take the
+next size up. It names run T's cells and stops on any other database;
+`scripts/probe_loop_eco.tcl` is the probe on the sign-off's parasitics that
+chose the changes (outside the build and CI). The stage rerouted 19 nets
+with no router or antenna violation, and `make gds` and `make views` then
+rebuilt the final database, the GDS and the views (commit 83988a4; the
+standalone SDCs, pin order and chain table came out unchanged).
+
+Run Tb's sign-off is in the State section above: SIGNOFF PASS with
+`rebuilt` 13 of 13, and every own check passed. `runs/signoff.csv` holds
+its recorded figures. The commit that records them and these notes is
+the release commit; the release run of the signoff command on run Tb's
+build at that commit is not yet made.
+
+A clean `make signoff` of this branch rebuilds run T's stages and then
+the ECO; release 1.0's flow with the mirroring fix (723e922) repeated
+exactly in runs K, M1 and M2 (record "Repeatable flow: K, M1 and M2"), and
+the stage stops if the database differs. Whether a clean rebuild of
+release 1.0.1 gives run Tb's database again was not run.
 
 ## Release 1.0
 
@@ -124,18 +167,18 @@ applicable), and the configuration freezes nothing (`frozen`).
 
 `make handoff` builds every view from `build/flow/final.odb` into
 `build/flow/handoff/`, and `make views` copies the small ones into
-`views/`. The sizes are those of run G:
+`views/`. The sizes are those of run Tb, whose views `views/` holds:
 
-| View | File | Size (run G) | Committed |
+| View | File | Size (run Tb) | Committed |
 |---|---|---|---|
-| Layout | `parsley_uba.gds` | 132.0 MB | no |
-| Abstract | `parsley_uba.lef` | 844 kB | yes |
+| Layout | `parsley_uba.gds` | 131.2 MB | no |
+| Abstract | `parsley_uba.lef` | 847 kB | yes |
 | Timing models, func at slow, typical and fast; shift and capture at slow and fast | `parsley_uba_MODE_CORNER.lib` | 299 to 315 kB each | yes |
-| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 185 to 189 kB each | yes |
+| Standalone constraints, func, shift and capture | `parsley_uba_MODE.sdc` | 178 to 192 kB each | yes |
 | Scan netlist | `parsley_uba.v` | 21.0 MB | no |
-| Chain table | `parsley_uba_chains.txt` | 595 kB | yes |
+| Chain table | `parsley_uba_chains.txt` | 597 kB | yes |
 | Pin order | `parsley_uba_pins.txt` | 30 kB | yes |
-| Parasitics, one extraction with a copy for each corner | `parsley_uba.spef` | 122.5 MB | no |
+| Parasitics, one extraction with a copy for each corner | `parsley_uba.spef` | 121.6 MB | no |
 
 `doc/integration.rst` tells the chip team how to use them and what is not
 signed off.
@@ -150,8 +193,9 @@ signed off.
 - `doc/integration.rst`: the hand-off views, pin order, supply feed points,
   clocks, port budgets, timing exceptions and the test protocol
 - `views/`: the hand-off abstract, timing models, standalone constraints,
-  pin order and chain table, generated by `make handoff` from run G's
-  final database (see Release 1.0)
+  pin order and chain table, generated by `make handoff` from run Tb's
+  final database (see Release 1.0.1; release 1.0's, run G's, are at commit
+  42d18dc)
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/`: the runs table and the records of the runs that decided something
 
@@ -211,7 +255,8 @@ clock tree check's bad inputs need (about 3.5) most of the own checks.
 scan, grid, placement, stitching, clock tree, hold and setup repair, global
 and detailed route, extraction, shift-mode hold repair, the first ECO round,
 and two more rounds each of an ECO round and a shift-mode hold repair on
-the round before's extraction, fill, GDS), builds the hand-off views
+the round before's extraction, the loop ECO `eco_loop` of release 1.0.1,
+fill, GDS), builds the hand-off views
 (`make handoff`) and then runs `scripts/signoff.sh`: the signoff command
 with every check, followed by the own checks (scan shift and bus latency on
 the final netlist, four-state reset, clock controllers on the RTL and on the
