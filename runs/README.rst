@@ -9,7 +9,7 @@ figures in every run. The WNS column names its clock. From P9 on, many runs
 were routed and taken through sign-off. Where a run went through the signoff
 command's timing, its setup and hold figures are that command's, read on its
 own extraction of the routed design: P9, P10, R1, P11, P12 to P15, E1 to E3,
-A, B, C, X7b, X8a, X8c, E, X9c, F, G, H, R, K, T and Tb, and the hold figure of X6b. The other
+A, B, C, X7b, X8a, X8c, E, X9c, F, G, H, R, K, T, Tb and Rb, and the hold figure of X6b. The other
 rows give the flow's own timer at the stage that they name. P1 to P7, C2 and
 F2 are read on wires estimated from the placement (P1 to P6 with ideal
 clocks), P8, F1, F3, F4, R2, X9 and Z2 on the global route's guides, and V1,
@@ -750,6 +750,17 @@ The die column gives the die outline.
      - 0
      - 93,335
      - 2,657.28 x 1,659.42
+   * - Rb
+     - 9f04902
+     - signoff --release on run Tb's build folder at release 1.0.1's commit
+     - sign-off, release bars
+     - clk_cmp +0.075, clk_cap met (SIGNOFF PASS, 31 passed)
+     - 0
+     - 0.062
+     - as Tb
+     - 0 (without the kit's extra rules)
+     - 93,335
+     - 2,657.28 x 1,659.42
 
 In the hold, overflow and DRC columns, "not measured" means that the run
 stopped before that stage or did not run that check. A cell that reads "not
@@ -778,7 +789,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``run_t.rst`` (T, release 1.0.1's clean build, and Tb, its loop ECO and the release 1.0.1 sign-off) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``run_t.rst`` (T, release 1.0.1's clean build, and Tb, its loop ECO and the release 1.0.1 sign-off, and Rb, its ``--release`` run) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their

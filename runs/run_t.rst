@@ -123,3 +123,14 @@ printed the same lines as on run T's: the port slacks and exception
 endpoint counts in the integration notes are both runs'. The layout
 picture is ``runs/routed_tb.png``, drawn by ``scripts/layout_picture.py``
 from run Tb's final database.
+
+Run Rb: release 1.0.1's release run
+-----------------------------------
+
+At the release commit 9f04902, in a fresh clone whose build folder is run
+Tb's, ``signoff run signoff/parsley_uba.toml --release -D flow=build/flow``
+pinned to cores 0 to 7 took from 17:47 to 18:18 on the machine's clock and
+ended in ``SIGNOFF PASS parsley_uba: 31 passed; not applicable: frozen,
+levels, faults``, with ``record`` 18 of 18 against ``runs/signoff.csv`` and
+the figures of run Tb. Its drc did not run the kit's extra rules ("this is
+a release of over 10,000 cells") and did not check density.

@@ -28,7 +28,9 @@ both register bridges mended for a host reset that meets a transfer that a
 far half has taken (section Release 1.0.1). Run T built it from an empty
 build folder and missed setup on one path by 0.189 ns; the ECO stage
 `eco_loop` (`flow/13_eco_loop.tcl`) on run T's routed database mended that
-path, and the result, run Tb, is signed off:
+path, and the result, run Tb, is signed off, and the release run on it
+(run Rb, section Release 1.0.1) ended in SIGNOFF PASS.
+Run Tb's sign-off:
 `make signoff SIGNOFF_ARGS=--record` at commit 83988a4, on cores 0 to 7,
 ended in
 
@@ -110,9 +112,28 @@ standalone SDCs, pin order and chain table came out unchanged).
 
 Run Tb's sign-off is in the State section above: SIGNOFF PASS with
 `rebuilt` 13 of 13, and every own check passed. `runs/signoff.csv` holds
-its recorded figures. The commit that records them and these notes is
-the release commit; the release run of the signoff command on run Tb's
-build at that commit is not yet made.
+its recorded figures.
+
+The release commit is 9f04902. It holds run Tb's views in `views/` and its
+recorded figures in `runs/signoff.csv`, and its flow is that of commit
+83988a4, which run Tb built. On run Tb's build folder, at the release
+commit and in a fresh clone, `signoff run signoff/parsley_uba.toml
+--release -D flow=build/flow` (run Rb, pinned to cores 0 to 7, 32 min)
+ended in
+
+    SIGNOFF PASS parsley_uba: 31 passed; not applicable: frozen, levels, faults
+
+with `rebuilt` 13 of 13, `record` 18 of 18 and `mutants` at the release
+bars (the design's own bench alone: 28 of 30 and 15 of 20). Its figures
+equal run Tb's. What the release run did not check, in its own words:
+"the kit's extra rules were not run: this is a release of over 10,000
+cells" and "density was not checked" (drc; run Tb's sign-off ran the
+extra rules with 0 markers, and did not check density either), the SRAMs
+are black boxes in drc and LVS, 428 of the RTL comparison's 40,155 compare
+points rest on 20,000 random cycles and not on a proof, and the
+comparison holds scan_en at 0 and leaves the scan outputs out. No fault of
+the project is listed (`faults` not applicable), and the configuration
+freezes nothing (`frozen`).
 
 A clean `make signoff` of this branch rebuilds run T's stages and then
 the ECO; release 1.0's flow with the mirroring fix (723e922) repeated
