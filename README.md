@@ -136,10 +136,11 @@ the project is listed (`faults` not applicable), and the configuration
 freezes nothing (`frozen`).
 
 A clean `make signoff` of this branch rebuilds run T's stages and then
-the ECO; release 1.0's flow with the mirroring fix (723e922) repeated
-exactly in runs K, M1 and M2 (record "Repeatable flow: K, M1 and M2"), and
-the stage stops if the database differs. Whether a clean rebuild of
-release 1.0.1 gives run Tb's database again was not run.
+the ECO. With the mirroring fix (723e922), probe M2 wrote one repair
+database in two runs side by side (record "Repeatable flow: K, M1 and
+M2"), but no run compared a whole clean rebuild with run T. Whether a
+clean rebuild of release 1.0.1 gives run T's database again was not run;
+where it does not, the ECO stage stops at its first check.
 
 ## Release 1.0
 
