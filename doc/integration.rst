@@ -664,7 +664,10 @@ These hand-off points are known weaknesses:
 - The IR-drop share of 0.5% is not enforced by a check.
 
 Release 1.1, which gates clk_cmp inside the compute core, is not released,
-and every view and figure on this page is release 1.0's. At the ports
+and every view and figure on this page is release 1.0's. Release 1.0.1,
+release 1.0 with the same bridge mend, is signed off on run Tb's build;
+its views and these notes with run Tb's figures are at its release commit
+9f04902. At the ports
 release 1.1 is cycle-exact to release 1.0 but for one case: after a host
 reset that meets a transfer that a bridge's far half has taken, release 1.0
 can finish that transfer with the address or data of a later access and

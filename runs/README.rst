@@ -9,7 +9,7 @@ figures in every run. The WNS column names its clock. From P9 on, many runs
 were routed and taken through sign-off. Where a run went through the signoff
 command's timing, its setup and hold figures are that command's, read on its
 own extraction of the routed design: P9, P10, R1, P11, P12 to P15, E1 to E3,
-A, B, C, X7b, X8a, X8c, E, X9c, F, G, H, R and K, and the hold figure of X6b. The other
+A, B, C, X7b, X8a, X8c, E, X9c, F, G, H, R, K, T, Tb and Rb, and the hold figure of X6b. The other
 rows give the flow's own timer at the stage that they name. P1 to P7, C2 and
 F2 are read on wires estimated from the placement (P1 to P6 with ideal
 clocks), P8, F1, F3, F4, R2, X9 and Z2 on the global route's guides, and V1,
@@ -827,6 +827,39 @@ The die column gives the die outline.
      - not measured
      - as W1
      - 2,657.28 x 1,659.42
+   * - T
+     - 0d69710 (branch ``release-1.0.1``)
+     - release 1.0.1 candidate: the bridge mend on release 1.0's flow, clean build
+     - sign-off (FAIL on slack only)
+     - clk_cmp -0.189 (``root_rest[0]``), clk_cap met
+     - -0.189
+     - 0.062 (func and capture, fast corner)
+     - 0
+     - 0
+     - 93,335
+     - 2,657.28 x 1,659.42
+   * - Tb
+     - 83988a4 (branch ``release-1.0.1``)
+     - T's database with the loop ECO (``eco_loop``): a copy of the carry chain's last gate, six resizes
+     - sign-off (SIGNOFF PASS, 30 passed)
+     - clk_cmp +0.075, clk_cap met
+     - 0
+     - 0.062 (func and capture, fast corner)
+     - 0 (T's global route)
+     - 0
+     - 93,335
+     - 2,657.28 x 1,659.42
+   * - Rb
+     - 9f04902
+     - signoff --release on run Tb's build folder at release 1.0.1's commit
+     - sign-off, release bars
+     - clk_cmp +0.075, clk_cap met (SIGNOFF PASS, 31 passed)
+     - 0
+     - 0.062
+     - as Tb
+     - 0 (without the kit's extra rules)
+     - 93,335
+     - 2,657.28 x 1,659.42
 
 In the hold, overflow and DRC columns, "not measured" means that the run
 stopped before that stage or did not run that check. A cell that reads "not
@@ -855,7 +888,7 @@ the LANES decision), ``placed_timing.rst`` (P1 to P6) and
 ``clock_tree.rst`` (C1: a first clock tree on P6) and
 ``clock_trunk.rst`` (C2: clk_cmp's designed trunk on P11's placement) and
 ``lane_floorplan.rst`` (F1 to F4: the lane stack from the unit areas, which
-was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``gated_tree.rst`` (X10 and X11: reset trees and the gated clk_cmp trunk) and ``run_n1.rst`` (N1A and N1B: release 1.1's first clean runs, and their repeat) and ``run_w.rst`` (W1 and W2: the bridges' host-reset mend laid out, and the probes X12 and X13: the leaves balanced after the trunk) and ``ci_time.rst`` (Q1: CI's flow step at two commits) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
+was not kept) and ``p12.rst`` (R2 and P12) and ``p13.rst`` (P13, E1 and P14) and ``p15.rst`` (P15, E2 and E3, and the probes T1, S1, S2 and X1) and ``adder_mapping.rst`` (S3, B, the probe X4, and L1 and H: the square root's digit loop) and ``eco_estimate.rst`` (X5 and X6: the ECO's estimate of the nets that it changes; X7: clock pins far from their driver) and ``run_a.rst`` (A and the probe X2) and ``run_c.rst`` (C) and ``run_e.rst`` (E, at 5cd11db: SIGNOFF PASS) and ``clock_leaves.rst`` (X9, X9b and X9c: trunks with their own leaves) and ``sram_rows.rst`` (Y1, F and Z1 to Z3: trunks round the SRAM rows, and the square root's remainder loop) and ``read_back_v2.rst`` (V2) and ``run_g.rst`` (G, the release run, and R, its ``--release`` run) and ``repeatable_flow.rst`` (K, the clean rebuild of release 1.0, and the probes M1 and M2: the repair's mirroring) and ``gated_tree.rst`` (X10 and X11: reset trees and the gated clk_cmp trunk) and ``run_n1.rst`` (N1A and N1B: release 1.1's first clean runs, and their repeat) and ``run_w.rst`` (W1 and W2: the bridges' host-reset mend laid out, and the probes X12 and X13: the leaves balanced after the trunk) and ``ci_time.rst`` (Q1: CI's flow step at two commits) and ``run_t.rst`` (T, release 1.0.1's clean build on release 1.0's flow, and Tb, its loop ECO and the release 1.0.1 sign-off, and Rb, its ``--release`` run) and ``read_back_v3.rst`` (V3) and ``eco_skew.rst`` (D and the probes X8a to X8c and X8r: useful skew and slow path nets in the ECO, and a repeat) and ``eco_window.rst`` (P11b: the ECO without open nets) and
 ``first_full_run.rst`` (P7 to P10, the first runs through GDS and the whole
 sign-off, and R1, the first from an empty build folder) and
 ``repair_on_guides.rst`` (P11, and the tries to keep the lanes in their
@@ -869,7 +902,7 @@ chains (chains 4 and 6 did not reach their ``scan_out``, 729 flops on no
 chain), so P6 moved the repair ahead of the stitching.
 
 The picture ``routed.png`` is P9's final layout with its routed clock wires
-in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's, ``routed_c.png`` run C's, ``routed_x8c.png`` probe X8c's, ``routed_x9c.png`` probe X9c's, ``routed_f.png`` run F's, ``routed_g.png`` run G's, the release's, and ``routed_w1.png`` run W1's. The picture ``placed.png`` is P6's detailed placement, drawn by
+in black, ``routed_p10.png`` P10's, ``routed_p11.png`` P11's, ``routed_p12.png`` P12's, ``routed_p13.png`` P13's, ``routed_p14.png`` P14's, ``routed_e2.png`` E2's, ``routed_a.png`` run A's, ``routed_c.png`` run C's, ``routed_x8c.png`` probe X8c's, ``routed_x9c.png`` probe X9c's, ``routed_f.png`` run F's, ``routed_g.png`` run G's, release 1.0's, ``routed_w1.png`` run W1's, ``routed_t.png`` run T's and ``routed_tb.png`` run Tb's, release 1.0.1's. The picture ``placed.png`` is P6's detailed placement, drawn by
 ``scripts/layout_picture.py``: SRAMs dark grey, logic light grey, flops
 coloured by unit (capture green, host yellow, lanes 0 to 2 dark to light
 blue, measurement purple, scalar unit pink, sequencer orange, sample window

@@ -19,10 +19,11 @@ explains the colours.
 
 ## State
 
-Release 1.0 (commit 42d18dc) is signed off on run G's build. The main line
-holds release 1.1's clock gates on clk_cmp, which are not released, and a
-mend of both bridges for a host reset that meets a transfer that a far half
-has taken. Before it, the far half finished that transfer with the address
+Release 1.0 (commit 42d18dc) is signed off on run G's build, and release
+1.0.1 (commit 9f04902, branch `release-1.0.1`), release 1.0 with the bridge
+mend below, on run Tb's build. The main line holds release 1.1's clock
+gates on clk_cmp, which are not released, and the same mend of both
+bridges for a host reset that meets a transfer that a far half has taken. Before it, the far half finished that transfer with the address
 and data of the first access after the reset and answered that access with
 it, so a read returned the wrong word and a write was lost. Now the host
 half raises no request until the far half's `far_busy` level shows that the
@@ -70,12 +71,20 @@ In both, the latest sinks are SRAM read registers that the first ECO hung
 on leaf copies up to 453 um away (record "Runs W1 and W2").
 
 Run T built the mended bridges on release 1.0's RTL and flow (branch
-`release-1.0.1`, commit 4c14404 with run T's views) and went through the
-whole sign-off: `SIGNOFF FAIL parsley_uba (not signed off): 29 passed;
-failed: slack`, one endpoint of the square root's remainder loop at -0.189
-ns at the slow corner, with every other check and every own check passed
-(record `runs/run_t.rst`). It is not repaired, so no build of the mended
-design is signed off yet.
+`release-1.0.1`) from an empty build folder, and its whole sign-off failed
+`slack` alone: one endpoint of the square root's remainder loop at -0.189
+ns at the slow corner. The scripted ECO stage `eco_loop` on run T's routed
+database (commit 28a12e9 on that branch) copies the loop's last carry gate
+for its critical load and resizes six gates. The result, run Tb, is
+release 1.0.1: `make signoff SIGNOFF_ARGS=--record` at commit 83988a4
+ended in `SIGNOFF PASS parsley_uba: 30 passed; not applicable: frozen,
+levels, faults, record`, with setup +0.075 ns, hold +0.062 ns, 118.39 mW,
+clk_cmp 2.587 ns insertion and 0.527 ns skew and every own check passed,
+and the release run on its build at the release commit 9f04902 (run Rb)
+in `SIGNOFF PASS parsley_uba: 31 passed; not applicable: frozen, levels,
+faults` (record `runs/run_t.rst`). The stage names run T's cells and does
+not apply to this line's layouts; a copy of it and of its probe stays in
+`eco/release-1.0.1/`, outside the build and CI (`eco/README.rst`).
 
 The tree stage of commit 4d8d466 cuts no leaf across a bank and feeds
 scan_clk to the controllers' muxes through its own repeaters. On W2's
@@ -89,6 +98,7 @@ taken to sign-off.
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
 | 1.0 | 42d18dc (tag `release-1.0`) | signed off: `--release` on run G's build ended in SIGNOFF PASS (run R) | `git checkout 42d18dc`, then `make signoff`. A clean rebuild (run K) passed every check of the design and failed `rebuilt` and `record`, because that flow's cell mirroring does not repeat (section Release 1.0). `views/` at that commit holds run G's build. |
+| 1.0.1 | 9f04902 (tag `release-1.0.1`, branch `release-1.0.1`) | signed off: `--release` on run Tb's build ended in SIGNOFF PASS (run Rb) | `git checkout 9f04902`, then `make signoff`: run T's stages and then the loop ECO, which stops on any other database. A clean rebuild was not run: where it does not give run T's database again, the ECO stage stops at its first check. `views/` at that commit holds run Tb's build. |
 | 1.1 | not yet | in progress: clock gating on clk_cmp and the bridges' host-reset mend; no build meets the clock tree targets yet | |
 
 The open items are the rows of `signoff/pending` and the clock tree
@@ -96,7 +106,7 @@ targets above: the lane bands. The mutants of release 1.1 meet the release
 bars with the design's bench alone since two tests were added to it (runs
 M13 and M14: 27 of 30 and 14 of 20 in the default draw, 27 of 30 and 16 of
 20 with `--seed 2`; `tb/README.rst`), so their pending row is dropped.
-`views/` still holds release 1.0's views.
+`views/` still holds release 1.0's views; release 1.0.1's are at commit 9f04902.
 
 ### Release 1.0, run G
 
