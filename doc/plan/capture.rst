@@ -377,11 +377,10 @@ Sizes and margins
 The earliest matching flag comes at time S - 8, and with a lag of -8 P is the
 eighth sample before it, so the ring must hold samples from S - 16 on. The
 pre-roll opens at S - 18. The writer takes the channel's samples from the
-third cycle of that symbol period on. It starts one cycle later if the
-descriptor was taken in the last cycle before that period, and one more for
-each older entry that opens in the same period (at most three). This leaves
-at least 154 cycles before the earliest flag, so every channel must deliver
-at least eight samples in any 154 cycles, against 9.6 at the nominal rate.
+third cycle of that symbol period on. It starts one cycle later for each
+older entry that opens in the same period (at most three). This leaves at
+least 155 cycles before the earliest flag, so every channel must deliver at
+least eight samples in any 155 cycles, against 9.7 at the nominal rate.
 The two symbols beyond S - 16 are the margin for this. The queue has to see
 the descriptor in a symbol period before the pre-roll opens, hence the limit
 of S - 19 for a descriptor's time.
